@@ -1,0 +1,45 @@
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+SHELL := /bin/bash
+
+RTL := $(sort $(wildcard rtl/*.v))
+MACRO_MODELS := $(sort $(wildcard macros/*.v))
+BENCH := $(sort $(wildcard tb/*.sv))
+BENCH_THREADS ?= 4
+
+.PHONY: all ci bench vectors model-test model signoff-lane signoff-top early clean
+
+all: ci
+
+-include flow/ntd_lane/lane.mk
+-include flow/ntd_top/top.mk
+-include model/murphi/model.mk
+
+# bench on the rtl, outside sign-off
+build/bench/obj/Vntd_tb: $(RTL) $(MACRO_MODELS) $(BENCH)
+	verilator --binary --timing -j $(BENCH_THREADS) --top-module ntd_tb -Mdir build/bench/obj \
+		-Wno-fatal $(RTL) $(MACRO_MODELS) $(BENCH)
+
+bench: build/bench/obj/Vntd_tb
+	@python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("designs/ntd_top.json"))["bench"]["plusargs"]]' | \
+	while read run; do echo "== $$run"; build/bench/obj/Vntd_tb $${run//,/ } +period_ns=0.943 | grep -E "^(FIGURE|BENCH)" | tail -4; done
+
+vectors:
+	python3 model/make_vectors.py
+
+model-test:
+	python3 -m unittest discover -s tests -p 'test_*.py' -v
+
+# sign-off groups that need only the sources
+signoff-lane:
+	signoff run signoff/ntd_lane.toml --only lock,design,bench
+
+signoff-top:
+	signoff run signoff/ntd_top.toml --only lock,design,bench
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/bench build/signoff

@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two lane contexts that each hold a texel from fetch to result cannot keep the array busy. With a 12-cycle fetch and four-cycle layer turnarounds a lane needs 32 cycles a texel, the block one texel per 8 cycles, and latency at full rate exceeds 74 cycles.
+     - high
+     - Fetch is decoupled from the network. The lane frees its fetch store once the features are interpolated, and the network keeps two contexts in a fixed 28-cycle period (layer 1 of texel n, layer 3 of texel n - 1, layer 2 of texel n) with at least four cycles at every turnaround. Layer 1 starts on the first levels. Admission is paced by the lanes' demand.
+     - the lane schedule in the specification; ``FIGURE texel_interval_cycles`` and ``FIGURE texel_latency_cycles`` of the bench run ``test=workload``
+   * - R2
+     - A hashed bank field spreads the 32 corners of a texel unevenly. A bank that holds 10 corners (3.5% of texels) needs 22 cycles of fetch, so even an idle block misses 74 cycles, and the extra pickers cost about 10,000 cells a lane.
+     - high
+     - The bank is the level's lowest bit and the corner's cell parity, so every texel reads exactly four entries from each bank. Only the word and entry are hashed.
+     - the bank count of the reference model for every texel of every run; the latency figure; the lane's cell count at first synthesis
+   * - R3
+     - Biases and thresholds in the same single-port memory as their slot's weights need a read cycle that the array never leaves free, which stretches the period to 31 or 32 cycles.
+     - high
+     - Each slot's bias and threshold words are held in the other weight memory and read while the layer runs.
+     - the weight image in the interface document; ``texel_interval_cycles``
+   * - R4
+     - The 256-bit weight word and the 16, 16 and 8 neurons divide evenly only at 32 columns. At 40 columns a slot still feeds 32 weights a cycle (7.0 cycles a texel against 5.6), and at 24 the array needs 39 cycles and 39 weight words a slot.
+     - high
+     - The trial synthesis still sets ``COLUMNS`` by the cell count. Any width other than 32 needs dense packing, a realignment register and a new schedule before the parameter moves. The throughput target scales to 7 x 32 / ``COLUMNS``.
+     - the trial-synthesis run record
+   * - R5
+     - A lane sized for 54% on the synthesized netlist ends at 64 to 73% once scan flip-flops (0.365 against 0.292 um2) and the 8 to 24% growth to routing are added.
+     - high
+     - The lane side is set from the expected final cell area, about 110 to 115 um, and the die near 510 x 255 um. Utilization is judged on the final database.
+     - the floorplan check on the placed lane
+   * - R6
+     - Separate job buses for the far lanes need about 690 wires over ``u_lane0``, against 520 to 570 free tracks in the reserved third of M6.
+     - high
+     - One job bus is shared by the four lanes, with a valid and a ready for each, so about 400 wires cross ``u_lane0``.
+     - the top's global-route overflow; the floorplan check of the M6 bands
+   * - R7
+     - A weight fill to a slot in use rewrites it partway through a texel, and the write takes the lane's read cycle or is lost.
+     - high
+     - The top counts texels in flight for each slot and writes a weight word only to a slot with none. A lane stalls its network for one cycle when a write meets the memory that it reads.
+     - bench run ``test=fill``
+   * - R8
+     - With plain synchronous resets, ``req_ready`` and ``fill_ready`` stay high until the edge after ``rst_n`` falls, so a transfer is accepted on the edge that clears the logic behind it.
+     - high
+     - Ready and acknowledge outputs fall one edge before the logic behind them is reset (see S4 for how the edge is timed).
+     - bench runs ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both``
+   * - R9
+     - ``scan_en`` held by case analysis in both modes keeps one value in every mode, which sign-off refuses, and the change from shift to capture is never timed.
+     - medium
+     - ``scan_en`` is free and timed in ``shift`` and held at 0 only in ``func``.
+     - ``signoff run --early`` on both levels in CI
+   * - R10
+     - Registers on port paths must lie within 5% of the period (47 ps) of their level's mean clock arrival, while the plan allowed 80 ps inside a lane and 100 ps in the top.
+     - medium
+     - Port registers lie within 40 ps of their level's mean arrival at every corner.
+     - the ``clocks`` check of the full sign-off run, not yet run
+   * - S1
+     - A request is accepted for a slot whose new image is only partly written. Its count then holds off the rest of the load, and the texel is decoded with 10 words of the new image and 22 of the old.
+     - high
+     - A slot is closed from the write of any word of its image until its ``B3`` word is written, and a request for a closed slot is held in the request register before it is counted.
+     - bench run ``test=fill`` (partial load with a request between)
+   * - S2
+     - A steady stream of requests for one slot keeps its count above zero, so a weight word for that slot, and every fill word behind it, waits forever.
+     - high
+     - While a weight word for a slot waits at the fill port, no new texel of that slot enters the hash unit, so the count drains and the word is written.
+     - bench run ``test=fill`` (endless requests for the slot being loaded)
+   * - S3
+     - The top's static drop run carries no current for the four lanes, whose own logic and weight memories are most of the power, so the top can meet 1.6% while the summed drop exceeds 3%.
+     - high
+     - The top's drop analysis takes each lane's power from the lane's own run on the power-virus activity, at the lane's M6 supply pins, and a missing or zero lane power fails the run.
+     - the top's full sign-off run, not yet run
+   * - S4
+     - A ready output gated by the asynchronously asserted reset falls at any time, so a running neighbour can sample it mid-transition and see a transfer both taken and refused.
+     - high
+     - Reset assertion is synchronized too. Each ready and acknowledge output is a register in its port's clock that falls on the first edge after the synchronized reset, and the logic behind it is reset one edge later. The minimum reset lengths include this delay.
+     - bench runs ``test=reset_core`` and ``test=reset_cfg``; the port budgets in sign-off timing

@@ -1,0 +1,231 @@
+Dutar-NTD specification
+=======================
+
+Dutar-NTD decodes neural texels for one shader cluster of a mobile GPU. A request names a point of a texture by two fixed-point coordinates, a material slot and a tag. The block looks up a hashed latent table at eight resolution levels, interpolates the four bilinear corners of each level into 32 features, and runs a 32-16-16-8 network with 8-bit weights and 32-bit sums to produce eight 8-bit channels. It is built in ASAP7 for 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C) as a top level, ``ntd_top``, holding four copies of one hardened partition, ``ntd_lane``. The ports, registers and ordering rules are given in the interface document, and are not repeated here.
+
+Every layer of the network follows the generic neuron of the reference thesis (*A Generic Neuron VLSI Architecture*, Section 1.1 and Section 5.3.1): the propagation rule is a weighted sum less a bias, the threshold function is pseudo-linear, and every input is broadcast to all the multiply columns.
+
+Data flow
+---------
+
+A request is taken into a register at the pins. From there it enters the hash unit once a lane has asked for its next texel and the request's weight slot is open. The hash unit handles two levels a cycle, so a texel leaves it as four beats. The dispatcher sends texel ``n`` to lane ``n mod 4`` and never skips a lane, so that texels stay in order without a reorder buffer. No accepted request waits in a queue except for a weight load.
+
+Each lane fetches one texel at a time. For each bank it presents that texel's next corner in the bank. Each of the eight banks has an arbiter beside its pins, which gives the bank to a fill write first and otherwise to the lanes in turn. The winning address reaches the SRAM in the same cycle, and the entry returns to the lane three cycles after the grant. When the four corners of a level are present, the lane interpolates them into four features and writes them to its feature register. The network reads the features two a cycle in level order, so the first layer starts on the first levels while later levels are still being fetched. Results leave each lane in order through a two-entry queue, and the merge unit takes them from lane ``n mod 4`` and drives the texel port.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - coordinates ``u``, ``v``
+     - unsigned, 15 fraction bits
+   * - level scale ``S``
+     - unsigned 16-bit integer, cells per unit coordinate
+   * - cell index ``cx``, ``cy``
+     - unsigned 16 bits, arithmetic modulo 2^16
+   * - fractions ``fx``, ``fy``
+     - unsigned, 8 fraction bits
+   * - features, weights, hidden activations
+     - signed 8 bits
+   * - biases
+     - signed 16 bits
+   * - sums
+     - signed 32 bits
+   * - output channels
+     - unsigned 8 bits
+
+Hash
+----
+
+For level ``L`` (0 to 7) with scale ``S = SCALE<L>``, the products ``pu = u S`` and ``pv = v S`` have 31 bits. The cell and fraction are ``cx = pu[30:15]``, ``fx = pu[14:7]``, ``cy = pv[30:15]`` and ``fy = pv[14:7]``.
+
+Corner ``(dx, dy)``, with ``dx`` and ``dy`` each 0 or 1, lies at ``X = cx + dx`` and ``Y = cy + dy`` (modulo 2^16). Its table index has 14 bits:
+
+* bank ``= {L[0], Y[0], X[0]}`` (3 bits),
+* hash ``h = (X' XOR 2654435761 Y' XOR 805459861 L) mod 2^11``, where ``X' = X >> 1`` and ``Y' = Y >> 1``,
+* word ``= h[10:3]`` and entry ``= h[2:0]``.
+
+Only the low 11 bits of each product matter, so the constants reduce to 433 and 1941. The bank is not hashed. Because ``X`` and ``X + 1`` differ in parity, the four corners of a level fall in four different banks, the eight corners of a beat in all eight, and every texel reads exactly four entries from each bank. A texel never meets itself on a bank, and the bank load is even over any set of texels.
+
+Interpolation
+-------------
+
+Let ``c(dx, dy)`` be feature ``k`` (0 to 3) of the entry of corner ``(dx, dy)`` at level ``L``. The feature is
+
+::
+
+    a0 = c(0,0) (256 - fx) + c(1,0) fx
+    a1 = c(0,1) (256 - fx) + c(1,1) fx
+    x[4 L + k] = (a0 (256 - fy) + a1 fy + 32768) >> 16
+
+with an arithmetic shift. The result is a convex combination rounded to nearest with halves upward, so it always lies within -128 to 127 and needs no clamp.
+
+Network
+-------
+
+The network has 32 inputs ``x``, 16 first-layer neurons ``h1``, 16 second-layer neurons ``h2`` and 8 outputs ``y``. For neuron ``n`` of layer ``l``
+
+::
+
+    sum = sum over i of w[n][i] z[i]
+    out = clamp((sum >> s) - b[n], lo, hi)
+
+where ``z`` is the layer's input, ``s`` the layer's shift, the shift is arithmetic, and ``(lo, hi)`` is (-128, 127) for the two hidden layers and (0, 255) for the output layer. The sum has 32 bits and cannot overflow (32 products of at most 2^14). This is the thesis's weighted sum less a bias, ``sum - b 2^s``, followed by a pseudo-linear threshold with slope ``2^-s``, computed in an order that needs no wider adder.
+
+The multiply array has ``COLUMNS`` = 32 columns in four groups of eight. Column ``c = 8 g + j`` is column ``j`` of group ``g``. Each cycle, one weight word supplies byte ``c`` (bits ``8 c + 7 : 8 c``) to column ``c``, and each group receives one input, which it broadcasts to its eight columns. A column multiplies, registers the product and accumulates it in 32 bits.
+
+.. list-table:: Weight words of one slot
+   :header-rows: 1
+
+   * - Layer
+     - Words
+     - Input of group ``g`` in word ``t``
+     - Neuron of column ``8 g + j``
+   * - 1
+     - ``W0`` to ``W15`` (``t`` = 0 to 15)
+     - ``x[2 t + g[0]]``
+     - ``h1[8 g[1] + j]``
+   * - 2
+     - ``W16`` to ``W23`` (``t`` = 0 to 7)
+     - ``h1[2 t + g[0]]``
+     - ``h2[8 g[1] + j]``
+   * - 3
+     - ``W24`` to ``W27`` (``t`` = 0 to 3)
+     - ``h2[4 t + g]``
+     - ``y[j]``
+
+At the end of a layer the two groups that share a neuron (layers 1 and 2) or all four groups (layer 3) are added. The bias and threshold words of a slot are:
+
+.. list-table:: Bias and threshold words
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - ``B0``
+     - bias of ``h1[n]`` in bits ``16 n + 15 : 16 n``
+   * - ``B1``
+     - bias of ``h2[n]`` in bits ``16 n + 15 : 16 n``
+   * - ``B2``
+     - bias of ``y[n]`` in bits ``16 n + 15 : 16 n``, n = 0 to 7; bits 255:128 unused
+   * - ``B3``
+     - shift of layer ``l`` (1 to 3) in bits ``8 (l - 1) + 4 : 8 (l - 1)``; other bits unused
+
+Output channel ``n`` of the texel is ``y[n]``.
+
+Lane schedule
+-------------
+
+A texel needs 32 x 16 + 16 x 16 + 16 x 8 = 896 products, which is 28 cycles of the 32-column array. The network keeps two texel contexts and repeats a 28-cycle period:
+
+.. list-table:: Period of the network
+   :header-rows: 1
+
+   * - Period cycles
+     - Layer
+     - Weight memory read
+     - Bias memory read
+   * - 0 to 15
+     - layer 1 of texel ``n``
+     - ``W0`` to ``W15`` of slot ``s(n)``
+     - ``B0`` and ``B3`` of ``s(n)``
+   * - 16 to 19
+     - layer 3 of texel ``n - 1``
+     - ``W24`` to ``W27`` of ``s(n - 1)``
+     - ``B2`` and ``B3`` of ``s(n - 1)``
+   * - 20 to 27
+     - layer 2 of texel ``n``
+     - ``W16`` to ``W23`` of ``s(n)``
+     - ``B1`` and ``B3`` of ``s(n)``
+
+Each layer has at least four cycles between the last product of the layer it depends on and its own first input: layer 2 of texel ``n`` waits from cycle 15 to 20, and layer 3 of texel ``n`` runs at cycle 44, 16 cycles after layer 2 ends. The array is busy in every cycle of a full period. A layer reads its biases from the memory that holds the other two slots' weights, which no other layer reads at the time. A layer always runs whole, because each column has one accumulator. An empty slot of the period (no texel ``n`` yet, or no texel ``n - 1``) is idle, and the period keeps its length.
+
+Layer 1 reads level ``L`` in period cycles ``2 L`` and ``2 L + 1``. Each level of the feature register has a full flag. The interpolator writes a level only when its flag is clear, and layer 1 clears it after reading. The network stalls, whole, in a cycle in which the level that layer 1 needs is not yet full, in which a weight write meets the memory that it reads, or in which the result queue could overflow. The fetch store is free for the next texel as soon as the last level is interpolated, and the lane then asks for its next job.
+
+Four lanes sustain one texel every 7 cycles. The banks then deliver 32 entries per 7 cycles, which is 57% of their read slots, and each lane reads one 256-bit weight word every cycle.
+
+.. list-table:: Request-to-texel budget at full rate without conflicts
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - request register and admission
+     - 1
+   * - hash unit
+     - 3
+   * - dispatch to the lane
+     - 2
+   * - fetch and interpolation of level 0
+     - 5
+   * - layer 1 start to the last threshold of layer 3
+     - 52
+   * - result queue and merge
+     - 3
+   * - total, against a limit of 74
+     - 66
+
+Only 32 columns match the 256-bit weight word and the 16, 16 and 8 neurons of the layers. ``COLUMNS`` is a parameter of the lane, but widths of 24 or 40 would need densely packed weights, a realignment register and a new schedule, and are not built.
+
+Bank access
+-----------
+
+A lane's request register drives its bank request across up to 420 um of wire to the arbiter beside the bank's pins, which selects it and drives the SRAM address in the same cycle. The grant is registered and returns to the lane one cycle later, so the arbiter ignores a lane's request for a bank in the cycle after granting it. A lane can therefore take a bank at most every second cycle. The bank reads one 256-bit word, selects the 32-bit entry by its offset, registers it, and drives the entry bus to all four lanes through a second register in the routing strip. Each lane samples the entries whose lane field matches its own.
+
+.. list-table:: Bank timing budgets at SS
+   :header-rows: 1
+
+   * - Path
+     - Budget (ps)
+   * - lane request register to SRAM address
+     - 580: 45 clock to output, 280 wire, 80 arbitration, 60 multiplexer, 55 setup, 30 uncertainty, 30 derate
+   * - SRAM read to entry register
+     - 380: 240 read with the 10% derate, 80 select, 30 setup, 30 uncertainty
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Words x bits
+     - Contents
+   * - 8 in ``ntd_top``
+     - ``fakeram7_256x256``
+     - 256 x 256
+     - latent table: 16,384 entries of four features, eight entries a word
+   * - 2 in each ``ntd_lane``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - weight images of the four slots, as the interface document gives
+
+Every SRAM sits behind a wrapper. The kit ships no model of ``fakeram7_64x256``, and its ``fakeram7_256x256`` model ORs a write into the old word, so the project has its own models of both. The SRAM Liberty is typical only, so its timing takes a 10% derate, and its power is estimated at 6 mW for a 256x256 macro and 3 mW for a 64x256 macro.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle of about 510 x 255 um. The four lanes stand in a row along the south edge, ``u_lane0`` to ``u_lane3`` from west to east, all in R0, with channels of 10 um between them against a limit of 12 um. A column of top logic about 25 um wide lies west of ``u_lane0`` and holds the request register, hash, dispatch and merge, with the register-port logic at its south end. North of the lanes, a strip of about 30 um carries the bank request, entry and weight-fill buses, and above it the eight banks stand in mirrored pairs, one pair above each lane, with their pin edges facing a channel of about 35 um that holds the pair's arbiters and read path. Requests and texels are on the west edge, the fill port on the north edge and the register port on the south edge.
+
+A lane is square, 110 to 115 um on a side, sized so that the final layout reaches 54% utilization. Utilization is the area of placed standard cells (taps, clock and repair buffers included, fill and decap excluded) over the core area not covered by macros and their halos. The two weight SRAMs (93.6 um together) are stacked along the east edge with their pins facing west, the multiply array lies against that pin edge, the fetch store and interpolator along the north edge under the bank pins, and the job and result logic at the west edge.
+
+Lanes route M1 to M6. One third of the M6 tracks over each lane, in horizontal bands, carry no lane wire or strap and appear free in the lane's abstract. The top uses them for the shared job bus and the result buses of the far lanes (about 400 wires over ``u_lane0``), with repeaters in the channels, and routes up to M7. M8 and M9 carry only power.
+
+Clocking
+--------
+
+``clk`` enters on the west edge and drives a trunk along the routing strip with a tap at each lane's clock pin and buffers for the bank channels. The SRAM clock pins hang on the register tree. The insertion delay at SS is at most 595 ps in all, of which at most 340 ps lies between the port and a lane's clock pin and at most 230 ps inside a lane. Registers inside a lane lie within 80 ps of each other, and the top's registers and SRAM clock pins within 100 ps of the lanes' registers. Registers on port paths lie within 40 ps of their own level's mean clock arrival at every corner.
+
+``cfg_clk`` (8 ns) drives only the register-port logic. In the ``shift`` mode both clocks run at 10 ns. Each clock has 30 ps of setup and 10 ps of hold uncertainty.
+
+Reset and test
+--------------
+
+Both resets are synchronized in the top, in assertion and in release, and every other register uses a synchronous reset or none, because the ASAP7 scan flip-flops have no asynchronous reset. The lanes get the top's synchronized core reset. Scan is mux-D with ``SDFH`` cells, swapped in after floorplan and stitched by location after global placement. Clock gates are ``ICG`` cells with their test enable on ``scan_en``. Each lane has four chains, the top's core domain two and its register-port domain one, and no chain crosses a clock domain or a level. In the ``shift`` mode ``scan_en`` is a free input, so that shift and capture are both timed. In the ``func`` mode it is held at 0.
+
+Power
+-----
+
+Static drop is linear in current, so the limit of 3% of the supply at 1.25 times the power-virus power is 2.4% at the virus power itself. The drops of the two levels add, so the lane is allowed 0.8% from its M6 pins and the top 1.6% from the bumps to the lane pins and its own cells. The lane grid uses M1 and M2 rails, M5 straps, and M6 straps outside the reserved bands, which are also its power pins. The top adds M7 straps that meet the lanes' M6 and an M8 and M9 mesh fed from bumps on a 50 um grid that alternate between VDD and VSS.

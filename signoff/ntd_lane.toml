@@ -1,0 +1,58 @@
+include = "signoff/ntd_lane.limits.toml"
+design = "designs/ntd_lane.json"
+
+[files]
+synth = "build/ntd_lane/results/1_synth.v"
+odb = "build/ntd_lane/results/6_final.odb"
+gds = "build/ntd_lane/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ntd_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ntd_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+# port budgets, derived in the specification under bank access and the lane ports
+[[timing.port]]
+name = ["bank_req", "bank_addr", "bank_tag"]
+modes = ["func"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = ["job_ready", "result_valid", "result_data", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["job_valid", "job_data", "result_ready", "bank_grant", "entry_valid", "entry_tag", "entry_data", "wfill_valid", "wfill_addr", "wfill_data", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplan and stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

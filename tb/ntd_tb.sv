@@ -1,0 +1,1056 @@
+module ntd_tb;
+  import ntd_scoreboard::*;
+
+  // ports of the block
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic req_valid = 1'b0;
+  logic [39:0] req_data = '0;
+  logic tex_ready = 1'b0;
+  logic fill_valid = 1'b0;
+  logic [11:0] fill_addr = '0;
+  logic [255:0] fill_data = '0;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [3:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic scan_en = 1'b0;
+  logic [18:0] scan_in = '0;
+  wire req_ready;
+  wire tex_valid;
+  wire [71:0] tex_data;
+  wire fill_ready;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  wire [18:0] scan_out;
+
+  ntd_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .tex_valid(tex_valid),
+    .tex_ready(tex_ready),
+    .tex_data(tex_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_addr(fill_addr),
+    .fill_data(fill_data),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_req(cfg_req),
+    .cfg_ack(cfg_ack),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.943;
+  realtime clk_high;
+  realtime clk_low;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+  end
+
+  // clocks
+  initial begin
+    #0;
+    clk_high = $floor(period_ns * 500.0) / 1000.0 * 1ns;
+    clk_low = period_ns * 1ns - clk_high;
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  // cfg_clk runs at 8 ns with no fixed phase to clk
+  initial begin
+    #(1.37ns);
+    forever begin
+      cfg_clk = 1'b1;
+      #(4ns);
+      cfg_clk = 1'b0;
+      #(4ns);
+    end
+  end
+
+  texel_scoreboard board = new();
+
+  // gaps, stalls and junk come from their own source, so that test contents do not follow the block's timing
+  random_source driver_random = new(64'd2);
+  longint cycle = 0;
+  longint cfg_cycle = 0;
+
+  function automatic void fail(string message);
+    board.fail(message);
+  endfunction
+
+  // core-side drivers
+  logic [39:0] request_queue [$];
+  logic [267:0] fill_queue [$];
+  int request_gap_percent = 0;
+  int fill_gap_percent = 0;
+  int tex_stall_percent = 0;
+  bit req_ready_sampled = 1'b0;
+  bit fill_ready_sampled = 1'b0;
+  bit tex_valid_sampled = 1'b0;
+  logic [71:0] tex_data_sampled = '0;
+  bit req_valid_driven = 1'b0;
+  bit fill_valid_driven = 1'b0;
+  bit tex_ready_driven = 1'b0;
+  logic [39:0] req_data_driven = '0;
+  logic [11:0] fill_addr_driven = '0;
+  logic [255:0] fill_data_driven = '0;
+  int progress_idle = 0;
+  int fill_idle = 0;
+  longint first_request_after_reset = -1;
+  longint first_fill_after_reset = -1;
+  longint first_req_ready = -1;
+  longint first_fill_ready = -1;
+  int tag_next = 0;
+
+  // core reset edges, counted in rising edges of clk
+  realtime clk_edge_time = 0;
+  realtime rst_fall_time = -1;
+  realtime rst_rise_time = -1;
+  bit rst_fall_new = 1'b1;
+  bit rst_rise_new = 1'b0;
+  longint core_fall1 = -1;
+  longint core_rise1 = -1;
+  bit core_in_reset = 1'b1;
+  bit reset_acted = 1'b0;
+  int core_resets = 0;
+
+  always @(negedge rst_n) begin
+    rst_fall_time = $realtime;
+    rst_fall_new = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_time = $realtime;
+    rst_rise_new = 1'b1;
+  end
+
+  // ready and valid outputs are 0 from the third edge after rst_n falls to the fourth after it rises
+  function automatic bit core_window();
+    if (core_fall1 < 0) return 1'b0;
+    if (core_in_reset) return cycle >= core_fall1 + 2;
+    return cycle <= core_rise1 + 2;
+  endfunction
+
+  task automatic core_step();
+    bit request_fire;
+    bit fill_fire;
+    bit texel_fire;
+    bit judged;
+    board.cycle = cycle;
+
+    // reset edges
+    if (rst_fall_new && clk_edge_time > rst_fall_time) begin
+      rst_fall_new = 1'b0;
+      core_fall1 = cycle;
+      core_in_reset = 1'b1;
+      reset_acted = 1'b0;
+    end
+    if (rst_rise_new && clk_edge_time > rst_rise_time) begin
+      rst_rise_new = 1'b0;
+      core_rise1 = cycle;
+      core_in_reset = 1'b0;
+    end
+    judged = core_fall1 >= 0 && cycle >= core_fall1 + 2;
+
+    // transfers at this edge
+    request_fire = req_valid_driven && req_ready_sampled;
+    fill_fire = fill_valid_driven && fill_ready_sampled;
+    texel_fire = tex_valid_sampled && tex_ready_driven;
+    if (judged && core_in_reset && !reset_acted) begin
+      // a transfer on the edge at which the ready outputs fall is discarded
+      reset_acted = 1'b1;
+      core_resets++;
+      board.core_reset(core_fall1);
+      cfg_core_reset_seen();
+      if (fill_fire && fill_addr_driven < 12'h800) board.table_uncertain[fill_addr_driven[10:0]] = 1'b1;
+      first_request_after_reset = -1;
+      first_fill_after_reset = -1;
+      first_req_ready = -1;
+      first_fill_ready = -1;
+    end else if (cycle >= 3 && !(judged && core_window())) begin
+      if (texel_fire) board.check_texel(tex_data_sampled);
+      if (request_fire) board.record_request(req_data_driven);
+      if (fill_fire) board.record_fill(fill_addr_driven, fill_data_driven);
+      if (request_fire && first_request_after_reset < 0) first_request_after_reset = cycle;
+      if (fill_fire && first_fill_after_reset < 0) first_fill_after_reset = cycle;
+    end
+
+    // outputs for the next edge
+    if (judged && core_window() && (req_ready || fill_ready || tex_valid))
+      fail($sformatf("req_ready %b, fill_ready %b, tex_valid %b inside the core reset window", req_ready, fill_ready,
+                     tex_valid));
+    if (judged && !core_in_reset && !core_window() && tex_valid_sampled && !texel_fire) begin
+      if (!tex_valid) fail("tex_valid fell before its transfer");
+      else if (tex_data != tex_data_sampled) fail("tex_data changed while tex_valid waited");
+    end
+    if (reset_acted && !core_window() && req_ready && first_req_ready < 0) first_req_ready = cycle;
+    if (reset_acted && !core_window() && fill_ready && first_fill_ready < 0) first_fill_ready = cycle;
+    req_ready_sampled = req_ready;
+    fill_ready_sampled = fill_ready;
+    tex_valid_sampled = tex_valid;
+    tex_data_sampled = tex_data;
+
+    // watchdogs
+    if (texel_fire || request_fire || core_in_reset
+        || (board.ring_count == 0 && request_queue.size() == 0 && !req_valid_driven))
+      progress_idle = 0;
+    else
+      progress_idle++;
+    if (progress_idle > 3000) begin
+      fail($sformatf("no request or texel moved for 3000 cycles, %0d texels outstanding", board.ring_count));
+      progress_idle = 0;
+    end
+    if (fill_fire || core_in_reset || !fill_valid_driven) fill_idle = 0;
+    else fill_idle++;
+    if (fill_idle > 3000) begin
+      fail($sformatf("fill word to %h held off for 3000 cycles", fill_addr_driven));
+      fill_idle = 0;
+    end
+
+    // request port, with no gaps across a reset so that a request waits for the first ready cycle
+    if (request_fire || !req_valid_driven) begin
+      req_valid_driven = 1'b0;
+      if (request_queue.size() > 0 && (request_gap_percent == 0 || core_in_reset || core_window()
+                                       || driver_random.below(100) >= request_gap_percent)) begin
+        req_data_driven = request_queue.pop_front();
+        req_valid_driven = 1'b1;
+      end
+    end
+
+    // fill port
+    if (fill_fire || !fill_valid_driven) begin
+      fill_valid_driven = 1'b0;
+      if (fill_queue.size() > 0 && (fill_gap_percent == 0 || core_in_reset || core_window()
+                                    || driver_random.below(100) >= fill_gap_percent)) begin
+        {fill_addr_driven, fill_data_driven} = fill_queue.pop_front();
+        fill_valid_driven = 1'b1;
+      end
+    end
+
+    // texel port
+    tex_ready_driven = tex_stall_percent == 0 || driver_random.below(100) >= tex_stall_percent;
+
+    // inputs carry junk while their valid is 0
+    req_valid = req_valid_driven;
+    req_data = req_valid_driven ? req_data_driven : {8'(driver_random.next()), driver_random.next()};
+    fill_valid = fill_valid_driven;
+    fill_addr = fill_valid_driven ? fill_addr_driven : 12'(driver_random.next());
+    fill_data = fill_valid_driven ? fill_data_driven : driver_random.word();
+    tex_ready = tex_ready_driven;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      cycle++;
+      clk_edge_time = $realtime;
+      #(period_ns * 0.1ns);
+      core_step();
+    end
+  end
+
+  // register port driver
+  localparam int CFG_IDLE = 0;
+  localparam int CFG_REQUEST = 1;
+  localparam int CFG_HOLD = 2;
+  localparam int CFG_RELEASE = 3;
+
+  logic [40:0] cfg_queue [$];
+  logic [31:0] cfg_result [$];
+  int cfg_state = CFG_IDLE;
+  int cfg_steps = 0;
+  int cfg_phase = 0;
+  bit cfg_hold = 1'b0;
+  bit cfg_holding_acked = 1'b0;
+  bit cfg_interrupted = 1'b0;
+  bit cfg_acked = 1'b0;
+  logic [31:0] cfg_rdata_held = '0;
+  bit cfg_phase_next = 1'b0;
+  longint cfg_reset_release = -1;
+  int cfg_accesses = 0;
+  int cfg_resets = 0;
+
+  realtime cfg_edge_time = 0;
+  realtime cfg_fall_time = -1;
+  realtime cfg_rise_time = -1;
+  bit cfg_fall_new = 1'b1;
+  bit cfg_rise_new = 1'b0;
+  longint cfg_fall1 = -1;
+  longint cfg_rise1 = -1;
+  bit cfg_in_reset = 1'b1;
+
+  always @(negedge cfg_rst_n) begin
+    cfg_fall_time = $realtime;
+    cfg_fall_new = 1'b1;
+  end
+
+  always @(posedge cfg_rst_n) begin
+    cfg_rise_time = $realtime;
+    cfg_rise_new = 1'b1;
+  end
+
+  // cfg_ack is 0 from the third edge after cfg_rst_n falls until the port has left its reset
+  function automatic bit cfg_window();
+    if (cfg_fall1 < 0) return 1'b0;
+    if (cfg_in_reset) return cfg_cycle >= cfg_fall1 + 2;
+    return cfg_cycle <= cfg_rise1 + 1;
+  endfunction
+
+  // an acknowledged write with cfg_req still high may be carried out again after a core reset
+  function automatic void cfg_core_reset_seen();
+    if (cfg_state == CFG_IDLE || !cfg_we) return;
+    if (cfg_acked) board.set_uncertain(int'(cfg_addr), cfg_wdata);
+  endfunction
+
+  function automatic void cfg_start_reset();
+    $display("register-port reset at cfg_clk cycle %0d in phase %0d: cfg_req %b, cfg_ack %b", cfg_cycle, cfg_phase,
+             cfg_req, cfg_ack);
+    cfg_rst_n = 1'b0;
+    cfg_reset_release = cfg_cycle + 8;
+    if (cfg_state == CFG_REQUEST && !cfg_acked && cfg_we) cfg_interrupted = 1'b1;
+  endfunction
+
+  task automatic cfg_step();
+    bit judged;
+    bit ack;
+    logic [31:0] data;
+    logic [2:0] phase;
+    logic [39:0] queued [$];
+    ack = cfg_ack;
+    data = cfg_rdata;
+
+    // reset edges
+    if (cfg_fall_new && cfg_edge_time > cfg_fall_time) begin
+      cfg_fall_new = 1'b0;
+      cfg_fall1 = cfg_cycle;
+      cfg_in_reset = 1'b1;
+      cfg_resets++;
+    end
+    if (cfg_rise_new && cfg_edge_time > cfg_rise_time) begin
+      cfg_rise_new = 1'b0;
+      cfg_rise1 = cfg_cycle;
+      cfg_in_reset = 1'b0;
+    end
+    judged = cfg_fall1 >= 0 && cfg_cycle >= cfg_fall1 + 2;
+
+    // port rules
+    if (judged && cfg_window() && ack) fail("cfg_ack high inside the register-port reset window");
+    if (judged && !ack && data != '0) fail($sformatf("cfg_rdata %h while cfg_ack is 0", data));
+    if (judged && ack && cfg_state != CFG_IDLE && cfg_we && data != '0) fail($sformatf("cfg_rdata %h after a write", data));
+    if (judged && ack && cfg_state != CFG_IDLE && !cfg_we && cfg_acked && data != cfg_rdata_held)
+      fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack is 1", cfg_rdata_held, data));
+
+    // reset release, after which an access may start in the same cycle
+    if (cfg_reset_release >= 0 && cfg_cycle >= cfg_reset_release) begin
+      cfg_rst_n = 1'b1;
+      cfg_reset_release = -1;
+    end
+
+    if (cfg_state != CFG_IDLE) begin
+      cfg_steps++;
+      if (cfg_steps > 400) begin
+        fail($sformatf("register access to %0d not finished after 400 cfg_clk cycles", cfg_addr));
+        cfg_steps = 0;
+      end
+    end
+
+    case (cfg_state)
+      CFG_IDLE: begin
+        if (cfg_queue.size() > 0 && cfg_rst_n && cfg_reset_release < 0) begin
+          {phase, cfg_hold, cfg_we, cfg_addr, cfg_wdata} = cfg_queue.pop_front();
+          cfg_phase = int'(phase);
+          cfg_req = 1'b1;
+          cfg_state = CFG_REQUEST;
+          cfg_steps = 0;
+          cfg_acked = 1'b0;
+          cfg_interrupted = 1'b0;
+          cfg_accesses++;
+          if (cfg_we) begin
+            queued = request_queue;
+            if (req_valid_driven) queued.push_back(req_data_driven);
+            if (board.register_hazard(int'(cfg_addr), cfg_wdata, queued))
+              fail($sformatf("bench: register %0d changed while texels that use it are in flight", cfg_addr));
+          end
+          if (cfg_phase == 1) cfg_start_reset();
+        end
+      end
+      CFG_REQUEST: begin
+        if (cfg_phase == 2 && cfg_steps == 1) cfg_start_reset();
+        if (ack && cfg_rst_n) begin
+          if (!cfg_acked) begin
+            cfg_acked = 1'b1;
+            cfg_rdata_held = data;
+            if (cfg_we) begin
+              if (cfg_interrupted) board.set_uncertain(int'(cfg_addr), cfg_wdata);
+              else board.set_register(int'(cfg_addr), cfg_wdata);
+            end else begin
+              board.check_read(int'(cfg_addr), data);
+            end
+            cfg_result.push_back(cfg_we ? 32'h0 : data);
+          end
+          if (cfg_phase == 3 && !cfg_holding_acked) begin
+            // cfg_req stays high through the reset, so the access must be acknowledged again
+            cfg_start_reset();
+            cfg_holding_acked = 1'b1;
+            cfg_acked = 1'b0;
+          end else if (cfg_hold) begin
+            cfg_state = CFG_HOLD;
+          end else begin
+            cfg_holding_acked = 1'b0;
+            cfg_req = 1'b0;
+            cfg_state = CFG_RELEASE;
+            cfg_phase_next = cfg_phase == 4;
+          end
+        end
+      end
+      CFG_HOLD: begin
+        if (!ack && cfg_rst_n) fail("cfg_ack fell while cfg_req was still high");
+        if (!cfg_hold) begin
+          cfg_req = 1'b0;
+          cfg_state = CFG_RELEASE;
+        end
+      end
+      CFG_RELEASE: begin
+        if (cfg_phase_next) begin
+          cfg_phase_next = 1'b0;
+          cfg_start_reset();
+        end
+        if (!ack) begin
+          cfg_state = CFG_IDLE;
+          if (cfg_phase == 5) cfg_start_reset();
+        end
+      end
+      default: cfg_state = CFG_IDLE;
+    endcase
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge cfg_clk);
+      cfg_cycle++;
+      cfg_edge_time = $realtime;
+      #(0.5ns);
+      cfg_step();
+    end
+  end
+
+  // background requests of materials 0 and 1 while traffic_on is set
+  bit traffic_on = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (traffic_on && request_queue.size() < 4) begin
+        request_queue.push_back({8'(tag_next), 1'b0, 1'(driver_random.next()), 15'(driver_random.next()),
+                                 15'(driver_random.next())});
+        tag_next++;
+      end
+    end
+  end
+
+  // test helpers
+  function automatic logic [39:0] make_request(logic [14:0] u, logic [14:0] v, logic [1:0] material);
+    tag_next++;
+    return {8'(tag_next - 1), material, v, u};
+  endfunction
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_fills();
+    while (fill_queue.size() > 0 || fill_valid_driven) @(posedge clk);
+  endtask
+
+  task automatic wait_requests();
+    while (request_queue.size() > 0 || req_valid_driven) @(posedge clk);
+  endtask
+
+  task automatic drain();
+    wait_fills();
+    wait_requests();
+    while (board.ring_count > 0) @(posedge clk);
+    clocks(8);
+  endtask
+
+  task automatic cfg_wait();
+    while (cfg_queue.size() > 0 || cfg_state != CFG_IDLE || cfg_reset_release >= 0) @(posedge cfg_clk);
+    @(posedge cfg_clk);
+  endtask
+
+  task automatic cfg_post(bit write, int address, logic [31:0] value, int phase, bit hold);
+    cfg_queue.push_back({3'(phase), hold, write, 4'(address), value});
+  endtask
+
+  task automatic cfg_write(int address, logic [31:0] value);
+    cfg_post(1'b1, address, value, 0, 1'b0);
+    cfg_wait();
+  endtask
+
+  task automatic cfg_read(int address, output logic [31:0] value);
+    cfg_result.delete();
+    cfg_post(1'b0, address, 32'h0, 0, 1'b0);
+    cfg_wait();
+    value = cfg_result.size() > 0 ? cfg_result[$] : 32'hDEAD_BEEF;
+  endtask
+
+  task automatic check_status(logic [31:0] expected, string when);
+    logic [31:0] value;
+    cfg_read(9, value);
+    if (value != expected) fail($sformatf("STATUS %h %s, expected %h", value, when, expected));
+  endtask
+
+  task automatic check_reset_registers(string when);
+    logic [31:0] value;
+    for (int address = 0; address < 16; address++) begin
+      cfg_read(address, value);
+      if (value != register_reset(address))
+        fail($sformatf("register %0d reads %h %s, reset value %h", address, value, when, register_reset(address)));
+    end
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge clk);
+    #(period_ns * 0.4ns);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.4ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    while (core_in_reset || core_window()) @(posedge clk);
+    clocks(2);
+  endtask
+
+  // the request and fill held across a reset must go in the first cycle in which their ready is 1
+  task automatic check_first_transfers(string when);
+    while (first_request_after_reset < 0 || first_fill_after_reset < 0) @(posedge clk);
+    $display("%s: ready outputs may rise at edge %0d, req_ready and fill_ready rose at edges %0d and %0d, transfers at edges %0d and %0d",
+             when, core_rise1 + 3, first_req_ready, first_fill_ready, first_request_after_reset, first_fill_after_reset);
+    if (first_request_after_reset != first_req_ready + 1)
+      fail($sformatf("%s: the waiting request went at edge %0d, its ready was first 1 before edge %0d", when,
+                     first_request_after_reset, first_req_ready + 1));
+    if (first_fill_after_reset != first_fill_ready + 1)
+      fail($sformatf("%s: the waiting fill word went at edge %0d, its ready was first 1 before edge %0d", when,
+                     first_fill_after_reset, first_fill_ready + 1));
+  endtask
+
+  task automatic wait_cfg_ready();
+    while (cfg_in_reset || cfg_window()) @(posedge cfg_clk);
+  endtask
+
+  task automatic load_words(int slot, int first, int last);
+    for (int index = first; index <= last; index++)
+      fill_queue.push_back({image_address(slot, index), board.image_buffer[index]});
+  endtask
+
+  task automatic load_image(int slot, int style);
+    board.build_image(style);
+    load_words(slot, 0, 31);
+  endtask
+
+  task automatic fill_table(int style);
+    for (int address = 0; address < TABLE_WORDS; address++)
+      fill_queue.push_back({12'(address), board.table_word(address, style)});
+  endtask
+
+  task automatic resend_uncertain();
+    for (int address = 0; address < TABLE_WORDS; address++)
+      if (board.table_uncertain[address]) fill_queue.push_back({12'(address), board.table_words[address]});
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (board.slot_uncertain[slot]) begin
+        board.current_image(slot);
+        load_words(slot, 0, 31);
+      end
+    end
+  endtask
+
+  task automatic random_fills(int count);
+    int address;
+    for (int n = 0; n < count; n++) begin
+      address = board.random.below(100) < 5 ? board.random.range('h880, 'hFFF) : board.random.below(TABLE_WORDS);
+      fill_queue.push_back({12'(address), board.random.word()});
+    end
+  endtask
+
+  task automatic random_registers();
+    logic [31:0] value;
+    for (int level = 0; level < LEVELS; level++) begin
+      if (board.random.below(2) == 0) begin
+        case (board.random.below(4))
+          0: value = board.random.next() & 32'h0000_00FF;
+          1: value = board.random.next() | 32'h0000_F000;
+          2: value = board.random.next();
+          default: value = register_reset(level) ^ (board.random.next() & 32'h0000_000F);
+        endcase
+        cfg_write(level, value);
+      end
+    end
+    if (board.random.below(2) == 0) cfg_write(8, board.random.next());
+  endtask
+
+  task automatic start_up(int style);
+    wait_core_ready();
+    wait_cfg_ready();
+    fill_table(style);
+    load_image(0, style == STYLE_VIRUS ? STYLE_VIRUS : STYLE_NORMAL);
+    load_image(1, style == STYLE_VIRUS ? STYLE_VIRUS : STYLE_NORMAL);
+    load_image(2, style == STYLE_VIRUS ? STYLE_VIRUS : STYLE_NORMAL);
+    load_image(3, style == STYLE_VIRUS ? STYLE_VIRUS : STYLE_WIDE);
+    wait_fills();
+  endtask
+
+  task automatic burst(int count, int gap, int stall);
+    request_gap_percent = gap;
+    tex_stall_percent = stall;
+    for (int n = 0; n < count; n++) begin
+      request_queue.push_back(board.random_request(8'(tag_next)));
+      tag_next++;
+    end
+  endtask
+
+  task automatic stream(int count, int material);
+    request_gap_percent = 0;
+    tex_stall_percent = 0;
+    for (int n = 0; n < count; n++)
+      request_queue.push_back(make_request(15'(board.random.next()), 15'(board.random.next()), 2'(material)));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int steady_first;
+    int steady_last;
+    longint latency_steady;
+    real interval;
+    start_up(STYLE_VIRUS);
+    board.measure = 1'b1;
+    request_gap_percent = 0;
+    tex_stall_percent = 0;
+    for (int n = 0; n < 1200; n++)
+      request_queue.push_back(make_request(15'(board.random.next()), 15'(board.random.next()), 2'(board.random.next())));
+    drain();
+    board.measure = 1'b0;
+    steady_first = 100;
+    steady_last = board.texel_cycles.size() - 60;
+    if (steady_last <= steady_first) begin
+      fail("too few texels for the steady-state window");
+      return;
+    end
+    interval = real'(board.texel_cycles[steady_last] - board.texel_cycles[steady_first])
+               / real'(steady_last - steady_first);
+    latency_steady = 0;
+    for (int n = steady_first; n <= steady_last; n++)
+      if (board.texel_latencies[n] > latency_steady) latency_steady = board.texel_latencies[n];
+    $display("latency: first texel %0d cycles, largest %0d in the steady window", board.texel_latencies[0],
+             latency_steady);
+    $display("FIGURE texel_interval_cycles %0.3f", interval);
+    $display("FIGURE texel_latency_cycles %0d", board.latency_max);
+    $display("FIGURE virus_start_ns %0.3f", board.texel_times[steady_first] / 1ns);
+    $display("FIGURE virus_end_ns %0.3f", board.texel_times[steady_last] / 1ns);
+    if (interval > 7.0) fail($sformatf("texel interval %0.3f cycles, target at most 7.0", interval));
+    if (board.latency_max > 74) fail($sformatf("texel latency %0d cycles, target at most 74", board.latency_max));
+  endtask
+
+  task automatic run_random();
+    int percent [4] = '{0, 10, 30, 60};
+    start_up(STYLE_NORMAL);
+    for (int round = 0; round < 8; round++) begin
+      drain();
+      if (round > 0) begin
+        random_registers();
+        random_fills(board.random.range(16, 64));
+        if (board.random.below(4) == 0)
+          load_image(board.random.below(4), board.random.below(2) == 0 ? STYLE_NORMAL : STYLE_WIDE);
+        wait_fills();
+      end
+      fill_gap_percent = percent[board.random.below(4)];
+      burst(board.random.range(60, 100), percent[board.random.below(4)], percent[board.random.below(4)]);
+    end
+    drain();
+  endtask
+
+  task automatic run_fill();
+    int slot;
+    int pick;
+    logic [31:0] point;
+    int checked_before;
+    longint load_start;
+    logic [31:0] status;
+    start_up(STYLE_NORMAL);
+
+    // table words in mid-traffic, mostly words that texels in flight read
+    fill_gap_percent = 0;
+    burst(200, 20, 20);
+    for (int n = 0; n < 80; n++) begin
+      clocks(board.random.range(2, 10));
+      if (board.ring_count > 0 && board.random.below(100) < 90) begin
+        // the same point requested right after the fill must read the new word
+        pick = (board.ring_head + board.random.below(board.ring_count)) % RING;
+        point = board.texel_request[pick][31:0];
+        fill_queue.push_back({1'b0, board.texel_corner[pick][board.random.below(32)][13:3], board.random.word()});
+        wait_fills();
+        request_queue.push_front({8'(tag_next), point});
+        tag_next++;
+      end else begin
+        random_fills(1);
+      end
+    end
+    drain();
+    $display("table fills in traffic: %0d texels compared, %0d read a word that changed in flight and were not compared",
+             board.texels_checked, board.texels_skipped);
+    if (board.texels_checked < 150) fail("too few texels compared around the table fills");
+
+    // whole images in mid-traffic
+    burst(250, 10, 10);
+    clocks(40);
+    load_image(1, STYLE_NORMAL);
+    clocks(150);
+    load_image(2, STYLE_WIDE);
+    load_image(1, STYLE_NORMAL);
+    drain();
+    $display("weight loads in traffic: %0d texels could have had either image", board.texels_either_image);
+
+    // a partial load, then a request that must wait for B3
+    slot = int'(board.slot_of(2'd2));
+    board.build_image(STYLE_NORMAL);
+    load_words(slot, 0, 9);
+    wait_fills();
+    clocks(10);
+    checked_before = board.texels_checked;
+    request_queue.push_back(make_request(15'h1234, 15'h4321, 2'd2));
+    wait_requests();
+    clocks(2);
+    cfg_read(9, status);
+    if (status != (STATUS_IDLE | (32'h1 << slot)))
+      fail($sformatf("STATUS %h during the partial load of slot %0d, expected %h", status, slot,
+                     STATUS_IDLE | (32'h1 << slot)));
+    for (int n = 0; n < 40; n++) begin
+      @(posedge clk);
+      if (board.ring_count == 0) fail("the texel of a closed slot left before B3");
+      if (req_ready_sampled) fail("req_ready is 1 while a request for a closed slot waits");
+    end
+    load_words(slot, 10, 31);
+    drain();
+    if (board.texels_checked != checked_before + 1) fail("the texel held for the partial load was not compared");
+
+    // an endless stream for the slot being loaded
+    slot = int'(board.slot_of(2'd3));
+    stream(500, 3);
+    clocks(300);
+    load_start = cycle;
+    load_image(slot, STYLE_NORMAL);
+    wait_fills();
+    $display("load of slot %0d under a steady stream of its requests took %0d cycles", slot, cycle - load_start);
+    if (cycle - load_start > 1000) fail("the load was held off for over 1000 cycles");
+    if (request_queue.size() == 0) fail("bench: the stream ended before the load");
+    drain();
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    start_up(STYLE_NORMAL);
+    for (int level = 0; level < LEVELS; level++) cfg_write(level, board.random.next());
+    cfg_write(8, 32'h1B);
+
+    // mid-traffic, with a request and a table word held across the reset
+    fill_gap_percent = 85;
+    burst(300, 10, 20);
+    random_fills(300);
+    while (board.requests_recorded < 120) @(posedge clk);
+    if (fill_queue.size() == 0 || request_queue.size() == 0) fail("bench: nothing waits to go across the core reset");
+    core_reset(16);
+    wait_core_ready();
+    check_first_transfers("core reset in traffic");
+    resend_uncertain();
+    drain();
+    check_reset_registers("after a core reset");
+    check_status(STATUS_IDLE, "after a core reset");
+
+    // a write waiting for cfg_ack when the core reset begins
+    cfg_post(1'b1, 3, 32'h0000_1357, 0, 1'b0);
+    while (!cfg_req) @(posedge cfg_clk);
+    core_reset(16);
+    cfg_wait();
+    cfg_read(3, value);
+    if (value != 32'h1357) fail($sformatf("SCALE3 %h after a write across a core reset, expected 1357", value));
+
+    // a write acknowledged with cfg_req held across the core reset
+    cfg_post(1'b1, 8, 32'h39, 0, 1'b1);
+    while (cfg_state != CFG_HOLD) @(posedge cfg_clk);
+    core_reset(16);
+    wait_core_ready();
+    repeat (4) @(posedge cfg_clk);
+    cfg_hold = 1'b0;
+    cfg_wait();
+    cfg_read(8, value);
+    $display("write held across a core reset: SLOT_SELECT reads %h (written 39, reset value e4)", value);
+
+    // a read held across the core reset, then a read waiting across one
+    cfg_write(5, 32'h0000_0A5A);
+    cfg_post(1'b0, 5, 32'h0, 0, 1'b1);
+    while (cfg_state != CFG_HOLD) @(posedge cfg_clk);
+    core_reset(16);
+    wait_core_ready();
+    repeat (4) @(posedge cfg_clk);
+    cfg_hold = 1'b0;
+    cfg_wait();
+    cfg_post(1'b0, 5, 32'h0, 0, 1'b0);
+    while (!cfg_req) @(posedge cfg_clk);
+    core_reset(16);
+    cfg_wait();
+
+    // traffic after all of it
+    resend_uncertain();
+    for (int level = 0; level < LEVELS; level++) cfg_write(level, board.random.next());
+    burst(100, 10, 10);
+    drain();
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] value;
+    logic [7:0] select;
+    start_up(STYLE_NORMAL);
+    for (int level = 0; level < LEVELS; level++) cfg_write(level, board.random.next());
+    cfg_write(8, 32'h93);
+
+    // materials 0 and 1 only, so a change of the upper slot-select bits touches no texel
+    request_gap_percent = 20;
+    tex_stall_percent = 20;
+    traffic_on = 1'b1;
+    for (int phase = 1; phase <= 5; phase++) begin
+      select = {4'(board.random.next()), board.slot_select[3:0]};
+      if (select[7:4] == board.slot_select[7:4]) select[7:4] = ~select[7:4];
+      cfg_post(1'b1, 8, 32'(select), phase, 1'b0);
+      cfg_post(1'b0, 8, 32'h0, 0, 1'b0);
+      cfg_post(1'b0, 2, 32'h0, 0, 1'b0);
+      cfg_wait();
+      if (phase >= 3 && board.slot_select != select)
+        fail($sformatf("SLOT_SELECT %h after a register-port reset in phase %0d, expected %h", board.slot_select, phase,
+                       select));
+      for (int address = 0; address < 9; address++) cfg_read(address, value);
+    end
+    traffic_on = 1'b0;
+    drain();
+  endtask
+
+  task automatic run_reset_both();
+    int base;
+    start_up(STYLE_NORMAL);
+    for (int order = 0; order < 2; order++) begin
+      for (int level = 0; level < LEVELS; level++) cfg_write(level, board.random.next());
+      cfg_write(8, board.random.next());
+      fill_gap_percent = 85;
+      burst(200, 15, 15);
+      random_fills(150);
+      base = board.requests_recorded;
+      while (board.requests_recorded < base + 100) @(posedge clk);
+
+      // both resets at once, the first released at its minimum length, then a read at once
+      @(posedge clk);
+      #(period_ns * 0.4ns);
+      rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      cfg_post(1'b0, 0, 32'h0, 0, 1'b0);
+      if (order == 0) begin
+        repeat (16) @(posedge clk);
+        #(period_ns * 0.4ns);
+        rst_n = 1'b1;
+        #(64ns - 16 * period_ns * 1ns);
+        cfg_rst_n = 1'b1;
+      end else begin
+        #(64ns);
+        cfg_rst_n = 1'b1;
+        repeat (16) @(posedge clk);
+        #(period_ns * 0.4ns);
+        rst_n = 1'b1;
+      end
+      if (fill_queue.size() == 0 || request_queue.size() == 0) fail("bench: nothing waits to go across the resets");
+      cfg_wait();
+      wait_core_ready();
+      check_first_transfers(order == 0 ? "both resets, core released first" : "both resets, register port released first");
+      resend_uncertain();
+      drain();
+      check_reset_registers(order == 0 ? "after both resets, core released first"
+                                       : "after both resets, register port released first");
+      check_status(STATUS_IDLE, "after both resets");
+      burst(100, 0, 0);
+      drain();
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] written [16];
+    int slot;
+    wait_core_ready();
+    wait_cfg_ready();
+    check_reset_registers("after power-up");
+
+    // every address written, then read back
+    for (int address = 0; address < 16; address++) begin
+      written[address] = board.random.next() | 32'hFFFF_0000;
+      cfg_write(address, written[address]);
+    end
+    for (int address = 0; address < 16; address++) begin
+      cfg_read(address, value);
+      if (address == 9) begin
+        if (value != STATUS_IDLE) fail($sformatf("STATUS %h after a write to it, expected 100", value));
+      end else if (value != (written[address] & register_mask(address))) begin
+        fail($sformatf("register %0d reads %h after writing %h", address, value, written[address]));
+      end
+    end
+    for (int address = 15; address >= 0; address--) begin
+      cfg_write(address, ~written[address]);
+      cfg_read(address, value);
+    end
+
+    // STATUS under a steady stream and during a partial load
+    start_up(STYLE_NORMAL);
+    for (int level = 0; level < LEVELS; level++) cfg_write(level, board.random.next() & 32'h0000_0FFF);
+    cfg_write(8, 32'hE4);
+    check_status(STATUS_IDLE, "with no texel in flight");
+    slot = int'(board.slot_of(2'd1));
+    stream(120, 1);
+    clocks(100);
+    check_status(32'h10 << slot, "under a steady stream of one slot");
+    drain();
+    board.build_image(STYLE_NORMAL);
+    load_words(2, 0, 3);
+    wait_fills();
+    clocks(8);
+    check_status(STATUS_IDLE | 32'h4, "with slot 2 partly loaded");
+    cfg_write(9, 32'h0);
+    check_status(STATUS_IDLE | 32'h4, "after a write to STATUS");
+    load_words(2, 31, 31);
+    wait_fills();
+    clocks(8);
+    check_status(STATUS_IDLE, "after B3 ended the partial load");
+
+    // scales and slot select between bursts, each taking effect at the next request
+    for (int round = 0; round < 6; round++) begin
+      drain();
+      for (int level = 0; level < LEVELS; level++) cfg_write(level, board.random.next());
+      cfg_write(8, board.random.next());
+      burst(40, board.random.below(2) * 20, board.random.below(2) * 20);
+    end
+    drain();
+    cfg_write(0, 32'h0000_FFFF);
+    burst(20, 0, 0);
+    drain();
+    cfg_write(8, 32'h0000_0000);
+    burst(20, 0, 0);
+    drain();
+  endtask
+
+  logic [31:0] vector_counts [2];
+  logic [267:0] vector_fill [2180];
+  logic [31:0] vector_registers [9];
+  logic [39:0] vector_requests [256];
+  logic [71:0] vector_texels [256];
+
+  task automatic run_vectors();
+    int disagree;
+    logic [71:0] texel;
+    $readmemh("tests/cases/vectors_counts.hex", vector_counts);
+    $readmemh("tests/cases/vectors_fill.hex", vector_fill);
+    $readmemh("tests/cases/vectors_registers.hex", vector_registers);
+    $readmemh("tests/cases/vectors_requests.hex", vector_requests);
+    $readmemh("tests/cases/vectors_texels.hex", vector_texels);
+    for (int n = 0; n < 256; n++) board.python_texel[n] = vector_texels[n];
+    if (vector_counts[0] != 2180 || vector_counts[1] != 256) begin
+      fail($sformatf("vector files hold %0d fill words and %0d requests, the bench expects 2180 and 256",
+                     vector_counts[0], vector_counts[1]));
+      return;
+    end
+    wait_core_ready();
+    wait_cfg_ready();
+    for (int n = 0; n < 2180; n++) fill_queue.push_back(vector_fill[n]);
+    for (int address = 0; address < 9; address++) cfg_write(address, vector_registers[address]);
+    wait_fills();
+
+    // the two models first, then the block against both
+    disagree = 0;
+    for (int n = 0; n < 256; n++) begin
+      texel = board.model_texel(vector_requests[n]);
+      if (texel != board.python_texel[n]) begin
+        disagree++;
+        if (disagree <= 4) fail($sformatf("request %0d: bench model %h, Python model %h", n, texel, board.python_texel[n]));
+      end
+    end
+    $display("model cross-check: %0d of 256 texels agree", 256 - disagree);
+    board.cross_check = 1'b1;
+    request_gap_percent = 0;
+    tex_stall_percent = 10;
+    for (int n = 0; n < 256; n++) request_queue.push_back(vector_requests[n]);
+    drain();
+    if (board.python_matched != 256) fail($sformatf("%0d of 256 texels match the Python model", board.python_matched));
+  endtask
+
+  initial begin
+    #(100us);
+    fail($sformatf("watchdog: run %s still going after 100 us", test_name));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    #0;
+    board.random = new(64'(seed) * 64'h1000_0001);
+    driver_random = new(64'(seed) * 64'h2000_0003);
+
+    // power-up with both resets, the core released first
+    #(20 * period_ns * 1ns);
+    @(posedge clk);
+    #(period_ns * 0.4ns);
+    rst_n = 1'b1;
+    #(80ns);
+    @(posedge cfg_clk);
+    #(0.5ns);
+    cfg_rst_n = 1'b1;
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "fill": run_fill();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_both": run_reset_both();
+      "registers": run_registers();
+      "vectors": run_vectors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    cfg_wait();
+    drain();
+
+    $display("run %s: %0d requests, %0d texels compared, %0d not compared, %0d fill words, %0d register accesses, %0d core and %0d register-port resets",
+             test_name, board.requests_recorded, board.texels_checked, board.texels_skipped, board.fills_recorded,
+             cfg_accesses, core_resets, cfg_resets);
+    $display("FIGURE cycles %0d", cycle);
+    if (board.errors == 0 && board.texels_checked == 0) fail("no texel was compared");
+    if (board.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", board.errors);
+    $finish;
+  end
+
+endmodule
