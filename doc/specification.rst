@@ -173,6 +173,10 @@ Bank access
 
 A lane's request register drives its bank request across up to 420 um of wire to the arbiter beside the bank's pins, which selects it and drives the SRAM address in the same cycle. The grant is registered and returns to the lane one cycle later, so the arbiter ignores a lane's request for a bank in the cycle after granting it. A lane can therefore take a bank at most every second cycle. The bank reads one 256-bit word, selects the 32-bit entry by its offset, registers it, and drives the entry bus to all four lanes through a second register in the routing strip. Each lane samples the entries whose lane field matches its own.
 
+The arbiter's state is a round-robin pointer and a one-cycle mask. The pointer names the lane served last and moves only when a lane is granted, so a fill cycle leaves it alone, and the search for the next lane starts just after it. The mask is the grant register itself, so the lane granted in one cycle is skipped in the next, whether or not a fill takes that cycle. When a fill meets a masked lane, the fill wins, no lane is granted and the mask lapses in the next cycle. A lane acts on ``bank_grant`` in the cycle it arrives and presents its next request from the cycle after. It takes its next texel only when every entry of the current one has arrived, because ``entry_tag`` carries the beat and not the texel. A fill write takes its bank's cycle however many lanes wait, so a long run of table words to one bank stalls every lane that needs that bank until the run ends.
+
+The protocol was model-checked before the RTL with two Murphi models, run by ``make model``. One models the messages between two lanes, two banks and the fill writer, with two texels a lane and up to two fills, and checks that each corner is granted and returned exactly once, that each entry is the word as it stood at the grant and agrees with the fill order, that texels leave in request order, and that every texel finishes (2.7 million states). The other models one bank against three lanes cycle by cycle, with the request registers, the pointer, the mask, the grant register and both entry registers, and checks the fill priority, the mask, the three-cycle return in order and a wait of at most three cycles without a fill (38,784 states; 960,512 at four lanes). Neither found an error. The message model merges request, hash and dispatch into one step, leaves out job beats, gives each bank one word and keeps the texel port ready, which the two-entry result queue of each lane makes safe for two texels a lane but which is argued rather than checked for more.
+
 .. list-table:: Bank timing budgets at SS
    :header-rows: 1
 

@@ -67,6 +67,7 @@ var
   fill_bank: bank_t;
   fills: 0..FILLS;
   sent: array [bank_t] of version_t;
+  requests: count_t;
   dispatched: count_t;
   delivered: count_t;
 
@@ -148,7 +149,7 @@ procedure merge();
 var
   l: lane_t;
 begin
-  while delivered < TEXELS & lane[delivered % LANES].queued > 0 do
+  while delivered < requests & lane[delivered % LANES].queued > 0 do
     l := delivered % LANES;
     if lane[l].queue[0] != delivered then
       error "texel out of order";
@@ -164,7 +165,7 @@ begin
   end;
 end;
 
-procedure start_job();
+procedure start_job(texels: count_t);
 begin
   for l: lane_t do
     idle_lane(l);
@@ -188,15 +189,18 @@ begin
   fill_valid := false;
   undefine fill_bank;
   fills := 0;
+  requests := texels;
   dispatched := 0;
   delivered := 0;
 end;
 
-startstate "reset"
-begin
-  start_job();
-  for b: bank_t do
-    bank[b].last := LANES - 1;
+ruleset texels: 1..TEXELS do
+  startstate "reset"
+  begin
+    start_job(texels);
+    for b: bank_t do
+      bank[b].last := LANES - 1;
+    end;
   end;
 end;
 
@@ -215,7 +219,7 @@ end;
 
 -- request port and dispatch
 rule "dispatch"
-  dispatched < TEXELS & !lane[dispatched % LANES].busy
+  dispatched < requests & !lane[dispatched % LANES].busy
 ==>
 var
   l: lane_t;
@@ -356,17 +360,19 @@ ruleset b: bank_t do
 end;
 
 -- next job, pointers kept
-rule "restart"
-  delivered = TEXELS & !fill_valid
-==>
-begin
-  for b: bank_t do
-    assert !bank[b].grant.valid "grant left after the last texel";
-    for l: lane_t do
-      assert bank[b].channel[l].count = 0 "message left after the last texel";
+ruleset texels: 1..TEXELS do
+  rule "restart"
+    delivered = requests & !fill_valid
+  ==>
+  begin
+    for b: bank_t do
+      assert !bank[b].grant.valid "grant left after the last texel";
+      for l: lane_t do
+        assert bank[b].channel[l].count = 0 "message left after the last texel";
+      end;
     end;
+    start_job(texels);
   end;
-  start_job();
 end;
 
 invariant "request held until granted"
@@ -392,4 +398,4 @@ invariant "requests in beat order"
   endforall;
 
 liveness "every texel leaves"
-  delivered = TEXELS;
+  delivered = requests;
