@@ -146,25 +146,34 @@ Layer 1 reads level ``L`` in period cycles ``2 L`` and ``2 L + 1``. Each level o
 
 Four lanes sustain one texel every 7 cycles. The banks then deliver 32 entries per 7 cycles, which is 57% of their read slots, and each lane reads one 256-bit weight word every cycle.
 
-.. list-table:: Request-to-texel budget at full rate without conflicts
+The top admits texels at least 7 cycles apart. Without that spacing a burst of demands after start-up locks the four lane periods together at uneven offsets, and one lane's requests then wait in the request register for up to 14 cycles.
+
+.. list-table:: Request-to-texel latency at full rate without conflicts
    :header-rows: 1
 
    * - Step
-     - Cycles
-   * - request register and admission
-     - 1
-   * - hash unit
-     - 3
-   * - dispatch to the lane
-     - 2
-   * - fetch and interpolation of level 0
+     - Plan (cycles)
+     - As built (cycles)
+   * - request register, admission, hash and dispatch to the first beat at the lane
+     - 6
      - 5
+   * - first beat to layer 1 start (fetch and interpolation of level 0)
+     - 5
+     - 8
    * - layer 1 start to the last threshold of layer 3
      - 52
-   * - result queue and merge
+     - 53
+   * - result queue, merge and texel register
      - 3
+     - 3
+   * - wait for the period and for the lane's demand
+     - 0
+     - up to 3
    * - total, against a limit of 74
      - 66
+     - 72 at most in the workload run
+
+A lane raises ``job_ready`` at period cycle 13 once its fetch store is free and the network has taken its previous texel, or at once when it has no texel in layers 1 and 2. The demand then meets the top's five cycles to the first beat with one cycle to spare. Each level of the feature register is written in two halves on consecutive cycles, and its full flag is set with the first half. Each layer reads ``B3`` with its second-last weight word and its own bias word with its last. The result queue is checked at the first word of layer 3, which stalls while both entries are full.
 
 Only 32 columns match the 256-bit weight word and the 16, 16 and 8 neurons of the layers. ``COLUMNS`` is a parameter of the lane, but widths of 24 or 40 would need densely packed weights, a realignment register and a new schedule, and are not built.
 
