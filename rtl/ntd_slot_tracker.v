@@ -38,11 +38,18 @@ module ntd_slot_tracker (
 
   wire [1:0] sent_slot = order[{read_pointer[4:0], 1'b0} +: 2];
 
-  always @(posedge clk) begin
-    if (admitted) begin
-      order[{write_pointer[4:0], 1'b0} +: 2] <= admitted_slot;
+  // each entry has a register of its own, because Yosys through read_slang
+  // lost the upper entries of a variable part-select on the left side
+  genvar entry;
+  generate
+    for (entry = 0; entry < 32; entry = entry + 1) begin : g_order
+      always @(posedge clk) begin
+        if (admitted && write_pointer[4:0] == entry) begin
+          order[2 * entry +: 2] <= admitted_slot;
+        end
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!logic_reset_n) begin
@@ -80,13 +87,17 @@ module ntd_slot_tracker (
   endgenerate
 
   // a slot is closed from the write of any word of its image until its B3
-  always @(posedge clk) begin
-    if (!logic_reset_n) begin
-      closed <= 4'd0;
-    end else if (weight_write) begin
-      closed[weight_slot] <= ~weight_last;
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_closed
+      always @(posedge clk) begin
+        if (!logic_reset_n) begin
+          closed[index] <= 1'b0;
+        end else if (weight_write && weight_slot == index) begin
+          closed[index] <= ~weight_last;
+        end
+      end
     end
-  end
+  endgenerate
 
   assign slot_held = closed | weight_waiting;
   wire [3:0] busy;

@@ -18,6 +18,10 @@ sdc = ["constraints/ntd_lane_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.v"]
+
 # port budgets, derived in the specification under bank access and the lane ports
 [[timing.port]]
 name = ["bank_req", "bank_addr", "bank_tag"]
