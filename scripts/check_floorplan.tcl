@@ -1,9 +1,10 @@
-# usage: openroad -exit -no_init scripts/check_floorplan.tcl DATABASE TARGETS
+# usage: FLOORPLAN_DB=X.odb FLOORPLAN_TARGETS=targets.tcl openroad -exit -no_init scripts/check_floorplan.tcl
 # prints one line per rule and exits 1 when any rule fails or cannot be judged
 
-lassign $argv database targets_file
+set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : ""}]
+set targets_file [expr {[info exists ::env(FLOORPLAN_TARGETS)] ? $::env(FLOORPLAN_TARGETS) : ""}]
 if {$database eq "" || $targets_file eq ""} {
-    puts "FLOORPLAN FAIL usage: check_floorplan.tcl DATABASE TARGETS"
+    puts "FLOORPLAN FAIL set FLOORPLAN_DB and FLOORPLAN_TARGETS"
     exit 1
 }
 foreach file [list $database $targets_file] {
@@ -66,7 +67,7 @@ foreach inst $macros {
     rule macros/$name/east_edge [expr {$gap >= 0 && $gap <= $target(macro_edge_gap)}] [format "%.2f um from the core's east edge" $gap]
     lappend stack_x [$box xMin]
     set halo_x $target(macro_halo)
-    set macro_area [expr {$macro_area + ([um [$box dx]] + $halo_x) * ([um [$box dy]] + 2 * $halo_x)}]
+    set macro_area [expr {$macro_area + ([um [$box getDX]] + $halo_x) * ([um [$box getDY]] + 2 * $halo_x)}]
 }
 rule macros/stacked [expr {[llength [lsort -unique $stack_x]] == 1}] "west edges at [lmap x [lsort -unique $stack_x] {um $x}] um"
 
@@ -201,17 +202,49 @@ foreach net [$block getNets] {
 }
 rule bands/straps [expr {$straps == 0}] "$straps supply shapes on $target(band_layer) inside a band"
 
-# scan flip-flops
+# scan flip-flops, with SE reached from the scan enable port through buffers only
+proc from_port {net port} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
 set plain 0
 set scan 0
 set loose 0
+set checked {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isSequential]} continue
     if {[string match $target(scan_cell) $master]} {
         incr scan
         set enable [$inst findITerm SE]
-        if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [[$enable getNet] getName] ne $target(scan_enable)} {
+        if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+            incr loose
+            continue
+        }
+        set net [$enable getNet]
+        if {![dict exists $checked [$net getName]]} {
+            dict set checked [$net getName] [from_port $net $target(scan_enable)]
+        }
+        if {![dict get $checked [$net getName]]} {
             incr loose
         }
     } elseif {![string match "ICG*" $master] && [lsearch -glob $target(scan_exempt) $master] < 0} {
@@ -219,7 +252,7 @@ foreach inst [$block getInsts] {
     }
 }
 rule scan/flops [expr {$plain == 0 && $scan > 0}] "$scan scan flip-flops, $plain plain ones"
-rule scan/enable [expr {$loose == 0}] "$loose scan flip-flops with SE not on $target(scan_enable)"
+rule scan/enable [expr {$loose == 0}] "$loose scan flip-flops whose SE is not driven from $target(scan_enable) through buffers"
 
 if {$failures} {
     puts "FLOORPLAN FAIL $failures rules"
