@@ -2,9 +2,9 @@ include = "signoff/ntd_lane.limits.toml"
 design = "designs/ntd_lane.json"
 
 [files]
-synth = "build/ntd_lane/results/1_synth.v"
-odb = "build/ntd_lane/results/6_final.odb"
-gds = "build/ntd_lane/results/6_final.gds"
+synth = "build/ntd_lane/base/1_2_yosys.v"
+odb = "build/ntd_lane/base/6_final.odb"
+gds = "build/ntd_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

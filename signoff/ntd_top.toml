@@ -2,7 +2,7 @@ include = "signoff/ntd_top.limits.toml"
 design = "designs/ntd_top.json"
 
 [files]
-synth = "build/ntd_top/results/1_synth.v"
+synth = "build/ntd_top/results/1_2_yosys.v"
 odb = "build/ntd_top/results/6_final.odb"
 gds = "build/ntd_top/results/6_final.gds"
 

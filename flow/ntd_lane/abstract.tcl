@@ -1,0 +1,34 @@
+set corner $::env(ABSTRACT_CORNER)
+set results $::env(RESULTS_DIR)
+set name $::env(DESIGN_NAME)
+
+# one corner a session
+# With several corners loaded, the fast view gets the slow clock-to-output and hides
+# hold misses at the top.
+read_db $results/3_place.odb
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+
+# constraints without driving cells
+# write_timing_model counts a port's driving cell into every arc (25 ps from the clock
+# port), which the top would then count a second time.
+set source [open $results/3_place.sdc]
+set sdc $::env(OBJECTS_DIR)/${name}_abstract.sdc
+set stream [open $sdc w]
+foreach line [split [read $source] "\n"] {
+  if {[string match "set_driving_cell *" $line]} continue
+  puts $stream $line
+}
+close $source
+close $stream
+read_sdc $sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# timing view
+# These arcs are estimates from the placed lane with ideal clocks and placement
+# parasitics. Views for sign-off must come from the routed lane.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model $results/${name}_${corner}.lib

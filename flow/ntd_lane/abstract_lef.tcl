@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] bands.tcl]
+
+set name $::env(DESIGN_NAME)
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# M1 to M5 are obstructed inside a 0.3 um ring that keeps the edge pins free. On M6 the
+# obstruction stops at the reserved bands, where the top routes, and at the supply pins,
+# where the top's M7 straps land.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set side [expr {double([[$block getDieArea] dx]) / $micron}]
+set ring 0.3
+set low_edge $ring
+set high_edge [expr {$side - $ring}]
+set m6 [[ord::get_db_tech] findLayer M6]
+
+set free {}
+foreach band $lane_bands {
+  lappend free $band
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m6} continue
+      lappend free [list [expr {double([$box yMin]) / $micron}] [expr {double([$box yMax]) / $micron}]]
+    }
+  }
+}
+
+set m6_rects {}
+set south $low_edge
+foreach span [lsort -real -index 0 $free] {
+  lassign $span low high
+  if {$low > $south} {
+    lappend m6_rects [list $south [expr {min($low, $high_edge)}]]
+  }
+  set south [expr {max($south, $high)}]
+}
+if {$south < $high_edge} {
+  lappend m6_rects [list $south $high_edge]
+}
+
+set obstructions "  OBS\n"
+foreach layer {M1 M2 M3 M4 M5} {
+  append obstructions "    LAYER $layer ;\n"
+  append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" $low_edge $low_edge $high_edge $high_edge]
+}
+append obstructions "    LAYER M6 ;\n"
+foreach span $m6_rects {
+  lassign $span low high
+  append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" $low_edge $low $high_edge $high]
+}
+append obstructions "  END\n"
+
+set raw $::env(OBJECTS_DIR)/${name}_raw.lef
+write_abstract_lef $raw
+set stream [open $raw]
+set text [read $stream]
+close $stream
+set start [string first "\n  OBS\n" $text]
+set end [string first "\nEND $name\n" $text]
+if {$start < 0 || $end < 0} {
+  utl::error FLW 741 "no obstruction section in $raw"
+}
+set stream [open $::env(RESULTS_DIR)/$name.lef w]
+puts -nonewline $stream "[string range $text 0 $start]$obstructions[string range $text [expr {$end + 1}] end]"
+close $stream
+utl::info FLW 742 "[llength $m6_rects] M6 obstructions beside [llength $lane_bands] bands"

@@ -1,0 +1,63 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+LANE_FLOW := $(PROJECT_ROOT)/flow/ntd_lane
+
+# design
+export DESIGN_NAME = ntd_lane
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/ntd_lane*.v)) \
+  $(PROJECT_ROOT)/rtl/ntd_weight_memory.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ntd_lane_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# corners and threshold voltages
+# LVT comes first, so flops and clock buffers are LVT. Synthesis maps to LVT and RVT
+# only, and SLVT is left to timing repair, which keeps its share of the cells small.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
+# The platform's default corner is the fast one, so synthesis is pointed at the slow one.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+# Side from the first synthesis: 6,947 um2 of cells, 7,325 um2 with the 5,189 flops
+# swapped for scan flops, and 8,644 um2 with 18% for the clock tree, repair and hold
+# buffers. At 54% that needs 16,007 um2 of free core. The SRAM stack and its halos take
+# 3,393 um2, so the core is 19,400 um2 (139.28 um a side), and the lane 141.44 um with
+# its margins, rounded up to whole row pairs.
+LANE_SIDE = 141.48
+LANE_MARGIN = 1.08
+export DIE_AREA = 0 0 $(LANE_SIDE) $(LANE_SIDE)
+export CORE_AREA = $(LANE_MARGIN) $(LANE_MARGIN) \
+  $(shell awk 'BEGIN { print $(LANE_SIDE) - $(LANE_MARGIN) }') \
+  $(shell awk 'BEGIN { print $(LANE_SIDE) - $(LANE_MARGIN) }')
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LANE_FLOW)/pdn_check.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(LANE_FLOW)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_place.tcl

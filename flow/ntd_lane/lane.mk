@@ -1,0 +1,44 @@
+LANE_VARIANT ?= base
+LANE_CONFIG ?= flow/ntd_lane/config.mk
+LANE_CPUS ?= 7-14
+LANE_THREADS ?= $(if $(NUM_CORES),$(NUM_CORES),8)
+LANE_CI_VARIANT ?= ci
+LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+LANE_WORK ?= $(CURDIR)/build/ntd_lane
+lane_dir = $(LANE_WORK)/$(LANE_VARIANT)
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add DFFHQx4,
+# which has no scan twin.
+lane_orfs = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) NUM_CORES=$(LANE_THREADS) \
+  RESULTS_DIR=$(lane_dir) LOG_DIR=$(lane_dir)/logs REPORTS_DIR=$(lane_dir)/reports \
+  OBJECTS_DIR=$(lane_dir)/objects DONT_USE_CELLS='$(LANE_DONT_USE)'
+
+.PHONY: lane-synth lane-floorplan lane-place lane-report lane-abstract lane-ci lane-clean
+
+lane-synth:
+	$(lane_orfs) synth
+
+lane-floorplan:
+	$(lane_orfs) floorplan
+
+lane-place:
+	$(lane_orfs) place
+
+lane-report:
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/report.tcl RUN_LOG_NAME_STEM=3_lane_report
+
+# abstract and timing views from the placed lane, one openroad session a corner
+lane-abstract:
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract.tcl ABSTRACT_CORNER=slow \
+	  RUN_LOG_NAME_STEM=3_lane_abstract_slow
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract.tcl ABSTRACT_CORNER=fast \
+	  RUN_LOG_NAME_STEM=3_lane_abstract_fast
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract_lef.tcl RUN_LOG_NAME_STEM=3_lane_abstract_lef
+
+lane-ci:
+	$(MAKE) --no-print-directory lane-place LANE_VARIANT=$(LANE_CI_VARIANT)
+	tclsh flow/ntd_lane/ci_check.tcl $(LANE_WORK)/$(LANE_CI_VARIANT)
+
+lane-clean:
+	rm -rf $(lane_dir)

@@ -1,0 +1,69 @@
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+
+export DESIGN_NAME = ntd_top
+export PLATFORM = asap7
+
+# lane abstract and memories
+LANE_VIEWS ?= $(PROJECT_DIR)/build/ntd_lane/base
+export LANE_LEF = $(LANE_VIEWS)/ntd_lane.lef
+export LANE_SLOW_LIB = $(LANE_VIEWS)/ntd_lane_slow.lib
+export LANE_FAST_LIB = $(LANE_VIEWS)/ntd_lane_fast.lib
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export ADDITIONAL_LEFS = $(LANE_LEF) $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(SRAM_LIB)
+
+# corners and threshold voltages
+# As in the lane, flops and clock buffers are LVT and SLVT is left to repair.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(SRAM_LIB)
+
+# synthesis
+# The lanes come from their Liberty view, so their RTL stays out.
+LANE_VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/ntd_lane*.v) $(PROJECT_DIR)/rtl/ntd_weight_memory.v
+TOP_VERILOG_FILES ?= $(sort $(filter-out $(LANE_VERILOG_FILES),$(wildcard $(PROJECT_DIR)/rtl/*.v)))
+export VERILOG_FILES = $(TOP_VERILOG_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/ntd_top_func.sdc
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/common/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export WEST_COLUMN_WIDTH = 25
+export LANE_CHANNEL_WIDTH = 10
+export BUS_STRIP_HEIGHT = 30
+export BANK_CHANNEL_WIDTH = 35
+export CORE_MARGIN_X = 1.296
+export CORE_MARGIN_Y = 1.35
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+# Over the lanes only the M6 bands and M7 are free, and routability mode
+# spent over 15 minutes there without lowering the overflow, so congestion
+# is judged by global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

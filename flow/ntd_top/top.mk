@@ -1,0 +1,40 @@
+FLOW_HOME ?= /opt/orfs/flow
+TOP_THREADS ?= 4
+TOP_CPUS ?=
+LANE_VIEWS ?= build/ntd_lane/base
+TOP_WORK = $(CURDIR)/build/ntd_top
+TOP_RESULTS = $(TOP_WORK)/results
+
+# the platform sets DONT_USE_CELLS after the design's configuration, so the
+# list is given here; DFFHQx4 has no scan twin for the swap after floorplan
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/ntd_top/config.mk NUM_CORES=$(TOP_THREADS) \
+  RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_WORK)/logs REPORTS_DIR=$(TOP_WORK)/reports OBJECTS_DIR=$(TOP_WORK)/objects \
+  LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
+
+.PHONY: top-lane-views top-synth top-floorplan top-place top-report top-bumps top-clean
+top-lane-views:
+	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
+	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
+
+top-synth: top-lane-views
+	$(top_flow) synth
+
+top-floorplan: top-lane-views
+	$(top_flow) floorplan
+
+top-place: top-lane-views
+	$(top_flow) place
+
+top-report:
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/ntd_top/report.tcl RUN_LOG_NAME_STEM=3_top_report
+
+# feed points of the bumps for signoff's [power] table
+top-bumps: top-floorplan
+	TOP_RESULTS=$(TOP_RESULTS) TOP_WORK=$(TOP_WORK) openroad -no_init -exit -threads 1 flow/ntd_top/sources.tcl </dev/null
+
+top-clean:
+	rm -rf $(TOP_WORK)
