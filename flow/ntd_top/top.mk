@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-report top-bumps top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-report top-bumps pictures top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -35,6 +35,21 @@ top-report:
 # feed points of the bumps for signoff's [power] table
 top-bumps: top-floorplan
 	TOP_RESULTS=$(TOP_RESULTS) TOP_WORK=$(TOP_WORK) openroad -no_init -exit -threads 1 flow/ntd_top/sources.tcl </dev/null
+
+# placed views of both levels for the README
+picture_gui = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$${XDG_RUNTIME_DIR:-/tmp/runtime-$$USER} \
+  $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) openroad -gui -no_init -threads $(TOP_THREADS)
+PICTURE_WIDTH ?= 800
+
+pictures:
+	@mkdir -p $(TOP_WORK)/pictures doc/images
+	PICTURE_DB=$(abspath $(LANE_VIEWS))/3_place.odb PICTURE_FILE=$(TOP_WORK)/pictures/ntd_lane_placed.png \
+	  $(picture_gui) flow/common/layout_picture.tcl </dev/null
+	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=$(TOP_WORK)/pictures/ntd_top_placed.png \
+	  $(picture_gui) flow/common/layout_picture.tcl </dev/null
+	for level in ntd_lane ntd_top; do \
+	  klayout -zz -rd source=$(TOP_WORK)/pictures/$${level}_placed.png -rd target=doc/images/$${level}_placed.png \
+	    -rd width=$(PICTURE_WIDTH) -r flow/common/layout_picture.py || exit 1; done
 
 top-clean:
 	rm -rf $(TOP_WORK)

@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - lane-trial
+     - ``ntd_lane``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,020
+     - :doc:`lane-trial-synthesis`
+   * - lane-ci
+     - ``ntd_lane``
+     - detailed placement
+     - -1.07
+     - -2.08
+     - -1.85
+     - 
+     - 
+     - 7,511
+     - :doc:`lane-placement`
+   * - top-placeholder
+     - ``ntd_top``
+     - detailed placement, placeholder lane
+     - +32.7
+     - 0
+     - -20.3
+     - 
+     - 
+     - 2,577
+     - :doc:`top-placement`
+   * - top-ci-lane
+     - ``ntd_top``
+     - detailed placement, placed lane views
+     - -1.70
+     - -1.70
+     - -12.3
+     - 
+     - 
+     - 
+     - :doc:`top-placement`
+   * - bench-latency
+     - RTL
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench-latency`
+   * - mutants-tracker
+     - RTL
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`mutants-slot-tracker`
