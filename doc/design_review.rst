@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
+The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Case T1 was found at the first synthesis. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,9 @@ The plan was reviewed twice before design work, against the requirements, by rea
      - high
      - Reset assertion is synchronized too. Each ready and acknowledge output is a register in its port's clock that falls on the first edge after the synchronized reset, and the logic behind it is reset one edge later. The minimum reset lengths include this delay.
      - bench runs ``test=reset_core`` and ``test=reset_cfg``; the port budgets in sign-off timing
+   * - T1
+     - The first synthesis gave 57,150 lane cells against the estimate of 27,000, so a 115 um lane would stand at about 75% utilization against the target of 54%.
+     - high
+     - ``COLUMNS`` stays at 32 (at 24 the lane would still hold about 48,000 cells and need the rework of R4). The lane grows to 141.48 um and the die to 623.70 x 311.85 um, still 2:1. This change of floorplan has not yet had a review of its own.
+     - the lane trial-synthesis record; the floorplan check in CI
+

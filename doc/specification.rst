@@ -220,11 +220,11 @@ Every SRAM sits behind a wrapper. The kit ships no model of ``fakeram7_64x256``,
 Floorplan
 ---------
 
-The die is a 2:1 rectangle of about 510 x 255 um. The four lanes stand in a row along the south edge, ``u_lane0`` to ``u_lane3`` from west to east, all in R0, with channels of 10 um between them against a limit of 12 um. A column of top logic about 25 um wide lies west of ``u_lane0`` and holds the request register, hash, dispatch and merge, with the register-port logic at its south end. North of the lanes, a strip of about 30 um carries the bank request, entry and weight-fill buses, and above it the eight banks stand in mirrored pairs, one pair above each lane, with their pin edges facing a channel of about 35 um that holds the pair's arbiters and read path. Requests and texels are on the west edge, the fill port on the north edge and the register port on the south edge.
+The die is a 2:1 rectangle of 623.70 x 311.85 um. The four lanes stand in a row along the south edge, ``u_lane0`` to ``u_lane3`` from west to east, all in R0, with channels of 10 um between them against a limit of 12 um. A column of top logic about 25 um wide lies west of ``u_lane0`` and holds the request register, hash, dispatch and merge, with the register-port logic at its south end. North of the lanes, a strip of about 30 um carries the bank request, entry and weight-fill buses, and above it the eight banks stand in mirrored pairs, one pair above each lane, with their pin edges facing a channel of about 35 um that holds the pair's arbiters and read path. Requests and texels are on the west edge, the fill port on the north edge and the register port on the south edge.
 
-A lane is square, 110 to 115 um on a side, sized so that the final layout reaches 54% utilization. Utilization is the area of placed standard cells (taps, clock and repair buffers included, fill and decap excluded) over the core area not covered by macros and their halos. The two weight SRAMs (93.6 um together) are stacked along the east edge with their pins facing west, the multiply array lies against that pin edge, the fetch store and interpolator along the north edge under the bank pins, and the job and result logic at the west edge.
+A lane is square, 141.48 um on a side, sized from its first synthesis so that the final layout reaches 54% utilization. The plan's 110 to 115 um assumed 27,000 cells a lane, and the first synthesis gave 57,150. The side follows from 6,947 um2 of cells, 7,325 um2 once the flip-flops are scan flip-flops, and 8,644 um2 with 18% more for the clock tree, repair and hold buffers. At 54% that needs 16,007 um2 of free core, and with the SRAM stack and its halos (3,393 um2) the core is 19,400 um2. Utilization is the area of placed standard cells (taps, clock and repair buffers included, fill and decap excluded) over the core area not covered by macros and their halos. The two weight SRAMs (93.6 um together) are stacked along the east edge with their pins facing west, the multiply array lies against that pin edge, the fetch store and interpolator along the north edge under the bank pins, and the job and result logic at the west edge.
 
-Lanes route M1 to M6. One third of the M6 tracks over each lane, in horizontal bands, carry no lane wire or strap and appear free in the lane's abstract. The top uses them for the shared job bus and the result buses of the far lanes (about 400 wires over ``u_lane0``), with repeaters in the channels, and routes up to M7. M8 and M9 carry only power.
+Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizontal bands of 7.87 um (123 tracks each), carry no lane wire or strap and appear free in the lane's abstract. Narrow bands keep the M5 spans between the lane's M6 straps short, which the drop over the multiply array needs. The top uses them for the shared job bus and the result buses of the far lanes (about 400 wires over ``u_lane0``), with repeaters in the channels, and routes up to M7. M8 and M9 carry only power.
 
 Clocking
 --------
