@@ -241,4 +241,4 @@ Both resets are synchronized in the top, in assertion and in release, and every 
 Power
 -----
 
-Static drop is linear in current, so the limit of 3% of the supply at 1.25 times the power-virus power is 2.4% at the virus power itself. The drops of the two levels add, so the lane is allowed 0.8% from its M6 pins and the top 1.6% from the bumps to the lane pins and its own cells. The lane grid uses M1 and M2 rails, M5 straps, and M6 straps outside the reserved bands, which are also its power pins. The top adds M7 straps that meet the lanes' M6 and an M8 and M9 mesh fed from bumps on a 50 um grid that alternate between VDD and VSS.
+Static drop is linear in current, so the limit of 3% of the supply at 1.25 times the power-virus power is 2.4% at the virus power itself. The drops of the two levels add, so the lane is allowed 0.8% from its M6 pins and the top 1.6% from the bumps to the lane pins and its own cells. The lane grid uses M1 and M2 rails, M5 straps, and M6 straps outside the reserved bands, which are also its power pins. The top adds M7 straps that meet the lanes' M6 and an M8 and M9 mesh fed from bumps on a 50 um grid that alternate between VDD and VSS. The top's drop analysis carries each lane's power, taken from the lane's own sign-off run on the power-virus activity and applied at its M6 supply pins, so that the top's 1.6% covers the current of the whole block. A lane power that is missing or zero fails that run.
