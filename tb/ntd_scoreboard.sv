@@ -167,6 +167,12 @@ package ntd_scoreboard;
     int python_index;
     int python_matched;
 
+    // threshold events of compared texels, by layer and neuron
+    bit note_on;
+    int clamp_low [3][16];
+    int clamp_high [3][16];
+    int sum_large [3][16];
+
     function new();
       random = new(64'd1);
       cycle = 0;
@@ -200,6 +206,14 @@ package ntd_scoreboard;
       cross_check = 1'b0;
       python_index = 0;
       python_matched = 0;
+      note_on = 1'b0;
+      for (int layer = 0; layer < 3; layer++) begin
+        for (int n = 0; n < 16; n++) begin
+          clamp_low[layer][n] = 0;
+          clamp_high[layer][n] = 0;
+          sum_large[layer][n] = 0;
+        end
+      end
     endfunction
 
     function void fail(string message);
@@ -287,7 +301,15 @@ package ntd_scoreboard;
     endfunction
 
     // eight channels of 32 features through one image version of a slot
-    function logic [63:0] decode(word_t x, int slot, int version);
+    function void note(int layer, int n, int sum, int bias, int shift, int low, int high);
+      longint net;
+      net = longint'(int'(sum >>> shift)) - longint'(bias);
+      if (net < longint'(low)) clamp_low[layer][n]++;
+      if (net > longint'(high)) clamp_high[layer][n]++;
+      if ((sum >>> shift) >= 131072) sum_large[layer][n]++;
+    endfunction
+
+    function logic [63:0] decode(word_t x, int slot, int version, bit record = 1'b0);
       int inputs [32];
       int sums [16];
       int outputs [16];
@@ -307,6 +329,7 @@ package ntd_scoreboard;
       for (int n = 0; n < 16; n++) begin
         bias = int'($signed(image_history[slot][v][28][16*n +: 16]));
         outputs[n] = threshold(sums[n], bias, shift, -128, 127);
+        if (record) note(0, n, sums[n], bias, shift, -128, 127);
       end
 
       // layer 2
@@ -318,6 +341,7 @@ package ntd_scoreboard;
       for (int n = 0; n < 16; n++) begin
         bias = int'($signed(image_history[slot][v][29][16*n +: 16]));
         inputs[n] = threshold(sums[n], bias, shift, -128, 127);
+        if (record) note(1, n, sums[n], bias, shift, -128, 127);
       end
 
       // layer 3
@@ -329,6 +353,7 @@ package ntd_scoreboard;
       for (int n = 0; n < 8; n++) begin
         bias = int'($signed(image_history[slot][v][30][16*n +: 16]));
         channels[8*n +: 8] = 8'(threshold(sums[n], bias, shift, 0, 255));
+        if (record) note(2, n, sums[n], bias, shift, 0, 255);
       end
       return channels;
     endfunction
@@ -371,6 +396,7 @@ package ntd_scoreboard;
       int slot;
       int last;
       bit matched;
+      int matched_version;
       if (ring_count == 0) begin
         fail($sformatf("texel %h transferred with no request outstanding", data));
         return;
@@ -409,8 +435,14 @@ package ntd_scoreboard;
       end
       if (last - texel_version[index] >= HISTORY) last = texel_version[index] + HISTORY - 1;
       matched = 1'b0;
-      for (int version = texel_version[index]; version <= last; version++)
-        if (decode(texel_features[index], slot, version) == data[63:0]) matched = 1'b1;
+      matched_version = 0;
+      for (int version = texel_version[index]; version <= last; version++) begin
+        if (!matched && decode(texel_features[index], slot, version) == data[63:0]) begin
+          matched = 1'b1;
+          matched_version = version;
+        end
+      end
+      if (matched && note_on) void'(decode(texel_features[index], slot, matched_version, 1'b1));
       if (!matched)
         fail($sformatf("texel %h of request %h (cycle %0d, slot %0d), expected %h", data, texel_request[index],
                        texel_request_cycle[index], slot,
@@ -517,6 +549,108 @@ package ntd_scoreboard;
         else word[8*layer +: 5] = 5'(random.range(7, 9));
       end
       image_buffer[31] = word;
+    endfunction
+
+    // weight byte of input i of neuron n, as the network section places it
+    function void set_weight(int layer, int n, int i, int weight);
+      int word;
+      int column;
+      if (layer < 2) begin
+        word = 16 * layer + (i >> 1);
+        column = 16 * (n >> 3) + 8 * (i & 1) + (n & 7);
+      end else begin
+        word = 24 + (i >> 2);
+        column = 8 * (i & 3) + n;
+      end
+      image_buffer[word][8*column +: 8] = 8'(weight);
+    endfunction
+
+    function void set_bias(int layer, int n, int bias);
+      image_buffer[28 + layer][16*n +: 16] = 16'(bias);
+    endfunction
+
+    function void set_shift(int layer, int shift);
+      image_buffer[31][8*layer +: 5] = 5'(shift);
+    endfunction
+
+    function int reach(int inputs [32], int count);
+      int total;
+      total = 0;
+      for (int i = 0; i < count; i++) total += 127 * (inputs[i] < 0 ? -inputs[i] : inputs[i]);
+      return total;
+    endfunction
+
+    // weights of neuron n whose products over the inputs add up to exactly sum, largest inputs first
+    function void fit_weights(int layer, int n, int inputs [32], int count, int sum);
+      int order [32];
+      int weights [32];
+      int remaining;
+      int step;
+      int swap;
+      for (int i = 0; i < count; i++) begin
+        order[i] = i;
+        weights[i] = 0;
+      end
+      for (int i = 0; i < count; i++)
+        for (int j = i + 1; j < count; j++)
+          if ((inputs[order[j]] < 0 ? -inputs[order[j]] : inputs[order[j]])
+              > (inputs[order[i]] < 0 ? -inputs[order[i]] : inputs[order[i]])) begin
+            swap = order[i];
+            order[i] = order[j];
+            order[j] = swap;
+          end
+      remaining = sum;
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int k = 0; k < count; k++) begin
+          if (inputs[order[k]] == 0) continue;
+          step = int'(real'(remaining) / real'(inputs[order[k]]));
+          if (weights[order[k]] + step > 127) step = 127 - weights[order[k]];
+          if (weights[order[k]] + step < -128) step = -128 - weights[order[k]];
+          weights[order[k]] += step;
+          remaining -= step * inputs[order[k]];
+        end
+      end
+      if (remaining != 0) fail($sformatf("bench: sum %0d out of reach for neuron %0d of layer %0d", sum, n, layer + 1));
+      for (int i = 0; i < count; i++) set_weight(layer, n, i, weights[i]);
+    endfunction
+
+    // a layer whose nets (sum >> shift) - bias are exactly the targets
+    function void exact_layer(int layer, int inputs [32], int targets [16], bit spread);
+      int count;
+      int neurons;
+      int bias [16];
+      int shift;
+      int most;
+      int top;
+      count = layer == 0 ? 32 : 16;
+      neurons = layer == 2 ? 8 : 16;
+      most = reach(inputs, count) - 200;
+      shift = spread ? random.below(4) : 0;
+      for (int n = 0; n < neurons; n++) bias[n] = spread ? random.range(-100, 100) : 0;
+      for (int n = 0; n < neurons; n++) begin
+        top = targets[n] + bias[n];
+        if (top < 0) top = -top;
+        while (shift > 0 && (top + 1) * (1 << shift) > most) shift--;
+      end
+      set_shift(layer, shift);
+      for (int n = 0; n < neurons; n++) begin
+        set_bias(layer, n, bias[n]);
+        fit_weights(layer, n, inputs, count, (targets[n] + bias[n]) * (1 << shift) + random.below(1 << shift));
+      end
+    endfunction
+
+    // values around the clamps and powers of two up to 2^top, cycled by index
+    function int extreme_target(int index, int low, int high, int top);
+      int boundary [10];
+      int count;
+      int k;
+      boundary = '{low - 2, low - 1, low, low + 1, high - 1, high, high + 1, high + 2, (low + high) / 2, low + 7};
+      count = 10 + 2 * (top - 6);
+      index = index % count;
+      if (index < 10) return boundary[index];
+      k = 7 + (index - 10) / 2;
+      if (index % 2 == 0) return (1 << k) + random.below(128);
+      return -(1 << k) - random.range(1, 128);
     endfunction
 
     function void current_image(int slot);

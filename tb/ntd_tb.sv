@@ -111,6 +111,7 @@ module ntd_tb;
   bit req_valid_driven = 1'b0;
   bit fill_valid_driven = 1'b0;
   bit tex_ready_driven = 1'b0;
+  bit tex_ready_plan [$];
   logic [39:0] req_data_driven = '0;
   logic [11:0] fill_addr_driven = '0;
   logic [255:0] fill_data_driven = '0;
@@ -248,7 +249,8 @@ module ntd_tb;
     end
 
     // texel port
-    tex_ready_driven = tex_stall_percent == 0 || driver_random.below(100) >= tex_stall_percent;
+    if (tex_ready_plan.size() > 0) tex_ready_driven = tex_ready_plan.pop_front();
+    else tex_ready_driven = tex_stall_percent == 0 || driver_random.below(100) >= tex_stall_percent;
 
     // inputs carry junk while their valid is 0
     req_valid = req_valid_driven;
@@ -963,6 +965,311 @@ module ntd_tb;
     drain();
   endtask
 
+  function automatic int delivered();
+    return board.texels_checked + board.texels_skipped;
+  endfunction
+
+  task automatic wait_delivered(int count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (delivered() < count) begin
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%s: %0d of %0d texels out after %0d cycles", what, delivered(), count, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic stall_texels(int count);
+    repeat (count) tex_ready_plan.push_back(1'b0);
+  endtask
+
+  // words of a bank rewritten with the mirror's own data, so only the bank's cycles are taken
+  task automatic hold_bank(int bank, int count, int avoid [$]);
+    int address;
+    for (int n = 0; n < count; n++) begin
+      do address = 256 * bank + board.random.below(256);
+      while (address inside {avoid});
+      fill_queue.push_back({12'(address), board.table_words[address]});
+    end
+  endtask
+
+  // table words that a request reads in one bank
+  function automatic void words_in_bank(logic [39:0] request, int bank, ref int words [$]);
+    void'(board.features_of(request));
+    for (int i = 0; i < 32; i++)
+      if (int'(board.scratch_corner[i][13:11]) == bank && !(int'(board.scratch_corner[i][13:3]) inside {words}))
+        words.push_back(int'(board.scratch_corner[i][13:3]));
+  endfunction
+
+  task automatic run_protocol();
+    logic [39:0] first;
+    logic [39:0] second;
+    logic [39:0] points [$];
+    int words [$];
+    int base;
+    int checked;
+    int fills;
+    longint start;
+    longint spacing;
+
+    // a lone texel after power-up, with an empty table and no weights
+    wait_core_ready();
+    wait_cfg_ready();
+    base = delivered();
+    request_queue.push_back(make_request(15'h1357, 15'h2468, 2'd1));
+    wait_delivered(base + 1, 300, "lone texel after power-up");
+    clocks(20);
+    if (delivered() != base + 1) fail("more than one texel for the lone request after power-up");
+
+    // a lone texel after a core reset, with the table and weights kept
+    start_up(STYLE_NORMAL);
+    burst(6, 0, 0);
+    drain();
+    core_reset(16);
+    wait_core_ready();
+    clocks(30);
+    checked = board.texels_checked;
+    base = delivered();
+    request_queue.push_back(board.random_request(8'(tag_next)));
+    tag_next++;
+    wait_delivered(base + 1, 300, "lone texel after a core reset");
+    clocks(20);
+    if (board.texels_checked != checked + 1) fail("the lone texel after a core reset was not compared");
+
+    // two requests on consecutive cycles, sharing banks, entries or whole points
+    request_gap_percent = 0;
+    tex_stall_percent = 0;
+    for (int variant = 0; variant < 32; variant++) begin
+      drain();
+      if (variant % 8 == 4) begin
+        burst(1, 0, 0);
+        drain();
+      end
+      first = board.random_request(8'(tag_next));
+      tag_next++;
+      case (variant % 4)
+        0: second = {8'(tag_next), first[31:0]};
+        1: second = {8'(tag_next), first[31:30] ^ 2'(variant / 4 + 1), first[29:0]};
+        2: second = {8'(tag_next), first[31:15], first[14:0] + 15'(board.random.range(1, 300))};
+        default: second = board.random_request(8'(tag_next));
+      endcase
+      tag_next++;
+      checked = board.texels_checked;
+      base = delivered();
+      if (variant < 16) begin
+        request_queue.push_back(first);
+        request_queue.push_back(second);
+      end else begin
+        request_queue.push_back(first);
+        wait_requests();
+        clocks(variant / 4 - 4);
+        request_queue.push_back(second);
+      end
+      wait_delivered(base + 2, 400, $sformatf("request pair %0d", variant));
+      spacing = board.texel_request_cycle[(board.ring_head + RING - 1) % RING]
+                - board.texel_request_cycle[(board.ring_head + RING - 2) % RING];
+      if (variant == 0) $display("request pair with no gap: transfers %0d cycles apart", spacing);
+      clocks(20);
+      if (delivered() != base + 2 || board.texels_checked != checked + 2)
+        fail($sformatf("request pair %0d: %0d texels out, %0d compared", variant, delivered() - base,
+                       board.texels_checked - checked));
+    end
+
+    // table words held on one bank while lookups wait on it
+    for (int bank = 0; bank < 8; bank++) begin
+      drain();
+      points.delete();
+      words.delete();
+      for (int n = 0; n < 4; n++) begin
+        points.push_back(board.random_request(8'(tag_next)));
+        tag_next++;
+        words_in_bank(points[n], bank, words);
+      end
+
+      // old words, with the new ones written right after the last texel leaves
+      checked = board.texels_checked;
+      foreach (points[n]) request_queue.push_back(points[n]);
+      burst(4, 0, 0);
+      drain();
+      if (board.texels_checked != checked + 8) fail($sformatf("bank %0d: texels before the fill not all compared", bank));
+      fills = board.fills_recorded;
+      foreach (words[n]) fill_queue.push_back({12'(words[n]), board.random.word()});
+      hold_bank(bank, 60, words);
+      while (board.fills_recorded < fills + words.size()) @(posedge clk);
+
+      // the same points and others while the bank is still held, so their lookups wait
+      checked = board.texels_checked;
+      foreach (points[n]) request_queue.push_back({8'(tag_next + n), points[n][31:0]});
+      tag_next += 4;
+      burst(4, 0, 0);
+      start = cycle;
+      wait_fills();
+      $display("bank %0d: %0d table words, %0d of them new, taken in %0d cycles", bank, words.size() + 60, words.size(),
+               cycle - start + longint'(words.size()));
+      if (cycle - start > 60 + 8) fail($sformatf("bank %0d: table words held off at the fill port", bank));
+      drain();
+      if (board.texels_checked != checked + 8)
+        fail($sformatf("bank %0d: %0d of 8 texels after the fill compared", bank, board.texels_checked - checked));
+    end
+
+    // four requests whose lanes finish out of order, with the texel port stalled
+    for (int variant = 0; variant < 12; variant++) begin
+      drain();
+      checked = board.texels_checked;
+      stall_texels(20 + 17 * variant);
+      for (int n = 0; n < 4; n++) begin
+        first = board.random_request(8'(tag_next));
+        tag_next++;
+        first[31:30] = 2'((n * (variant + 1) + variant) % 4);
+        if ((n + variant) % 3 == 0) first[29:0] = {board.random.below(2) == 0 ? 15'h7FFF : 15'h0, 15'h7FFF};
+        request_queue.push_back(first);
+        wait_requests();
+        if (n == variant % 4) hold_bank(variant % 8, 20 + 10 * (variant % 3), words);
+        clocks((variant + n) % 5);
+      end
+      wait_fills();
+      drain();
+      if (board.texels_checked != checked + 4)
+        fail($sformatf("reorder case %0d: %0d of 4 texels compared", variant, board.texels_checked - checked));
+    end
+  endtask
+
+  // constant features: even levels read banks 0 to 3, odd levels banks 4 to 7
+  localparam int FEATURE_EVEN [4] = '{127, -128, 1, 97};
+  localparam int FEATURE_ODD [4] = '{-113, 127, -1, 64};
+  localparam int HIDDEN_PATTERN [16] = '{127, -128, 1, 127, -128, 127, -1, -128, 127, -128, 127, -128, 127, 1, -128, 127};
+  localparam int SECOND_PATTERN [16] = '{-128, 127, 127, -1, -128, 127, -128, 1, 127, -128, -128, 127, 1, 127, -128, 127};
+
+  task automatic constant_table();
+    logic [255:0] word;
+    for (int address = 0; address < TABLE_WORDS; address++) begin
+      for (int entry = 0; entry < 8; entry++)
+        for (int k = 0; k < 4; k++)
+          word[32*entry + 8*k +: 8] = 8'(address < 1024 ? FEATURE_EVEN[k] : FEATURE_ODD[k]);
+      fill_queue.push_back({12'(address), word});
+    end
+  endtask
+
+  // one image with exact nets: the tested layer on extreme targets, the others passing values through
+  task automatic extreme_image(int layer, int assignment, int observe);
+    int inputs [32];
+    int targets [16];
+    int hidden [16];
+    board.image_buffer[31] = '0;
+    for (int i = 0; i < 32; i++) inputs[i] = i % 8 < 4 ? FEATURE_EVEN[i % 4] : FEATURE_ODD[i % 4];
+    for (int t = 0; t < 28; t++) board.image_buffer[t] = '0;
+    for (int n = 0; n < 16; n++)
+      targets[n] = layer == 0 ? board.extreme_target(assignment + n, -128, 127, 18) : HIDDEN_PATTERN[n];
+    board.exact_layer(0, inputs, targets, assignment % 3 == 1);
+    for (int n = 0; n < 16; n++) hidden[n] = targets[n] < -128 ? -128 : targets[n] > 127 ? 127 : targets[n];
+    for (int n = 0; n < 16; n++) inputs[n] = hidden[n];
+    if (layer == 0) begin
+      for (int n = 0; n < 16; n++) begin
+        board.set_weight(1, n, n, 1);
+        board.set_bias(1, n, 0);
+      end
+      board.set_shift(1, 0);
+    end else begin
+      for (int n = 0; n < 16; n++)
+        targets[n] = layer == 1 ? board.extreme_target(assignment + n, -128, 127, 17) : SECOND_PATTERN[n];
+      board.exact_layer(1, inputs, targets, assignment % 3 == 1);
+      for (int n = 0; n < 16; n++) hidden[n] = targets[n] < -128 ? -128 : targets[n] > 127 ? 127 : targets[n];
+    end
+    for (int n = 0; n < 16; n++) inputs[n] = hidden[n];
+    if (layer < 2) begin
+      for (int n = 0; n < 8; n++) begin
+        board.set_weight(2, n, n + 8 * observe, 1);
+        board.set_bias(2, n, -128);
+      end
+      board.set_shift(2, 0);
+    end else begin
+      for (int n = 0; n < 8; n++) targets[n] = board.extreme_target(assignment + 3 * n, 0, 255, 17);
+      board.exact_layer(2, inputs, targets, assignment % 3 == 1);
+    end
+  endtask
+
+  task automatic slot_texels(int slot, int count);
+    for (int n = 0; n < count; n++)
+      request_queue.push_back(make_request(15'(board.random.next()), 15'(board.random.next()), 2'(slot)));
+  endtask
+
+  task automatic run_extremes();
+    int lows [12] = '{1, 2, 3, 4, 5, 6, 7, 9, 14, 23, 40, 90};
+    int highs [5] = '{1, 2, 3, 5, 8};
+    int base;
+    int missing;
+    wait_core_ready();
+    wait_cfg_ready();
+
+    // exact nets at the clamps and at large sums in every neuron of every layer
+    constant_table();
+    wait_fills();
+    board.note_on = 1'b1;
+    request_gap_percent = 0;
+    tex_stall_percent = 0;
+    for (int layer = 0; layer < 3; layer++) begin
+      for (int assignment = 0; assignment < 34; assignment += layer < 2 ? 2 : 4) begin
+        drain();
+        for (int slot = 0; slot < 4; slot++) begin
+          if (layer == 2 || slot % 2 == 0) extreme_image(layer, assignment + (layer == 2 ? slot : slot / 2), 0);
+          else extreme_image(layer, assignment + slot / 2, 1);
+          load_words(slot, 0, 31);
+        end
+        wait_fills();
+        for (int slot = 0; slot < 4; slot++) slot_texels(slot, 4);
+      end
+    end
+    drain();
+    board.note_on = 1'b0;
+    missing = 0;
+    for (int layer = 0; layer < 3; layer++) begin
+      for (int n = 0; n < (layer == 2 ? 8 : 16); n++) begin
+        if (board.clamp_low[layer][n] == 0 || board.clamp_high[layer][n] == 0 || board.sum_large[layer][n] == 0) begin
+          missing++;
+          fail($sformatf("bench: neuron %0d of layer %0d compared %0d low clamps, %0d high clamps, %0d large sums", n,
+                         layer + 1, board.clamp_low[layer][n], board.clamp_high[layer][n], board.sum_large[layer][n]));
+        end
+      end
+    end
+    $display("extremes: %0d texels compared, %0d neurons short of a low clamp, a high clamp or a large sum",
+             board.texels_checked, missing);
+
+    // results pushed while the texel port stalls in every pattern of low and high runs
+    start_up(STYLE_NORMAL);
+    for (int repeat_index = 0; repeat_index < 3; repeat_index++)
+      foreach (lows[a])
+        foreach (highs[b]) begin
+          repeat (highs[b] + repeat_index) tex_ready_plan.push_back(1'b1);
+          repeat (lows[a]) tex_ready_plan.push_back(1'b0);
+        end
+    base = board.texels_checked;
+    while (tex_ready_plan.size() > 0) begin
+      if (request_queue.size() < 4) burst(1, 0, 0);
+      @(posedge clk);
+    end
+    drain();
+    $display("extremes: %0d texels compared under texel-port stalls", board.texels_checked - base);
+
+    // a core reset at every offset into the lane periods while all lanes run
+    for (int offset = 0; offset < 40; offset++) begin
+      base = board.requests_recorded;
+      burst(40, 0, 0);
+      while (board.requests_recorded < base + 8) @(posedge clk);
+      clocks(offset);
+      core_reset(16);
+      wait_core_ready();
+      request_queue.delete();
+      resend_uncertain();
+      base = board.texels_checked;
+      burst(8, 0, 0);
+      drain();
+      if (board.texels_checked < base + 8)
+        fail($sformatf("core reset at offset %0d: %0d of 8 texels after it compared", offset, board.texels_checked - base));
+    end
+  endtask
+
   logic [31:0] vector_counts [2];
   logic [267:0] vector_fill [2180];
   logic [31:0] vector_registers [9];
@@ -1038,6 +1345,8 @@ module ntd_tb;
       "reset_both": run_reset_both();
       "registers": run_registers();
       "vectors": run_vectors();
+      "protocol": run_protocol();
+      "extremes": run_extremes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cfg_wait();
