@@ -34,6 +34,8 @@ lane-abstract:
 	  RUN_LOG_NAME_STEM=3_lane_abstract_slow
 	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract.tcl ABSTRACT_CORNER=fast \
 	  RUN_LOG_NAME_STEM=3_lane_abstract_fast
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract.tcl ABSTRACT_CORNER=typical \
+	  RUN_LOG_NAME_STEM=3_lane_abstract_typical
 	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract_lef.tcl RUN_LOG_NAME_STEM=3_lane_abstract_lef
 
 lane-ci:
