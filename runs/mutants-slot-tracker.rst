@@ -13,4 +13,9 @@ The FIFO entries and the closed flags now have one register each, written by dec
     PASS  mutants      2 of 2 items passed, 711 s      (ntd_top)
     PASS  mutants      2 of 2 items passed, 599 s      (ntd_lane)
 
-Four mutants survived. They are listed in the README, and the directed runs that answer them are recorded there.
+Four mutants survived that run: the hidden-layer clamp at -128 of one threshold lane, the high bits of a large shifted sum, an enable of the result queue, and the lane array's reset of its stage flags. The bench runs ``test=extremes`` (every neuron through both clamps and sums of 2^17 and more, every stall pattern at the result queues, core resets at 40 offsets in mid-layer) and ``test=protocol`` were added, and the next draw left one survivor::
+
+    note: survivor 9 (all): rtl/ntd_lane_array.v:37: u_lane0.u_array.rst_n stuck at 1 in
+    'if (!rst_n) begin', in the logic of u_lane3.u_array.accumulate_valid
+
+Those flags copy the sequencer's load flag, which has its own reset, so they are clear two cycles into any reset. Only a core reset shorter than the specification's minimum of 16 cycles would show the mutant, and it stays listed as a survivor.

@@ -62,7 +62,7 @@ for status in build/ci/*.status; do
         tail -25 "build/ci/$name.log" | sed 's/^/      | /'
     fi
 done
-expected=9
+expected=10
 if ((passed + failed != expected)); then
     echo "FAIL  $((passed + failed)) verdicts for $expected steps"
     failed=$((failed + 1))

@@ -15,7 +15,7 @@ The top after detailed placement (run `top-ci-lane`): four lanes along the south
 | texel interval, workload | at most 7.0 cycles | 7.000 | bench `test=workload` |
 | request-to-texel latency, workload | at most 74 cycles | 72 | bench `test=workload` |
 | every texel against the model | all | all runs pass, 256 vector texels equal in both models | bench, all runs |
-| mutants caught | 26 of 30, 14 of 20 control | pass at both levels, 4 survivors | `signoff --only mutants` |
+| mutants caught | 26 of 30, 14 of 20 control | pass at both levels; one survivor at the top, none in the lane | `signoff --only mutants` in CI |
 | lane setup at SS, placed | within about 47 ps of 943 ps | -1.07 ps WNS, -2.08 ps TNS | `lane-ci` |
 | top setup at SS, placed on lane views | within about 47 ps | -1.70 ps WNS, -1.70 ps TNS | `top-ci-lane` |
 | hold at FF, placed, ideal clocks | 0 | lane -1.85 ps, top -12.3 ps (no hold repair yet) | `lane-ci`, `top-ci-lane` |
@@ -39,7 +39,7 @@ Open:
 - clock trees, scan stitching, hold repair, routing, GDS, the hand-off views and every sign-off group beyond `lock`, `design`, `bench` and `mutants`;
 - the scan shift simulation, the four-state simulation, the flat-timing and skew scripts, and the IR-drop figures and maps;
 - coverage (not yet in CI, which starts at RTL freeze);
-- four surviving mutants: the hidden-layer clamp at -128 on one threshold lane, the high bits of a large shifted sum, one result-queue enable, and the lane array's reset of its accumulate flag;
+- one surviving mutant at the top: the lane array's reset of its multiply and accumulate flags stuck inactive. Those flags follow the sequencer's own reset within two cycles, so only a core reset shorter than the specification's minimum of 16 cycles could show it, and no test within the specification can;
 - the lane is 2.1 times the planned size and the die is 623.70 x 311.85 um instead of about 510 x 255 um, a floorplan change that has not had a review of its own;
 - two placed paths near zero slack with RTL causes (the merge's single lane-select register, and the weight-fill path of about 500 um to `u_lane3` in one cycle), and result buses from the far lanes that a global route of an earlier placement read at -122.7 ps;
 - the locked limits give the scan ports no budget in `func`, so the top's SDC holds them to 380 ps there.
