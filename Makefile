@@ -8,13 +8,14 @@ MACRO_MODELS := $(sort $(wildcard macros/*.v))
 BENCH := $(sort $(wildcard tb/*.sv))
 BENCH_THREADS ?= 4
 
-.PHONY: all ci bench vectors model-test model signoff-lane signoff-top early clean
+.PHONY: all ci bench vectors model-test model signoff signoff-lane signoff-top handoff clean
 
 all: ci
 
 -include flow/ntd_lane/lane.mk
 -include flow/ntd_top/top.mk
 -include model/murphi/model.mk
+-include $(wildcard checks/*.mk)
 
 # bench on the rtl, outside sign-off
 build/bench/obj/Vntd_tb: $(RTL) $(MACRO_MODELS) $(BENCH)
@@ -40,6 +41,25 @@ signoff-top:
 
 ci:
 	bash scripts/ci.sh
+
+# both levels from the sources to GDS, the sign-off command at each, and the own checks
+signoff:
+	bash scripts/signoff.sh
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels for chip integration
+HANDOFF := build/handoff
+LANE_FINAL := build/ntd_lane/base
+TOP_FINAL := build/ntd_top/results
+handoff: top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ntd_lane $(HANDOFF)/ntd_top
+	for level in ntd_lane:$(LANE_FINAL) ntd_top:$(TOP_FINAL); do \
+	  name=$${level%%:*}; from=$${level#*:}; to=$(HANDOFF)/$$name; \
+	  cp $$from/6_final.gds $$to/$$name.gds && cp $$from/6_final.v $$to/$$name.v && \
+	  cp $$from/6_final.spef $$to/$$name.spef && cp $$from/6_final.sdc $$to/$$name.sdc && \
+	  cp $$from/$$name.lef $$to/ && cp $$from/$${name}_slow.lib $$from/$${name}_fast.lib $$from/$${name}_typical.lib $$to/ \
+	  || exit 1; done
+	ls -l $(HANDOFF)/*
 
 clean:
 	rm -rf build/bench build/signoff

@@ -204,7 +204,7 @@ rule bands/straps [expr {$straps == 0}] "$straps supply shapes on $target(band_l
 
 # scan flip-flops, with SE reached from the scan enable port through buffers only
 proc from_port {net port} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 256} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port} {
                 return 1
@@ -253,6 +253,115 @@ foreach inst [$block getInsts] {
 }
 rule scan/flops [expr {$plain == 0 && $scan > 0}] "$scan scan flip-flops, $plain plain ones"
 rule scan/enable [expr {$loose == 0}] "$loose scan flip-flops whose SE is not driven from $target(scan_enable) through buffers"
+
+# clock gates pass the clock in shift
+set gates 0
+set ungated 0
+foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    incr gates
+    set test [$inst findITerm SE]
+    if {[$test getNet] eq "NULL" || ![from_port [$test getNet] $target(scan_enable)]} {
+        incr ungated
+    }
+}
+rule scan/clock_gates [expr {$ungated == 0}] "$ungated of $gates clock gates without $target(scan_enable) on SE"
+
+# chains, from each scan input port through buffers and flops to its output port
+proc scan_loads {net} {
+    set flops {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend flops $inst
+            } elseif {$pin eq "A" && [string match "BUF*" [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $flops $ports]
+}
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set pin [expr {[string match "ICG*" [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        if {[$driver findITerm $pin] eq "NULL"} {
+            return ""
+        }
+        set net [[$driver findITerm $pin] getNet]
+    }
+    return ""
+}
+set on_chain {}
+set lengths {}
+foreach {index clock} $target(scan_chains) {
+    set name "scan_chain_$index"
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        rule $name 0 "no net on scan_in\[$index\]"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set faults {}
+    set last ""
+    while 1 {
+        lassign [scan_loads $net] flops ports
+        if {[llength $flops] + [llength $ports] != 1} {
+            lappend faults "after [expr {$last eq {} ? "scan_in\[$index\]" : [$last getName]}] the chain reaches [llength $flops] scan inputs and ports {$ports}"
+            break
+        }
+        if {[llength $ports]} {
+            if {[lindex $ports 0] ne "scan_out\[$index\]"} {
+                lappend faults "ends on [lindex $ports 0]"
+            }
+            break
+        }
+        set last [lindex $flops 0]
+        if {[dict exists $on_chain [$last getName]]} {
+            lappend faults "[$last getName] is also on chain [dict get $on_chain [$last getName]]"
+            break
+        }
+        dict set on_chain [$last getName] $index
+        incr length
+        if {[clock_port $last] ne $clock} {
+            lappend faults "[$last getName] is clocked from '[clock_port $last]'"
+        }
+        set net [[$last findITerm QN] getNet]
+    }
+    if {$last ne "" && [string match "*/first_stage*" [$last getName]]} {
+        lappend faults "ends on the synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+    rule $name [expr {$length > 0 && ![llength $faults]}] "$length flops, all to be on $clock[expr {[llength $faults] ? ", [lindex $faults 0]" : ""}]"
+}
+rule scan/all_on_chains [expr {[dict size $on_chain] == $scan}] "[dict size $on_chain] of $scan scan flip-flops on a chain"
+if {[llength $lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    rule scan/balanced [expr {$spread <= 2}] "chain lengths $lengths"
+}
 
 if {$failures} {
     puts "FLOORPLAN FAIL $failures rules"

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] bands.tcl]
 
 set name $::env(DESIGN_NAME)
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 
 # M1 to M5 are obstructed inside a 0.3 um ring that keeps the edge pins free. On M6 the
 # obstruction stops at the reserved bands, where the top routes, and at the supply pins,

@@ -32,6 +32,9 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
+# The fetch store's load enables come from job_valid within the job port's 600 ps
+# budget, which leaves no room for a clock gate's early clock and 80 ps of setup.
+export CLOCK_GATE_EXCLUDE = ntd_lane_fetch
 
 # floorplan
 # Side from the first synthesis: 6,947 um2 of cells, 7,325 um2 with the 5,189 flops
@@ -63,3 +66,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(LANE_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_place.tcl
+
+# scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk {0 1 2 3}
+export SCAN_STRIP_HEIGHT = 10.8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# clock tree
+# SLVT buffers keep the tree inside the lane's 230 ps of insertion at SS. Setup and
+# hold are repaired in POST_CTS_TCL, after the SDC is read again against the tree.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

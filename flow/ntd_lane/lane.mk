@@ -14,7 +14,7 @@ lane_orfs = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
   RESULTS_DIR=$(lane_dir) LOG_DIR=$(lane_dir)/logs REPORTS_DIR=$(lane_dir)/reports \
   OBJECTS_DIR=$(lane_dir)/objects DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-report lane-abstract lane-ci lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-report lane-abstract lane-ci lane-clean
 
 lane-synth:
 	$(lane_orfs) synth
@@ -25,18 +25,30 @@ lane-floorplan:
 lane-place:
 	$(lane_orfs) place
 
+lane-cts:
+	$(lane_orfs) cts
+
+lane-route:
+	$(lane_orfs) route
+
+# fill, extraction, final report and GDS
+lane-final:
+	$(lane_orfs) finish
+
 lane-report:
 	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/report.tcl RUN_LOG_NAME_STEM=3_lane_report
 
-# abstract and timing views from the placed lane, one openroad session a corner
+# abstract and timing views, one openroad session a corner, from the routed lane
+# (ABSTRACT_STAGE=3_place gives estimates from the placed one)
+ABSTRACT_STAGE ?= 6_final
 lane-abstract:
-	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract.tcl ABSTRACT_CORNER=slow \
-	  RUN_LOG_NAME_STEM=3_lane_abstract_slow
-	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract.tcl ABSTRACT_CORNER=fast \
-	  RUN_LOG_NAME_STEM=3_lane_abstract_fast
-	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract.tcl ABSTRACT_CORNER=typical \
-	  RUN_LOG_NAME_STEM=3_lane_abstract_typical
-	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract_lef.tcl RUN_LOG_NAME_STEM=3_lane_abstract_lef
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_view.tcl ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow \
+	  RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_slow
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_view.tcl ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast \
+	  RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_fast
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_view.tcl ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=typical \
+	  RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_typical
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/abstract_lef.tcl ABSTRACT_STAGE=$(ABSTRACT_STAGE) RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_lef
 
 lane-ci:
 	$(MAKE) --no-print-directory lane-place LANE_VARIANT=$(LANE_CI_VARIANT)

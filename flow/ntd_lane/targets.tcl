@@ -31,3 +31,4 @@ set target(band_share) 0.33
 set target(scan_cell) SDFH*
 set target(scan_enable) scan_en
 set target(scan_exempt) {fakeram7_64x256}
+set target(scan_chains) {0 clk 1 clk 2 clk 3 clk}

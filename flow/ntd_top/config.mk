@@ -9,9 +9,11 @@ LANE_VIEWS ?= $(PROJECT_DIR)/build/ntd_lane/base
 export LANE_LEF = $(LANE_VIEWS)/ntd_lane.lef
 export LANE_SLOW_LIB = $(LANE_VIEWS)/ntd_lane_slow.lib
 export LANE_FAST_LIB = $(LANE_VIEWS)/ntd_lane_fast.lib
+export LANE_TYPICAL_LIB = $(LANE_VIEWS)/ntd_lane_typical.lib
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export ADDITIONAL_LEFS = $(LANE_LEF) $(SRAM_LEF)
+export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(SRAM_LIB)
 
 # corners and threshold voltages
@@ -22,13 +24,15 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(SRAM_LIB)
+# typical, for the top's own views only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_TYPICAL_LIB) $(SRAM_LIB)
 
 # synthesis
 # The lanes come from their Liberty view, so their RTL stays out.
 LANE_VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/ntd_lane*.v) $(PROJECT_DIR)/rtl/ntd_weight_memory.v
 TOP_VERILOG_FILES ?= $(sort $(filter-out $(LANE_VERILOG_FILES),$(wildcard $(PROJECT_DIR)/rtl/*.v)))
 export VERILOG_FILES = $(TOP_VERILOG_FILES)
-export SDC_FILE = $(PROJECT_DIR)/constraints/ntd_top_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/ntd_top_flow.sdc
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/common/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -67,3 +71,24 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
+
+# scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk {16 17} cfg_clk {18}
+export SCAN_STRIP_HEIGHT = 10.8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# clock tree
+# The lanes' clock pins are sinks with the insertion delay of their timing views, so
+# the tree clocks them early by the lane's own tree. SRAM clock pins are hung on the
+# register tree, as in the lane.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

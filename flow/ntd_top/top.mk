@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-report top-bumps pictures top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-final top-views top-report top-bumps pictures top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -28,6 +28,23 @@ top-floorplan: top-lane-views
 
 top-place: top-lane-views
 	$(top_flow) place
+
+top-cts: top-lane-views
+	$(top_flow) cts
+
+top-route: top-lane-views
+	$(top_flow) route
+
+# fill, extraction, final report and GDS
+top-final: top-lane-views
+	$(top_flow) finish
+
+# the top's own abstract and timing views, one openroad session a corner
+top-views:
+	for corner in slow fast typical; do \
+	  $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_view.tcl ABSTRACT_STAGE=6_final \
+	    ABSTRACT_CORNER=$$corner RUN_LOG_NAME_STEM=6_final_view_$$corner || exit 1; done
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/ntd_top/abstract_lef.tcl RUN_LOG_NAME_STEM=6_final_abstract_lef
 
 top-report:
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/ntd_top/report.tcl RUN_LOG_NAME_STEM=3_top_report

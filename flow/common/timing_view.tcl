@@ -1,11 +1,12 @@
 set corner $::env(ABSTRACT_CORNER)
 set results $::env(RESULTS_DIR)
 set name $::env(DESIGN_NAME)
+set stage $::env(ABSTRACT_STAGE)
 
 # one corner a session
 # With several corners loaded, the fast view gets the slow clock-to-output and hides
 # hold misses at the top.
-read_db $results/3_place.odb
+read_db $results/$stage.odb
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
@@ -14,8 +15,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 # constraints without driving cells
 # write_timing_model counts a port's driving cell into every arc (25 ps from the clock
 # port), which the top would then count a second time.
-set source [open $results/3_place.sdc]
-set sdc $::env(OBJECTS_DIR)/${name}_abstract.sdc
+set source [open $results/$stage.sdc]
+set sdc $::env(OBJECTS_DIR)/${name}_abstract_$corner.sdc
 set stream [open $sdc w]
 foreach line [split [read $source] "\n"] {
   if {[string match "set_driving_cell *" $line]} continue
@@ -24,11 +25,16 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $stream
 read_sdc $sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# timing view
-# These arcs are estimates from the placed lane with ideal clocks and placement
-# parasitics. Views for sign-off must come from the routed lane.
-set_clock_latency -source 0 [all_clocks]
+# parasitics
+# The routed lane is read with its extracted parasitics and its built tree. A placed
+# lane gives estimates only, with ideal clocks and placement parasitics.
+if {$stage eq "6_final"} {
+  read_spef $results/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 write_timing_model $results/${name}_${corner}.lib
