@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Case T1 was found at the first synthesis. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
+The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -87,4 +87,8 @@ The plan was reviewed twice before design work, against the requirements, by rea
      - high
      - ``COLUMNS`` stays at 32 (at 24 the lane would still hold about 48,000 cells and need the rework of R4). The lane grows to 141.48 um and the die to 623.70 x 311.85 um, still 2:1. This change of floorplan has not yet had a review of its own.
      - the lane trial-synthesis record; the floorplan check in CI
-
+   * - T2
+     - With inferred clock gates on 4,781 of the lane's 5,223 flops, the tree builder clocked the free flops 80 to 170 ps after the gated ones, insertion reached about 300 ps against 230 ps, and the fetch store's gates missed setup by 74 ps on enables from ``job_valid``.
+     - high
+     - No clock gates at either level. Enables are multiplexers, and the lane tree has one level of sinks (flops 208 to 246 ps, SRAMs 223 ps). The lane grows by about 15,000 cells and every flop is clocked in every cycle, which raises the clock power under the power-virus load. This change of clock structure has not yet had a review of its own.
+     - the lane clock-tree record; the clock targets script; the IR-drop runs

@@ -32,20 +32,13 @@ if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
 
-# clock gates
+# clock gates, where the level's settings name a cell
 # Each group of registers that shares an enable gets an ICG ahead of dfflibmap. The test
 # enable SE is tied low here and moves to scan_en when the chains are stitched.
-# Modules in CLOCK_GATE_EXCLUDE keep their enables as multiplexers, where the enable
-# arrives too late for the clock gate's early clock and long setup.
-set gated_modules {}
-foreach module [env_var_or_empty CLOCK_GATE_EXCLUDE] {
-  lappend gated_modules $module %d
+if {[env_var_exists_and_non_empty CLOCK_GATE_CELL]} {
+  clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
+    -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 }
-if {[llength $gated_modules]} {
-  set gated_modules [linsert $gated_modules 0 *]
-}
-clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$gated_modules
 
 # registers and logic
 # SYNTH_DONT_USE_CELLS keeps cells out of mapping alone, so that repair can still use them.

@@ -26,15 +26,18 @@ close $source
 close $stream
 read_sdc $sdc
 
-# parasitics
-# The routed lane is read with its extracted parasitics and its built tree. A placed
-# lane gives estimates only, with ideal clocks and placement parasitics.
+# parasitics and clocks
+# The routed lane is read with its extracted parasitics. Before routing the views are
+# estimates from placement parasitics, with ideal clocks before the tree is built.
 if {$stage eq "6_final"} {
   read_spef $results/6_final.spef
-  set_propagated_clock [all_clocks]
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+}
+if {[string match {[45]_*} $stage] || $stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+} else {
   set_clock_latency -source 0 [all_clocks]
 }
 write_timing_model $results/${name}_${corner}.lib

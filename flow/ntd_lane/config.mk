@@ -30,11 +30,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 943
-export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
-export CLOCK_GATE_MIN_FLOPS = 8
-# The fetch store's load enables come from job_valid within the job port's 600 ps
-# budget, which leaves no room for a clock gate's early clock and 80 ps of setup.
-export CLOCK_GATE_EXCLUDE = ntd_lane_fetch
+# No clock gates: enables stay multiplexers ahead of the flops. With gates, the tree
+# builder balanced the gated branches against the free ones to 83 ps of spread and
+# 300 ps of insertion in the lane, and the gates' early clock and 80 ps of setup
+# failed enables by up to 74 ps.
 
 # floorplan
 # Side from the first synthesis: 6,947 um2 of cells, 7,325 um2 with the 5,189 flops

@@ -39,8 +39,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 943
-export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
-export CLOCK_GATE_MIN_FLOPS = 8
+# No clock gates: enables stay multiplexers ahead of the flops. With gates, the tree
+# builder balanced the gated branches against the free ones to 83 ps of spread and
+# 300 ps of insertion in the lane, and the gates' early clock and 80 ps of setup
+# failed enables by up to 74 ps.
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
