@@ -6,3 +6,7 @@ source constraints/ntd_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# The same holds for the register-port flops that scan_en reaches, which the core's
+# bound to cfg_clk would otherwise time against one core cycle.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]

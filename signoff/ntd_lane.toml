@@ -60,3 +60,10 @@ mode = "func"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# A bank returns its entries in beat order, so the lane tells them apart by the low
+# bit of each bank's two-bit beat alone (interface, bank access).
+[[allow]]
+what = "unread_input"
+names = ["entry_tag[1]", "entry_tag[3]", "entry_tag[5]", "entry_tag[7]", "entry_tag[9]", "entry_tag[11]", "entry_tag[13]", "entry_tag[15]"]
+reason = "entries of a bank arrive in beat order, so the lane reads only the low bit of each bank's beat"

@@ -14,7 +14,7 @@ lane_orfs = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
   RESULTS_DIR=$(lane_dir) LOG_DIR=$(lane_dir)/logs REPORTS_DIR=$(lane_dir)/reports \
   OBJECTS_DIR=$(lane_dir)/objects DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-report lane-abstract lane-ci lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-report lane-abstract lane-ci lane-clean
 
 lane-synth:
 	$(lane_orfs) synth
@@ -33,6 +33,15 @@ lane-route:
 
 # fill, extraction, final report and GDS
 lane-final:
+	$(lane_orfs) finish
+
+# repair on the routed lane, then fill, final report and GDS again from its result;
+# the routed database is kept as 5_2_route_routed.odb, so the stage can be repeated
+ECO_SETUP_MARGIN ?= 20
+lane-eco:
+	test -f $(lane_dir)/5_2_route_routed.odb || cp $(lane_dir)/5_2_route.odb $(lane_dir)/5_2_route_routed.odb
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/eco.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  RUN_LOG_NAME_STEM=5_3_eco
 	$(lane_orfs) finish
 
 lane-report:

@@ -11,10 +11,11 @@ set target(macro_orient) {R0 MX}
 set target(macro_edge_gap) 0.1
 set target(macro_halo) 2.16
 
-# Placed utilization, before the clock tree, hold buffers and timing repair that are
-# expected to bring it to 54% in the final layout.
-set target(utilization_min) 42.0
-set target(utilization_max) 52.0
+# Placed utilization, before the clock tree, hold buffers and timing repair. Without
+# clock gates the placed lane already stands near the 54% that it was sized for, and
+# the final layout reached 56.7% (runs, lane to GDS).
+set target(utilization_min) 50.0
+set target(utilization_max) 56.0
 
 # pins and routing
 set target(pin_sides) {

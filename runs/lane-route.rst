@@ -1,0 +1,62 @@
+Lane to GDS
+===========
+
+Run ``lane-base`` took ``ntd_lane`` from synthesis to GDS on 8 threads without clock gates (see the lane clock-tree record), with the four scan chains stitched after global placement and the SDC read again after the tree. It took 97 minutes, of which detailed routing took 51.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Cell area (um2)
+   * - detailed placement
+     - -1.16
+     - -3.68
+     - 
+     - 8,631
+   * - after the tree and its repair
+     - -0.50
+     - -0.73
+     - +14.8
+     - 8,767
+   * - global route and its repair
+     - -2.53
+     - -6.89
+     - +14.4
+     - 9,071
+   * - final, extracted
+     - -15.93
+     - -433.4
+     - +8.54
+     - 9,071
+
+Figures are the flow's own, at SS for setup and FF for hold, with both corners loaded. Cell area includes taps and excludes fill. Global routing ended with no overflow, and 31.7% of the routing resources in use. Antenna checks after global and detailed routing found no violation.
+
+Detailed routing ended with three markers, unchanged over its last passes::
+
+    violation type: Short
+        srcs: net:read_data1\[253\] inst:u_memory1/u_ram
+        bbox = (107.1860, 82.5120) - (107.2190, 82.5360) on Layer M4
+    violation type: Short
+        srcs: net:read_data0\[218\] inst:u_memory0/u_ram
+    violation type: Metal Spacing
+        srcs: net:read_data0\[218\] net:VDD
+
+Both nets leave an SRAM output pin on M4, and the router kept the same access point on every pass. Extraction read 13 ps more setup loss than the global-route estimate, 94 endpoints in all, led by the threshold unit's bias select and clamp from ``u_threshold/first_check``::
+
+    finish__timing__setup__ws -15.9265
+    finish__timing__drv__setup_violation_count 94
+    finish__clock__skew__setup 69.0114
+
+The cell area of 9,071 um2 stands at 56.7% of the free core by the specification's definition, against the 54% that the lane was sized for. The extra 15,000 multiplexers of the enables account for the difference.
+
+Repair on the routed lane
+-------------------------
+
+``make lane-eco`` repairs setup with a margin of 20 ps and hold on global-route parasitics, routes again only the nets of new, resized or moved cells and the nets with markers, and then runs fill, the final report and GDS again. A first trial, rerouting only the two marked nets, stopped in detailed routing on a pin that had no access point::
+
+    [ERROR DRT-1231] Pin u_interp/_6648_/A does not have access point
+
+The stage now rips up that cell's nets as well and tries again, up to four times.
