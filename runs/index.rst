@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column.
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +56,46 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`top-placement`
+   * - lane-cts-1
+     - ``ntd_lane``
+     - clock tree, stopped in repair
+     - -163.3
+     - -114,770
+     - 
+     - 
+     - 
+     - 
+     - :doc:`lane-clock-tree`
+   * - lane-cts-2
+     - ``ntd_lane``
+     - detailed route, stopped
+     - -70.6
+     - -1,725
+     - +14.6
+     - 
+     - 
+     - 
+     - :doc:`lane-clock-tree`
+   * - lane-cts-3
+     - ``ntd_lane``
+     - detailed route, stopped
+     - -22.1
+     - -4,958
+     - +14.4
+     - 0
+     - 
+     - 
+     - :doc:`lane-clock-tree`
+   * - lane-base
+     - ``ntd_lane``
+     - GDS
+     - -15.93
+     - -433.4
+     - +8.54
+     - 0
+     - 3
+     - 9,071
+     - :doc:`lane-route`
    * - bench-latency
      - RTL
      - bench

@@ -1,10 +1,14 @@
 include = "signoff/ntd_lane.limits.toml"
 design = "designs/ntd_lane.json"
 
+# the lane's run folder; its ECO is judged from a folder of its own
+[vars]
+lane_dir = "build/ntd_lane/base"
+
 [files]
-synth = "build/ntd_lane/base/1_2_yosys.v"
-odb = "build/ntd_lane/base/6_final.odb"
-gds = "build/ntd_lane/base/6_final.gds"
+synth = "$lane_dir/1_2_yosys.v"
+odb = "$lane_dir/6_final.odb"
+gds = "$lane_dir/6_final.gds"
 
 [[mode]]
 name = "func"
