@@ -96,6 +96,16 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 3
      - 9,071
      - :doc:`lane-route`
+   * - lane-eco
+     - ``ntd_lane``
+     - ECO, failed in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 274
+     - 
+     - :doc:`lane-route`
    * - bench-latency
      - RTL
      - bench

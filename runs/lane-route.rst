@@ -59,4 +59,9 @@ Repair on the routed lane
 
     [ERROR DRT-1231] Pin u_interp/_6648_/A does not have access point
 
-The stage now rips up that cell's nets as well and tries again, up to four times.
+The stage now rips up that cell's nets as well and tries again, up to four times. Run ``lane-eco`` on a copy of the routed lane then repaired setup with the 20 ps margin (global-route WNS from -2.55 ps to the margin, 8 hold buffers), ripped up 3,896 nets on new, resized or moved cells and the two marked nets, and routed again. The router went from 5,915 markers after its first pass to 274 after its second, and then stopped on the same pin::
+
+    [ERROR DRT-1231] Pin u_interp/_6648_/A does not have access point
+    [ERROR FLW-0775] detailed routing after the repair failed: DRT-1231
+
+The retry found no pin name in the error that the router returns (the name is only in its log), so it could not rip up that cell. The same pin failed in both trials, before and after repair, which points at the cell's place beside its neighbours rather than at the wires. The lane's sign-off figures are therefore those of ``lane-base`` before any ECO. A next attempt should move or resize ``u_interp/_6648_`` before routing, and read the pin from the log.
