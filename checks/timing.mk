@@ -34,6 +34,8 @@ TARGETS_HALO_Y ?= $(shell sed -n 's/^export MACRO_ROWS_HALO_Y *= *//p' flow/ntd_
 # the LVT, RVT and SLVT files that the lane was built with.
 check_sram_liberty = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+# the sign-off command names its extractions by the kit's corner
+check_spef_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 check_corner_set = $(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))
 check_liberty = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ntd_lane/config.mk print-$(call check_corner_set,$(1))_NLDM_LIB_FILES \
@@ -53,7 +55,8 @@ targets_limits = TARGETS_UTILIZATION_MIN_PCT=$(TARGETS_UTILIZATION_MIN_PCT) \
 # corner, mode, SDC
 check_session = CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SDC=$(3) CHECK_LIBERTY='$(call check_liberty,$(1))'
 flat_inputs = FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-  FLAT_LANE_SPEF=$(subst %,$(1),$(CHECK_LANE_SPEF)) FLAT_TOP_SPEF=$(subst %,$(1),$(CHECK_TOP_SPEF))
+  FLAT_LANE_SPEF=$(subst %,$(call check_spef_corner,$(1)),$(CHECK_LANE_SPEF)) \
+  FLAT_TOP_SPEF=$(subst %,$(call check_spef_corner,$(1)),$(CHECK_TOP_SPEF))
 
 .PHONY: check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad \
   check-floorplan-targets check-floorplan-targets-bad
@@ -82,7 +85,7 @@ check-clocks:
 	@failed=""; \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES), \
 	  $(call check_session,$(corner),$(mode),constraints/ntd_lane_$(mode).sdc) $(clock_limits) \
-	  CLOCK_SCOPE=lane CLOCK_LANE_ODB=$(CHECK_LANE_ODB) CLOCK_LANE_SPEF=$(subst %,$(corner),$(CHECK_LANE_SPEF)) \
+	  CLOCK_SCOPE=lane CLOCK_LANE_ODB=$(CHECK_LANE_ODB) CLOCK_LANE_SPEF=$(subst %,$(call check_spef_corner,$(corner)),$(CHECK_LANE_SPEF)) \
 	  CHECK_REPORT=$(CHECKS_TIMING)/clock_targets_lane_$(mode)_$(corner).txt \
 	  $(check_run) $(check_openroad) checks/clock_targets.tcl || failed="$$failed lane/$(mode)/$(corner)";)) \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES), \

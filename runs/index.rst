@@ -96,6 +96,16 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 3
      - 9,071
      - :doc:`lane-route`
+   * - lane-signoff
+     - ``ntd_lane``
+     - sign-off of lane-base
+     - -15.9
+     - -428.9
+     - +10.3
+     - 
+     - 3
+     - 9,008
+     - :doc:`lane-signoff`
    * - lane-eco
      - ``ntd_lane``
      - ECO, failed in detailed routing
