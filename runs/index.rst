@@ -116,6 +116,16 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 274
      - 
      - :doc:`lane-route`
+   * - top-base
+     - ``ntd_top``
+     - global route, detailed route not finished
+     - -943.8
+     - -161,371
+     - -87.1
+     - 0
+     - 
+     - 3,649
+     - :doc:`top-route`
    * - bench-latency
      - RTL
      - bench

@@ -95,6 +95,7 @@ export HOLD_SLACK_MARGIN = 15
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Repair after global routing is left out: at the top, repair_design there took over
-# three minutes for each thousand nets (the shared job bus and result buses span the
-# die), and timing after the tree's repair was met but for flow-only scan_en paths.
+# three minutes for each thousand nets. Without it the unbuffered job bus to the far
+# lanes misses by 944 ps (runs, top clock tree and routing), so this stands only
+# until the buses get their repeaters in the channels.
 export SKIP_INCREMENTAL_REPAIR = 1
