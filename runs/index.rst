@@ -118,12 +118,12 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - :doc:`lane-route`
    * - top-base
      - ``ntd_top``
-     - global route, detailed route not finished
-     - -943.8
-     - -161,371
-     - -87.1
+     - GDS
+     - -904.3
+     - -155,696
+     - -135.6
      - 0
-     - 
+     - 0
      - 3,649
      - :doc:`top-route`
    * - bench-latency

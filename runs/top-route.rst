@@ -24,4 +24,16 @@ Global routing ended without overflow (9.6% of the resources in use) and antenna
 
 The setup miss is the shared job bus to ``u_lane3``, which leaves the west column unbuffered once its route follows the free M6 bands (``u_lane3/job_data[103]`` has 1,275 ps of slew and 423 ps of wire). The hold miss is at the merge, whose leaf clock buffer is fed over a long wire with 489 ps of slew. Both are faults of the top's own structure that the plan already names: repeaters in the channels for the buses over the lanes, and a clock trunk along the routing strip with a tap at each lane and bank channel. Neither is built yet, and the setting that skips repair after global routing is a stopgap until they are.
 
-Not done in this run: detailed routing had reached its second pass at 4,561 markers when this record was written, and the final report, GDS and the top's sign-off run had not been made.
+Detailed routing
+----------------
+
+Detailed routing took 50 minutes and ended with no marker (9,258 after its first pass, 4,561 halfway through its second, 0 after its last). After extraction the flow's final report reads::
+
+    finish__timing__setup__ws -904.27
+    finish__timing__setup__tns -155696
+    finish__timing__hold__ws -135.598
+    finish__clock__skew__setup 478.243
+    finish__timing__drv__setup_violation_count 683
+    finish__timing__drv__hold_violation_count 186
+
+The misses are those of the global route, on the same two causes. The report also estimated its own static drop at 5.45% on its default activity, which is a flow estimate and not the sign-off figure. GDS was written. The top's sign-off run was started on this layout and had not ended when this record was written.

@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The lane after routing (run `lane-base`): the two weight SRAMs on the east edge, the multiply array against their pins, and the six reserved M6 bands. The placed top is in [doc/images/ntd_top_placed.png](doc/images/ntd_top_placed.png).
 
-**Status: not signed off. RTL frozen.** The lane has been through every stage of the flow and a complete `signoff run`. The top has been through placement, its clock tree and global routing, and was in detailed routing when these figures were written; its final layout and sign-off run are still to come. Figures below come from the RTL, constraints and flow of commit `f3a59ba` (the top's from `01f085f`, which only adds a flow setting) and the runs named in [runs/index.rst](runs/index.rst).
+**Status: not signed off. RTL frozen.** The lane has been through every stage of the flow and a complete `signoff run`. The top has been through every stage of the flow to GDS, with timing far from closed; its sign-off run had not ended when these figures were written. Figures below come from the RTL, constraints and flow of commit `f3a59ba` (the top's from `01f085f`, which only adds a flow setting) and the runs named in [runs/index.rst](runs/index.rst).
 
 ## Targets and results
 
@@ -27,7 +27,8 @@ The lane after routing (run `lane-base`): the two weight SRAMs on the east edge,
 | lane static IR drop at the virus power | 0.8% | 0.31% | `lane-signoff` |
 | lane static IR drop at 1.25 times the virus power | 1.0% | 0.37% VDD, 0.36% VSS | own check on `lane-base` |
 | top static IR drop at 1.25 times the virus power | 2.0% | 4.86% VDD, 5.30% VSS, before any IR fix, placement parasitics | own check on the top's tree stage |
-| top setup and hold after global routing | 0 | -943.8 ps and -87.1 ps (no repair after global routing) | `top-base` |
+| top setup and hold, final, extracted | 0 | setup -904.3 ps (TNS -155.7 ns, 683 endpoints), hold -135.6 ps (186 endpoints) | `top-base` |
+| top routing | no marker | 0 markers | `top-base` |
 | top SLVT share | at most 25% | 1.1% | `top-base`, own check |
 | lane outline | square | 141.48 x 141.48 um | `lane-base` |
 | die | 2:1 | 623.70 x 311.85 um | `top-base` |
@@ -47,7 +48,7 @@ Open:
 - the lane misses setup at SS by 15.9 ps on the threshold unit's bias-select path, and its router left three markers at SRAM output pins; `make lane-eco` is the scripted repair of both on the routed lane, and its result is in [runs/lane-route.rst](runs/lane-route.rst);
 - the lane's final utilization is 56.6% against the 54% that it was sized for, because the lane has no clock gates (design review T2), and the lane and die outlines were not grown to match;
 - the top is clocked by the flow's tree builder with the lanes as sinks; the trunk along the routing strip with a tap at each lane and bank channel, which the specification's plan called for, is not built;
-- the top's detailed routing, final layout, GDS and sign-off run, and with them the flat timing, the clock targets across levels, the top's scan simulation on its final netlist and the hand-off views; the top's global route misses by 944 ps on the unbuffered job bus to `u_lane3` and by 87 ps of hold at the merge, because the bus repeaters in the channels are not built and repair after global routing is skipped ([runs/top-route.rst](runs/top-route.rst));
+- the top's sign-off run, and with it the flat timing, the clock targets across levels and the hand-off views; the top's final layout misses setup by 904 ps on the unbuffered job bus to `u_lane3` and hold by 136 ps at the merge, with 478 ps of clock skew, because the bus repeaters in the channels are not built and repair after global routing is skipped ([runs/top-route.rst](runs/top-route.rst));
 - the top's static drop at 1.25 times the virus power reads 4.9% and 5.3% against 2.0%, hottest over `u_lane3` ([VDD](doc/images/ntd_top_ir_VDD.png), [VSS](doc/images/ntd_top_ir_VSS.png)); the lane's maps are [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png). No IR fix has been made yet;
 - every miss of the lane's sign-off run stands in `signoff/pending`;
 - the growth of the lane (T1) and the removal of clock gates (T2) have not had a review of their own;
