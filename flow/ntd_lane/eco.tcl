@@ -72,7 +72,7 @@ foreach name $marked {
   }
   utl::info FLW 773 "rerouting [$net getName]"
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -96,7 +96,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   utl::warn FLW 776 "no access point on $pin, its cell's nets are routed again"
   global_route -start_incremental
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 check_antennas
 global_connect
