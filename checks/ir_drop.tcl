@@ -74,8 +74,10 @@ puts $summary [format "die_um %.3f %.3f" [ord::dbu_to_microns [$die dx]] [ord::d
 
 # macro outlines for the maps
 set outlines [open $out/macros.tsv w]
+set macros [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  dict set macros [$inst getName] 1
   set box [$inst getBBox]
   set corners {}
   foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
@@ -95,6 +97,7 @@ foreach net {VDD VSS} {
   }
 
   set worst -1.0
+  set worst_cell -1.0
   set stream [open $file]
   gets $stream
   while {[gets $stream line] >= 0} {
@@ -103,6 +106,9 @@ foreach net {VDD VSS} {
     if {$drop > $worst} {
       set worst $drop
       set where [list [string map {\\ {}} $instance] $x $y]
+    }
+    if {$drop > $worst_cell && ![dict exists $macros $instance]} {
+      set worst_cell $drop
     }
   }
   close $stream
@@ -117,6 +123,13 @@ foreach net {VDD VSS} {
   }
   lassign $where instance x y
   set line [format "drop %s %.3f mV %.3f %% at %s (%s, %s) %s" $net [expr {$worst * 1e3}] $drop_pct $instance $x $y $verdict]
+  puts "ir: $line"
+  puts $summary $line
+
+  # A macro's current enters at the middle of each of its supply pin shapes,
+  # which overstates the drop at a hardened block, so the cells alone are
+  # given as well.
+  set line [format "cells %s %.3f mV %.3f %%" $net [expr {$worst_cell * 1e3}] [expr {100.0 * $worst_cell / $supply_v}]]
   puts "ir: $line"
   puts $summary $line
 }

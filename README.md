@@ -26,7 +26,7 @@ The lane after routing (run `lane-base`): the two weight SRAMs on the east edge,
 | lane clock-pin slew, typical | 60 ps | 21.5 ps | `lane-signoff` |
 | lane static IR drop at the virus power | 0.8% | 0.31% | `lane-signoff` |
 | lane static IR drop at 1.25 times the virus power | 1.0% | 0.37% VDD, 0.36% VSS | own check on `lane-base` |
-| top static IR drop at 1.25 times the virus power | 2.0% | 4.86% VDD, 5.30% VSS, before any IR fix, placement parasitics | own check on the top's tree stage |
+| top static IR drop at 1.25 times the virus power | 2.0% | 4.86% VDD, 5.31% VSS before any IR fix (top's own cells alone 2.96% and 3.51%) | own check on `top-base` |
 | top setup and hold, final, extracted | 0 | setup -904.3 ps (TNS -155.7 ns, 683 endpoints), hold -135.6 ps (186 endpoints) | `top-base` |
 | top routing | no marker | 0 markers | `top-base` |
 | top SLVT share | at most 25% | 1.1% | `top-base`, own check |
@@ -49,7 +49,7 @@ Open:
 - the lane's final utilization is 56.6% against the 54% that it was sized for, because the lane has no clock gates (design review T2), and the lane and die outlines were not grown to match;
 - the top is clocked by the flow's tree builder with the lanes as sinks; the trunk along the routing strip with a tap at each lane and bank channel, which the specification's plan called for, is not built;
 - the top's sign-off run, and with it the flat timing, the clock targets across levels and the hand-off views; the top's final layout misses setup by 904 ps on the unbuffered job bus to `u_lane3` and hold by 136 ps at the merge, with 478 ps of clock skew, because the bus repeaters in the channels are not built and repair after global routing is skipped ([runs/top-route.rst](runs/top-route.rst));
-- the top's static drop at 1.25 times the virus power reads 4.9% and 5.3% against 2.0%, hottest over `u_lane3` ([VDD](doc/images/ntd_top_ir_VDD.png), [VSS](doc/images/ntd_top_ir_VSS.png)); the lane's maps are [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png). No IR fix has been made yet;
+- the top's static drop at 1.25 times the virus power reads 4.9% and 5.3% against 2.0% on the final layout, hottest over `u_lane3`; the solver feeds each lane's current in at the middle of its supply pin shapes, which overstates the figure there, but the top's own cells in the bus strip are over the limit as well ([VDD](doc/images/ntd_top_ir_VDD.png), [VSS](doc/images/ntd_top_ir_VSS.png)); the lane's maps are [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png). No IR fix has been made yet;
 - every miss of the lane's sign-off run stands in `signoff/pending`;
 - the growth of the lane (T1) and the removal of clock gates (T2) have not had a review of their own;
 - the locked limits give the scan ports no budget in `func`, so the top's SDC holds them to 380 ps there.
