@@ -4,11 +4,12 @@ design = "designs/ntd_top.json"
 # the lane's views; CI points this at the lane it has just placed
 [vars]
 lane_views = "build/ntd_lane/base"
+top_dir = "build/ntd_top/results"
 
 [files]
-synth = "build/ntd_top/results/1_2_yosys.v"
-odb = "build/ntd_top/results/6_final.odb"
-gds = "build/ntd_top/results/6_final.gds"
+synth = "$top_dir/1_2_yosys.v"
+odb = "$top_dir/6_final.odb"
+gds = "$top_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -39,6 +40,48 @@ name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
+
+# the registers are 16 bits wide
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "register writes ignore bits 31:16, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "bits 31:16 of every register read as 0, as the interface specifies"
+
+# register port: the request and its completion are synchronized, and address,
+# write data and read data are held while they cross
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_registers.done"]
+reason = "request and done levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_stages.first_stage"]
+reason = "the core reset is synchronized in assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.u_stages.first_stage"]
+reason = "the register-port reset is synchronized in assertion and release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_data", "u_register_port.hold_write", "u_register_port.hold_address"]
+to = ["u_registers.scales", "u_registers.slot_select", "u_registers.read_data"]
+reason = "held while the request is up, and taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+to = ["u_register_port.cfg_rdata"]
+reason = "held from the access until the next request, and taken only once the synchronized done is seen"
 
 [[inserted]]
 hold = { scan_en = 0 }

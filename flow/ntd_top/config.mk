@@ -81,21 +81,34 @@ export SCAN_STRIP_HEIGHT = 10.8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # clock tree
-# The lanes' clock pins are sinks with the insertion delay of their timing views, so
-# the tree clocks them early by the lane's own tree. SRAM clock pins are hung on the
+# An own trunk along the bus strip taps each lane column; the tree builder makes only
+# the trees below the column heads (clock_trunk.tcl). Left to itself it spread the
+# top's registers over 440 ps and clocked the lanes 80 ps apart (runs, top clock
+# tree and routing). The heads are then delayed to the lanes' registers, which the
+# lane's slow view clocks 166 ps after its pin. SRAM clock pins are hung on the
 # register tree, as in the lane.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP = 100
+export LANE_CLOCK_INSERTION_PS = 166
+export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export CLOCK_BALANCE_TCL = $(TOP_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+# The weight fill to u_lane3 crosses three lanes and was 63 ps short at global route
+# with no repair after it, so repair after the tree keeps a setup margin.
+export CTS_SETUP_SLACK_MARGIN = 40
 
 # routing
+# Resistance-aware layer assignment keeps the long buses off M2 and M3, and took the
+# global-route slack from -944 to -71 ps with the M6 and M7 capacity in full.
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+export ENABLE_RESISTANCE_AWARE = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# Repair after global routing is left out: at the top, repair_design there took over
-# three minutes for each thousand nets. Without it the unbuffered job bus to the far
-# lanes misses by 944 ps (runs, top clock tree and routing), so this stands only
-# until the buses get their repeaters in the channels.
+# Repair after global routing is left out, because at the top repair_design there took
+# over three minutes for each thousand nets. With the buses on M6 and M7 the repair
+# after the tree, with its margin, has to serve.
 export SKIP_INCREMENTAL_REPAIR = 1

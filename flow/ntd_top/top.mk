@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_THREADS ?= 4
 TOP_CPUS ?=
 LANE_VIEWS ?= build/ntd_lane/base
-TOP_WORK = $(CURDIR)/build/ntd_top
+TOP_WORK ?= $(CURDIR)/build/ntd_top
 TOP_RESULTS = $(TOP_WORK)/results
 
 # the platform sets DONT_USE_CELLS after the design's configuration, so the
@@ -46,8 +46,9 @@ top-views:
 	    ABSTRACT_CORNER=$$corner RUN_LOG_NAME_STEM=6_final_view_$$corner || exit 1; done
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/ntd_top/abstract_lef.tcl RUN_LOG_NAME_STEM=6_final_abstract_lef
 
+TOP_REPORT_SCRIPT ?= $(CURDIR)/flow/ntd_top/report.tcl
 top-report:
-	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/ntd_top/report.tcl RUN_LOG_NAME_STEM=3_top_report
+	$(top_flow) run RUN_SCRIPT=$(TOP_REPORT_SCRIPT) RUN_LOG_NAME_STEM=$(basename $(notdir $(TOP_REPORT_SCRIPT)))
 
 # feed points of the bumps for signoff's [power] table
 top-bumps: top-floorplan
