@@ -102,9 +102,8 @@ export HOLD_SLACK_MARGIN = 15
 export CTS_SETUP_SLACK_MARGIN = 40
 
 # routing
-# Resistance-aware layer assignment keeps the long buses off M2 and M3, and took the
-# global-route slack from -944 to -71 ps with the M6 and M7 capacity in full.
-export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+# Resistance-aware layer assignment keeps the long buses off M2 and M3, which took
+# the job bus to u_lane3 round through the bus strip (runs, top clock trunk).
 export ENABLE_RESISTANCE_AWARE = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
