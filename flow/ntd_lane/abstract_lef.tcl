@@ -3,15 +3,16 @@ source [file join [file dirname [info script]] bands.tcl]
 set name $::env(DESIGN_NAME)
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 
-# M1 to M5 are obstructed inside a 0.3 um ring that keeps the edge pins free. On M6 the
-# obstruction stops at the reserved bands, where the top routes, and at the supply pins,
-# where the top's M7 straps land.
+# M1 to M5 are obstructed to the lane's edge. A ring of 0.3 um left free for the edge
+# pins let the top route over the routed lane's pin jogs and vias there, which the
+# GDS showed as 46 shorts between lane pins. On M6 the obstruction stops at the
+# reserved bands, where the top routes, and at the supply pins, where the top's M7
+# straps land.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set side [expr {double([[$block getDieArea] dx]) / $micron}]
-set ring 0.3
-set low_edge $ring
-set high_edge [expr {$side - $ring}]
+set low_edge 0.0
+set high_edge $side
 set m6 [[ord::get_db_tech] findLayer M6]
 
 set free {}
