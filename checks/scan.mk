@@ -4,9 +4,10 @@ SCAN_LANE_RESULTS ?= build/ntd_lane/base
 SCAN_TOP_RESULTS ?= build/ntd_top/results
 SCAN_BREAK_CHAIN ?= 1
 
-# the final netlist, else one written from the placed database
-SCAN_LANE_NETLIST ?= $(firstword $(wildcard $(SCAN_LANE_RESULTS)/6_final.v) $(SCAN_WORK)/lane_place/3_place.v)
-SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(SCAN_TOP_RESULTS)/6_final.v) $(SCAN_WORK)/top_place/3_place.v)
+# the final netlists; a run on the placed databases names
+# $(SCAN_WORK)/lane_place/3_place.v and $(SCAN_WORK)/top_place/3_place.v instead
+SCAN_LANE_NETLIST ?= $(SCAN_LANE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(SCAN_TOP_RESULTS)/6_final.v
 
 scan_shift = taskset -c $(SCAN_CPU) python3 checks/scan_shift.py
 scan_write = mkdir -p $(@D) && SCAN_DATABASE=$< SCAN_NETLIST=$@ taskset -c $(SCAN_CPU) \

@@ -98,7 +98,7 @@ check-clocks:
 # a lane skew target of 1 ps must fail
 check-clocks-bad:
 	@$(call check_session,slow,func,constraints/ntd_lane_func.sdc) $(clock_limits) CLOCK_LANE_SKEW_PS=1 \
-	  CLOCK_SCOPE=lane CLOCK_LANE_ODB=$(CHECK_LANE_ODB) CLOCK_LANE_SPEF=$(subst %,slow,$(CHECK_LANE_SPEF)) \
+	  CLOCK_SCOPE=lane CLOCK_LANE_ODB=$(CHECK_LANE_ODB) CLOCK_LANE_SPEF=$(subst %,$(call check_spef_corner,slow),$(CHECK_LANE_SPEF)) \
 	  CHECK_REPORT=$(CHECKS_TIMING)/bad/clock_targets_lane_func_slow.txt \
 	  $(check_run) --expect-fail "ntd_lane clk skew" $(check_openroad) checks/clock_targets.tcl
 
