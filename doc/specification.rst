@@ -229,7 +229,9 @@ Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizont
 Clocking
 --------
 
-``clk`` enters the top on the west edge. Its tree is built by the flow's tree builder from SLVT buffers, with the four lanes' clock pins as sinks that carry the insertion delay of the lane's timing view, so that each lane pin is clocked early by the lane's own tree. Inside the lane the tree has a single level of sinks, because no register is behind a clock gate. Every enable is a multiplexer ahead of its flip-flop. The tree builder balanced gated branches against free ones poorly, and a clock gate clocked ahead of its flops left no room for enables that arrive late in the cycle (see the run record of the lane clock tree). Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree at the level of the flops' last buffer, so that the SRAM is clocked with the registers and not on a separate macro tree.
+``clk`` enters the top on the west edge beside the bus strip and runs on a trunk of SLVT buffers along the middle of the strip. The spine goes from the port to the channel between ``u_lane1`` and ``u_lane2``, splits there into two runs to the channels at the quarter points, and each of those splits again into a tap above a lane's centre, so that every lane column is reached through the same number of buffers over about the same length of wire. At each tap one buffer drives the lane's clock pin, which lies at the centre of the lane's north edge, and a second one heads the tree of that column's top registers and bank SRAMs. The west column's registers have a head of their own fed from the spine's first buffer. The heads are delayed by buffers in front of them until their registers are clocked with the lanes' registers, which each lane's own tree clocks about 166 ps after its pin at SS. The flow's tree builder makes only the trees below the heads.
+
+Inside the lane the tree has a single level of sinks, because no register is behind a clock gate. Every enable is a multiplexer ahead of its flip-flop. The tree builder balanced gated branches against free ones poorly, and a clock gate clocked ahead of its flops left no room for enables that arrive late in the cycle (see the run record of the lane clock tree). Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree at the level of the flops' last buffer, so that the SRAM is clocked with the registers and not on a separate macro tree.
 
 The insertion delay at SS is at most 595 ps in all, of which at most 340 ps lies between the port and a lane's clock pin and at most 230 ps inside a lane. Registers inside a lane lie within 80 ps of each other, and the top's registers and SRAM clock pins within 100 ps of the lanes' registers. Registers on port paths lie within 40 ps of their own level's mean clock arrival at every corner.
 

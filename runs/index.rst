@@ -126,6 +126,116 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 3,649
      - :doc:`top-route`
+   * - top-signoff
+     - ``ntd_top``
+     - sign-off of top-base
+     - -904.3
+     - -145,000
+     - -138.1
+     - 
+     - 16
+     - 3,197
+     - :doc:`top-signoff`
+   * - top-cts-e1
+     - ``ntd_top``
+     - clock tree, stock builder with more options
+     - -131.1
+     - -516
+     - +8.1
+     - 
+     - 
+     - 
+     - :doc:`top-trunk`
+   * - top-cts-e2
+     - ``ntd_top``
+     - clock tree, stock builder, denser clusters
+     - -125.3
+     - -539
+     - +6.7
+     - 
+     - 
+     - 
+     - :doc:`top-trunk`
+   * - top-cts-trunk
+     - ``ntd_top``
+     - clock tree, own trunk
+     - -152.4
+     - -434
+     - +14.9
+     - 
+     - 
+     - 
+     - :doc:`top-trunk`
+   * - top-grt-g2
+     - ``ntd_top``
+     - global route, M6 and M7 not derated, critical nets
+     - -407.3
+     - -15,451
+     - -86.2
+     - 0
+     - 
+     - 
+     - :doc:`top-trunk`
+   * - top-grt-g1
+     - ``ntd_top``
+     - global route, M6 and M7 not derated, resistance aware
+     - -70.7
+     - -1,527
+     - -2.1
+     - 0
+     - 
+     - 
+     - :doc:`top-trunk`
+   * - top-trunk-b
+     - ``ntd_top``
+     - global route on the trunk, stopped in detailed routing
+     - -61.9
+     - -3,116
+     - +0.3
+     - 0
+     - 
+     - 
+     - :doc:`top-trunk`
+   * - top-trunk
+     - ``ntd_top``
+     - GDS
+     - -259.0
+     - -8,373
+     - -46.4
+     - 0
+     - 0
+     - 3,514
+     - :doc:`top-trunk`
+   * - top-trunk-signoff
+     - ``ntd_top``
+     - sign-off of top-trunk
+     - -259.0
+     - -8,252
+     - -43.4
+     - 
+     - 0
+     - 3,062
+     - :doc:`top-trunk`
+   * - top-ir-probes
+     - ``ntd_top``
+     - grid probes on the floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-ir-probe`
+   * - lane-signoff-2
+     - ``ntd_lane``
+     - sign-off of lane-base, recorded
+     - -15.9
+     - -428.9
+     - +10.3
+     - 
+     - 3
+     - 9,008
+     - :doc:`lane-signoff`
    * - bench-latency
      - RTL
      - bench

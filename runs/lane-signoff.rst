@@ -61,3 +61,13 @@ Figures
      - 383,674 um
 
 The project's own clock check read, on the same database with the run's SS extraction in ``func``: registers 173.7 to 197.2 ps after the lane's clock pin, SRAM clock pins at 193.1 ps, skew 23.5 ps against 80, and the 1,659 registers on port paths within 14.6 ps of the mean against 40. The scan shift simulation flushed all four chains of the final netlist. The own floorplan check read 56.6% utilization against its window of 52% to 56%, and 2.0% SLVT.
+
+Recorded run
+------------
+
+After the rows for ``structure`` and ``sdc`` were mended, ``signoff run signoff/ntd_lane.toml -j3 --record`` ran again in full on the same layout (run ``lane-signoff-2``). Its first attempt read FAIL only because the pending row for the missing record no longer matched a failure, and that row was removed. The second attempt, in 50 minutes, gave::
+
+    SIGNOFF OPEN ntd_lane (not signed off): 25 passed; open: routing, slack;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those in the table above, and they stand in ``runs/signoff.csv``.
