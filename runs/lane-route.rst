@@ -65,3 +65,5 @@ The stage now rips up that cell's nets as well and tries again, up to four times
     [ERROR FLW-0775] detailed routing after the repair failed: DRT-1231
 
 The retry found no pin name in the error that the router returns (the name is only in its log), so it could not rip up that cell. The same pin failed in both trials, before and after repair, which points at the cell's place beside its neighbours rather than at the wires. The lane's sign-off figures are therefore those of ``lane-base`` before any ECO. A next attempt should move or resize ``u_interp/_6648_`` before routing, and read the pin from the log.
+
+The stage now runs on a copy of the routed lane in its own variant folder, so that the routed lane and its views stay as they are, and reads the router's messages through ``tee``. On a pin without access point it destroys every signal wire and routes the lane again from its guides. That third attempt repaired setup to -1.65 ps at global-route parasitics (hold +15.0 ps), destroyed the wires of 71,926 nets, and was still in the first pass of detailed routing on 4 threads, at 7,816 markers, when these records were written. Its result is not part of the figures of the lane or of the top.

@@ -35,14 +35,33 @@ lane-route:
 lane-final:
 	$(lane_orfs) finish
 
-# repair on the routed lane, then fill, final report and GDS again from its result;
-# the routed database is kept as 5_2_route_routed.odb, so the stage can be repeated
+# ECO on a copy of a routed variant
+# The copy keeps the routed database as 5_2_route_routed.odb and leaves out what the ECO
+# and finish write, so the stage can be run again. The flow's steps after detailed
+# routing are called by name, because its own targets would also rebuild any earlier
+# stage whose sources changed after the copied run.
+LANE_ECO_SOURCE ?= base
+LANE_ECO_VARIANT ?= eco
 ECO_SETUP_MARGIN ?= 20
+ECO_ROUTE ?= guides
+eco_source_dir = $(LANE_WORK)/$(LANE_ECO_SOURCE)
+eco_products = /5_2_route.odb /5_2_route_routed.odb /5_3_* /5_route.* /6_* /maze_eco.log \
+  /ntd_lane.lef /ntd_lane_*.lib /objects/ntd_lane_* /logs/5_3_* /logs/6_* \
+  /reports/5_route_eco_drc.rpt /reports/6_*
+lane-eco: override LANE_VARIANT = $(LANE_ECO_VARIANT)
 lane-eco:
-	test -f $(lane_dir)/5_2_route_routed.odb || cp $(lane_dir)/5_2_route.odb $(lane_dir)/5_2_route_routed.odb
+	test "$(LANE_ECO_VARIANT)" != "$(LANE_ECO_SOURCE)"
+	test -f $(eco_source_dir)/5_2_route.odb
+	mkdir -p $(lane_dir)
+	rsync -a --delete --delete-excluded $(addprefix --exclude=,$(eco_products)) $(eco_source_dir)/ $(lane_dir)/
+	cp -p $(eco_source_dir)/5_2_route.odb $(lane_dir)/5_2_route_routed.odb
 	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/eco.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  RUN_LOG_NAME_STEM=5_3_eco
-	$(lane_orfs) finish
+	  ECO_ROUTE=$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_3_eco
+	test -f $(lane_dir)/5_2_route.odb
+	$(lane_orfs) do-5_3_fillcell
+	$(lane_orfs) do-5_route do-5_route.sdc
+	$(lane_orfs) do-finish
+	$(lane_orfs) do-gds
 
 lane-report:
 	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/report.tcl RUN_LOG_NAME_STEM=3_lane_report
