@@ -130,3 +130,44 @@ Run ``top-trunk`` rebuilt the top from synthesis on 8 threads in 89 minutes, wit
      - 0
 
 The worst setup path is now the result bus from ``u_lane3`` to the merge unit in the west column. The merge's select logic for that lane was placed in three places along the 450 um between them, and each hop is a long wire driven by a BUFx2 or BUFx3 from placement repair, with 480 to 550 ps of slew at its far end. The worst hold path runs from the fill unit's write data, clocked behind the west column's 18 delay buffers, to the bank 3 SRAM at FF, where those buffers are faster than the trunk's wires that they were matched to at SS. Both are left for repair on the routed top, since repair after global routing was too slow at this size.
+
+Sign-off of the rebuilt top
+---------------------------
+
+``signoff run signoff/ntd_top.toml -j8 --record`` ran in full on the final layout of ``top-trunk``. A first attempt ran while the lane's recorded sign-off was rewriting its folder, so it found no lane run, counted the lanes at their Liberty power (97.6 mW for the whole top against 302 mW), and read a drop of only 1.60% and a levels failure for want of the lane's run. Those figures are not used. The second attempt, started once the lane's run had ended, gave::
+
+    SIGNOFF FAIL ntd_top (not signed off): 25 passed; failed: ir, slack, electrical; open: levels;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top-signoff`` (``top-base``)
+     - ``top-trunk-signoff``
+   * - setup, func, SS / TT / FF
+     - -904.3 / -684.3 / -553.8 ps
+     - -259.0 / -37.5 / +96.2 ps
+   * - hold, func and shift, SS / TT / FF
+     - -85.1 / -119.1 / -138.1 ps
+     - +16.5 / -17.6 / -43.4 ps
+   * - output setup at ``scan_out[16]``, SS
+     - -190.3 ps
+     - met
+   * - port registers from the mean, SS
+     - 250.3 ps
+     - met (at most 47.2 ps)
+   * - pins over the slew limit, SS
+     - 643
+     - 375
+   * - lvs shorts
+     - 46
+     - 0
+   * - drc markers
+     - 16
+     - 0
+   * - drop, VDD / VSS
+     - 3.99% / 4.36%
+     - 3.99% / 4.36%
+
+Its misses in ir, slack and electrical were listed in ``signoff/pending`` after it had started, and levels is open because the lane's own run is open. The drop is unchanged, since the grid is the same and the worst point is the lane's own terminal at its centre. The project's own checks on the same layout read an insertion of 553.0 ps at SS against 595, 81.4 ps of skew across levels against 100, the top's port registers within 28.0 ps of their mean in ``func``, and the lane clock pins at 351.3 to 371.8 ps from the port against 340. Flat timing across both levels reads -263.2 ps of setup at SS and -43.4 ps of hold at FF, close to the sign-off figures on the lane's views. All 19 scan chains were flushed in the final netlists.

@@ -1,0 +1,36 @@
+name,figure,value
+ntd_lane,bench_cycles,10935
+ntd_lane,bench_texel_interval_cycles,7
+ntd_lane,bench_texel_latency_cycles,72
+ntd_lane,bench_virus_end_ns,9902.07
+ntd_lane,bench_virus_start_ns,3037.03
+ntd_lane,cell_area_um2,9008.06
+ntd_lane,core_area_um2,19410.1
+ntd_lane,die_area_um2,20016.6
+ntd_lane,excepted_endpoints,0
+ntd_lane,exceptions,1
+ntd_lane,hold_slack_ns,0.010286
+ntd_lane,period_ns,0.943
+ntd_lane,power_mw,50.6481
+ntd_lane,setup_slack_ns,-0.015926
+ntd_lane,synth_cells,72432
+ntd_lane,timed_endpoints,27551
+ntd_lane,wire_length_um,383674
+ntd_top,bench_cycles,10935
+ntd_top,bench_texel_interval_cycles,7
+ntd_top,bench_texel_latency_cycles,72
+ntd_top,bench_virus_end_ns,9902.07
+ntd_top,bench_virus_start_ns,3037.03
+ntd_top,cell_area_um2,3062.4
+ntd_top,core_area_um2,192016
+ntd_top,die_area_um2,194501
+ntd_top,excepted_endpoints,4926
+ntd_top,exceptions,17
+ntd_top,hold_slack_ns,-0.043397
+ntd_top,max_delays_ns,18.943
+ntd_top,period_ns,0.943
+ntd_top,power_mw,300.156
+ntd_top,setup_slack_ns,-0.258997
+ntd_top,synth_cells,18423
+ntd_top,timed_endpoints,20537
+ntd_top,wire_length_um,778645
