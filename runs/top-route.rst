@@ -36,4 +36,4 @@ Detailed routing took 50 minutes and ended with no marker (9,258 after its first
     finish__timing__drv__setup_violation_count 683
     finish__timing__drv__hold_violation_count 186
 
-The misses are those of the global route, on the same two causes. The report also estimated its own static drop at 5.45% on its default activity, which is a flow estimate and not the sign-off figure. GDS was written. The top's sign-off run was started on this layout and had not ended when this record was written.
+The misses are those of the global route, on the same two causes. The report also estimated its own static drop at 5.45% on its default activity, which is a flow estimate and not the sign-off figure. GDS was written. The top's first complete sign-off run on this layout is recorded in :doc:`top-signoff`, and the fixes that followed in :doc:`top-trunk`.
