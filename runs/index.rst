@@ -116,6 +116,16 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 274
      - 
      - :doc:`lane-route`
+   * - lane-eco-2
+     - ``ntd_lane``
+     - ECO to GDS, not taken into the top
+     - -11.7
+     - -65.6
+     - +8.0
+     - 
+     - 3
+     - 
+     - :doc:`lane-route`
    * - top-base
      - ``ntd_top``
      - GDS

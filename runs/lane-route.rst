@@ -66,4 +66,33 @@ The stage now rips up that cell's nets as well and tries again, up to four times
 
 The retry found no pin name in the error that the router returns (the name is only in its log), so it could not rip up that cell. The same pin failed in both trials, before and after repair, which points at the cell's place beside its neighbours rather than at the wires. The lane's sign-off figures are therefore those of ``lane-base`` before any ECO. A next attempt should move or resize ``u_interp/_6648_`` before routing, and read the pin from the log.
 
-The stage now runs on a copy of the routed lane in its own variant folder, so that the routed lane and its views stay as they are, and reads the router's messages through ``tee``. On a pin without access point it destroys every signal wire and routes the lane again from its guides. That third attempt repaired setup to -1.65 ps at global-route parasitics (hold +15.0 ps), destroyed the wires of 71,926 nets, and was still in the first pass of detailed routing on 4 threads, at 7,816 markers, when these records were written. Its result is not part of the figures of the lane or of the top.
+The stage now runs on a copy of the routed lane in its own variant folder, so that the routed lane and its views stay as they are. The failing pin's cell, nets and neighbours were not changed by the repair, and only 25 untouched pins changed access point against the base route, so ripping up one cell's nets mends only the first pin that happens to fail. By default (``ECO_ROUTE=guides``) the stage therefore destroys every signal wire after the repair and routes the lane again from its guides, as the base lane was routed. ``ECO_ROUTE=incremental`` keeps the untouched wires, reads the router's messages through ``tee``, and falls back to the route from the guides on DRT-1231; that path has not yet run on the real router.
+
+Run ``lane-eco-2`` completed on 4 threads in 102 minutes, 85 of them in detailed routing (21.6 GB at its peak). Repair added 109 setup buffers and 8 hold buffers, resized 1,181 cells (984 of them to another threshold voltage), and could not bring 684 endpoints inside the 20 ps margin. The router went from 23,096 markers to 3,047, 2,309 and finally 3, the same three at the SRAM pins ``read_data0[218]`` and ``read_data1[253]`` on M4, so ripping those nets up did not clear them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final report
+     - ``lane-base``
+     - ``lane-eco-2``
+   * - setup WNS (ps)
+     - -15.93
+     - -11.71
+   * - setup TNS (ps)
+     - -433.4
+     - -65.6
+   * - setup endpoints failing
+     - 94
+     - 11
+   * - hold WNS (ps)
+     - +8.54
+     - +7.97
+   * - router markers
+     - 3
+     - 3
+   * - cells
+     - 77,183
+     - 77,305
+
+Its worst path is now ``u_threshold/third_output`` to ``u_results/result_data[51]``. The sign-off command has not been run on it, and the top, the hand-off and ``make signoff`` still use ``lane-base``, so its figures are not those of the lane in the README.

@@ -57,7 +57,7 @@ RTL freeze: the RTL and SRAM models are frozen as of commit `68e1509`, their las
 Closed: the specification, interface document and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels (frozen), the self-checking bench with 100% line and branch coverage, mutation testing at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, the lane's clock tree and views, the top's clock trunk with a tap at each lane and a head for each lane column, the hand-off views, and the own checks listed under Use, each seen to fail on its bad input.
 
 Open:
-- the lane misses setup at SS by 15.9 ps on the threshold unit's bias-select path, and its router left three markers at SRAM output pins; `make lane-eco` is the scripted repair on a copy of the routed lane, which routes the lane again from its guides when the router loses a pin's access point, and it had not finished when these figures were written ([runs/lane-route.rst](runs/lane-route.rst));
+- the lane misses setup at SS by 15.9 ps on the threshold unit's bias-select path, and its router left three markers at SRAM output pins; `make lane-eco`, the scripted repair on a copy of the routed lane, brought setup to -11.7 ps (11 endpoints) and left the same three markers, but it has not been signed off or taken into the top ([runs/lane-route.rst](runs/lane-route.rst));
 - the lane's final utilization is 56.6% against the 54% that it was sized for, because the lane has no clock gates (design review T2), and the lane and die outlines were not grown to match;
 - the top misses setup at SS by 259 ps on the result bus from `u_lane3` to the merge unit, whose select logic was placed along the way with weak placement buffers, and hold at FF by 43 ps on the fill unit's write data into the bank 3 SRAM; 375 pins are over the slew limit; all of these wait for repair on the routed top, since repair after global routing took over three minutes for each thousand nets ([runs/top-trunk.rst](runs/top-trunk.rst));
 - the trunk reaches the lane clock pins at 351 to 372 ps at SS against the 340 ps that the plan gives the top, because the spine from the west port to the farthest tap is 550 um long;
