@@ -12,6 +12,11 @@ BENCH_THREADS ?= 4
 
 all: ci
 
+# the final database of each level; the top's is the result of its ECO
+LANE_FINAL ?= build/ntd_lane/base
+TOP_FINAL_WORK ?= build/ntd_top_eco
+TOP_FINAL ?= $(TOP_FINAL_WORK)/results
+
 -include flow/ntd_lane/lane.mk
 -include flow/ntd_top/top.mk
 -include model/murphi/model.mk
@@ -48,9 +53,8 @@ signoff:
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels for chip integration
 HANDOFF := build/handoff
-LANE_FINAL := build/ntd_lane/base
-TOP_FINAL := build/ntd_top/results
-handoff: top-views
+handoff:
+	$(MAKE) --no-print-directory top-views TOP_WORK=$(abspath $(TOP_FINAL_WORK)) LANE_VIEWS=$(LANE_FINAL)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ntd_lane $(HANDOFF)/ntd_top
 	for level in ntd_lane:$(LANE_FINAL) ntd_top:$(TOP_FINAL); do \

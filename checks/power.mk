@@ -24,11 +24,11 @@ IR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 IR_SCALE ?= 1.25
 IR_LANE_LIMIT_PCT ?= 1.0
 IR_TOP_LIMIT_PCT ?= 2.0
-IR_LANE_ODB ?= build/ntd_lane/base/6_final.odb
-IR_LANE_SPEF ?= build/ntd_lane/base/6_final.spef
-IR_LANE_VIEWS ?= build/ntd_lane/base
-IR_TOP_ODB ?= build/ntd_top/results/6_final.odb
-IR_TOP_SPEF ?= build/ntd_top/results/6_final.spef
+IR_LANE_ODB ?= $(LANE_FINAL)/6_final.odb
+IR_LANE_SPEF ?= $(LANE_FINAL)/6_final.spef
+IR_LANE_VIEWS ?= $(LANE_FINAL)
+IR_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
+IR_TOP_SPEF ?= $(TOP_FINAL)/6_final.spef
 IR_LIBS ?= $(foreach vt,L R SL,$(sort $(wildcard $(IR_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_TT_nldm_2*.lib*)))
 LANE_POWER_MW ?=
 

@@ -1,7 +1,7 @@
 SCAN_WORK ?= build/checks/scan
 SCAN_CPU ?= 4
-SCAN_LANE_RESULTS ?= build/ntd_lane/base
-SCAN_TOP_RESULTS ?= build/ntd_top/results
+SCAN_LANE_RESULTS ?= $(LANE_FINAL)
+SCAN_TOP_RESULTS ?= $(TOP_FINAL)
 SCAN_BREAK_CHAIN ?= 1
 
 # the final netlists; a run on the placed databases names

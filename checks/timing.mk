@@ -4,10 +4,10 @@ CHECK_CORNERS ?= slow fast typical
 CHECK_MODES ?= func shift
 
 # final layouts, and the sign-off command's extraction with % for the corner
-CHECK_LANE_ODB ?= build/ntd_lane/base/6_final.odb
-CHECK_TOP_ODB ?= build/ntd_top/results/6_final.odb
-CHECK_LANE_NETLIST ?= build/ntd_lane/base/6_final.v
-CHECK_TOP_NETLIST ?= build/ntd_top/results/6_final.v
+CHECK_LANE_ODB ?= $(LANE_FINAL)/6_final.odb
+CHECK_TOP_ODB ?= $(TOP_FINAL)/6_final.odb
+CHECK_LANE_NETLIST ?= $(LANE_FINAL)/6_final.v
+CHECK_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
 CHECK_LANE_SPEF ?= build/signoff/ntd_lane/parasitics/%.spef
 CHECK_TOP_SPEF ?= build/signoff/ntd_top/parasitics/%.spef
 

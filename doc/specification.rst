@@ -229,7 +229,7 @@ Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizont
 Clocking
 --------
 
-``clk`` enters the top on the west edge beside the bus strip and runs on a trunk of SLVT buffers along the middle of the strip. The spine goes from the port to the channel between ``u_lane1`` and ``u_lane2``, splits there into two runs to the channels at the quarter points, and each of those splits again into a tap above a lane's centre, so that every lane column is reached through the same number of buffers over about the same length of wire. At each tap one buffer drives the lane's clock pin, which lies at the centre of the lane's north edge, and a second one heads the tree of that column's top registers and bank SRAMs. The west column's registers have a head of their own fed from the spine's first buffer. The heads are delayed by buffers in front of them until their registers are clocked with the lanes' registers, which each lane's own tree clocks about 166 ps after its pin at SS. The flow's tree builder makes only the trees below the heads.
+``clk`` enters the top on the west edge beside the bus strip and runs on a trunk of SLVT buffers along the middle of the strip. The spine goes from the port to the channel between ``u_lane1`` and ``u_lane2``, splits there into two runs to the channels at the quarter points, and each of those splits again into a tap above a lane's centre, so that every lane column is reached through the same number of buffers over about the same length of wire. Each tap drives the lane's clock pin, which lies at the centre of the lane's north edge, and a buffer that heads the tree of that column's top registers and bank SRAMs. The west column's registers have a head of their own on the first tap, so that their clock passes the same trunk as the lanes' and follows it across corners. The heads are delayed by buffers in front of them until their registers are clocked with the lanes' registers, which each lane's own tree clocks about 166 ps after its pin at SS. The flow's tree builder makes only the trees below the heads.
 
 Inside the lane the tree has a single level of sinks, because no register is behind a clock gate. Every enable is a multiplexer ahead of its flip-flop. The tree builder balanced gated branches against free ones poorly, and a clock gate clocked ahead of its flops left no room for enables that arrive late in the cycle (see the run record of the lane clock tree). Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree at the level of the flops' last buffer, so that the SRAM is clocked with the registers and not on a separate macro tree.
 
@@ -246,3 +246,27 @@ Power
 -----
 
 Static drop is linear in current, so the limit of 3% of the supply at 1.25 times the power-virus power is 2.4% at the virus power itself. The drops of the two levels add, so the lane is allowed 0.8% from its M6 pins and the top 1.6% from the bumps to the lane pins and its own cells. The lane grid uses M1 and M2 rails, M5 straps, and M6 straps outside the reserved bands, which are also its power pins. The top adds M7 straps that meet the lanes' M6 and an M8 and M9 mesh fed from bumps on a 50 um grid that alternate between VDD and VSS. The top's drop analysis carries each lane's power, taken from the lane's own sign-off run on the power-virus activity and applied at its M6 supply pins, so that the top's 1.6% covers the current of the whole block. A lane power that is missing or zero fails that run.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Each net
+   * - M1, M2
+     - cell rails, 0.018 um
+     - every 0.54 um
+   * - M5
+     - 0.12 um pairs
+     - every 2.7 um
+   * - M6
+     - 0.288 um pairs, outside the lanes
+     - every 5.4 um
+   * - M7
+     - 0.544 um, the widest in the layer's width table
+     - every 5.4 um
+   * - M8, M9
+     - 2.0 um, the widest that the rules allow
+     - every 6.25 um, the nets alternating every 3.125 um
+
+The mesh is lined up with the bumps, so that two straps of a bump's net lie whole under its 16 um pad, one on each side of its centre. The drop analysis joins a block's current to each pin shape at the shape's centre, and each lane supply pin is one 0.288 um strap across the lane. The top's database therefore carries 5.4 um pieces laid over each lane pin, at the pitch of the lane's M5 straps, which is where the lane takes the current from its pins. Without them the whole lane current would be drawn at the lane's centre line, about 90 ohm from the ends of each pin.

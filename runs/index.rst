@@ -236,6 +236,66 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`top-ir-probe`
+   * - top-ir-probes-2
+     - ``ntd_top``
+     - drop probes on the sign-off layout of top-trunk
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-ir-probe`
+   * - top-r2
+     - ``ntd_top``
+     - GDS, new grid and trunk
+     - -127.2
+     - -965
+     - -6.8
+     - 0
+     - 0
+     - 4,236
+     - :doc:`top-r2`
+   * - top-r2-signoff
+     - ``ntd_top``
+     - sign-off of top-r2
+     - -104.1
+     - -542
+     - -10.0
+     - 
+     - 0
+     - 3,784
+     - :doc:`top-r2`
+   * - top-r2-eco-1
+     - ``ntd_top``
+     - ECO on top-r2, incremental route stopped in its first pass
+     - 
+     - 
+     - 
+     - 
+     - 588,908 a third of the way
+     - 
+     - :doc:`top-r2`
+   * - top-r2-eco-2
+     - ``ntd_top``
+     - ECO on top-r2, routed from guides without resistance-aware layers
+     - -723.8
+     - -47,954
+     - +1.0
+     - 
+     - 0
+     - 4,358
+     - :doc:`top-r2`
+   * - lane-eco-3
+     - ``ntd_lane``
+     - ECO on lane-base with extraction, stopped in detailed routing
+     - +8.7 before routing
+     - 
+     - +15.0 before routing
+     - 
+     - 
+     - 
+     - :doc:`lane-route`
    * - lane-signoff-2
      - ``ntd_lane``
      - sign-off of lane-base, recorded

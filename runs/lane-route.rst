@@ -96,3 +96,8 @@ Run ``lane-eco-2`` completed on 4 threads in 102 minutes, 85 of them in detailed
      - 77,305
 
 Its worst path is now ``u_threshold/third_output`` to ``u_results/result_data[51]``. The sign-off command has not been run on it, and the top, the hand-off and ``make signoff`` still use ``lane-base``, so its figures are not those of the lane in the README.
+
+Repair on extracted parasitics
+------------------------------
+
+The ECO script is now shared by both levels (``flow/common/eco.tcl``). It extracts the routed database first, keeps every unchanged net at its extracted parasitics, gives new and changed nets the placement estimate, and repairs slew, capacitance, setup and hold. With the global router's estimate for the changed nets, ``repair_design`` on the lane stopped with RSZ-0074 (a net's route missing a pin). On ``lane-base`` the extraction read the sign-off figures again (-15.93 ps setup, +9.17 ps hold), and the repair reached +8.67 ps setup and +15.01 ps hold in its own view, with 42 slew buffers, 71 setup buffers, 715 resized cells and 116 hold buffers, and 3,168 nets to route again. This run, ``lane-eco-3``, was stopped twice in detailed routing, because the incremental route of the lane took 24 GB beside the top's own detailed routing. It has not been routed, and the lane in the README is still ``lane-base``.

@@ -44,7 +44,7 @@ step lane-floorplan-bad bash -c 'out=$(FLOORPLAN_DB=build/ntd_lane/ci/3_place.od
 step lane-early signoff run signoff/ntd_lane.toml -j 6 --early build/ntd_lane/ci/3_place.odb --out build/ci/early-lane
 step lane-abstract make lane-abstract LANE_VARIANT=ci ABSTRACT_STAGE=3_place LANE_THREADS=6 LANE_CPUS=0-5
 step top-synth make top-synth LANE_VIEWS=build/ntd_lane/ci TOP_THREADS=6 TOP_CPUS=0-5
-step top-early signoff run signoff/ntd_top.toml -j 6 -D lane_views=build/ntd_lane/ci --early build/ntd_top/results/1_2_yosys.v --out build/ci/early-top
+step top-early signoff run signoff/ntd_top.toml -j 6 -D lane_views=build/ntd_lane/ci -D top_dir=build/ntd_top/results --early build/ntd_top/results/1_2_yosys.v --out build/ci/early-top
 
 wait $lane_job $top_job
 

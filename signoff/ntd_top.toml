@@ -1,10 +1,11 @@
 include = "signoff/ntd_top.limits.toml"
 design = "designs/ntd_top.json"
 
-# the lane's views; CI points this at the lane it has just placed
+# the lane's views and the top's run folder after its ECO; CI points them at the lane
+# it has just placed and at the top's netlist
 [vars]
 lane_views = "build/ntd_lane/base"
-top_dir = "build/ntd_top/results"
+top_dir = "build/ntd_top_eco/results"
 
 [files]
 synth = "$top_dir/1_2_yosys.v"

@@ -64,7 +64,37 @@ set end [string first "\nEND $name\n" $text]
 if {$start < 0 || $end < 0} {
   utl::error FLW 741 "no obstruction section in $raw"
 }
+set text "[string range $text 0 $start]$obstructions[string range $text [expr {$end + 1}] end]"
+
+# supply pins with 5.4 um pieces laid over each strap
+# A drop analysis of the top joins the lane's current to each pin shape at the shape's
+# centre, so a pin drawn as one strap across the lane would draw all its current at the
+# lane's centre line, about 90 ohm from the ends of each 0.288 um strap. The lane takes
+# it through its M5 straps every 5.4 um along the strap, so each strap also carries
+# pieces of that length, after all the straps. The metal and the pin outline are
+# unchanged.
+set piece 5.4
+set pieces 0
+foreach supply {VDD VSS} {
+  set first [string first "\n  PIN $supply\n" $text]
+  set last [string first "\n  END $supply\n" $text]
+  set port_end [string last "\n    END\n" $text $last]
+  if {$first < 0 || $port_end < $first} {
+    utl::error FLW 743 "no port of pin $supply in $raw"
+  }
+  set section [string range $text $first $port_end]
+  set added ""
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {RECT +(\S+) +(\S+) +(\S+) +(\S+) ;} $section] {
+    for {set x $x0} {$x < $x1 - 1e-6} {set x [expr {$x + $piece}]} {
+      append added [format "        RECT  %.3f %s %.3f %s ;\n" $x $y0 [expr {min($x + $piece, $x1)}] $y1]
+      incr pieces
+    }
+  }
+  set text "[string range $text 0 $port_end]$added[string range $text [expr {$port_end + 1}] end]"
+}
+utl::info FLW 744 "$pieces pieces over the supply straps"
+
 set stream [open $::env(RESULTS_DIR)/$name.lef w]
-puts -nonewline $stream "[string range $text 0 $start]$obstructions[string range $text [expr {$end + 1}] end]"
+puts -nonewline $stream $text
 close $stream
 utl::info FLW 742 "[llength $m6_rects] M6 obstructions beside [llength $lane_bands] bands"

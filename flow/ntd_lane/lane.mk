@@ -43,9 +43,11 @@ lane-final:
 LANE_ECO_SOURCE ?= base
 LANE_ECO_VARIANT ?= eco
 ECO_SETUP_MARGIN ?= 20
+ECO_SLEW_MARGIN ?= 10
+ECO_CAPACITANCE_SCALE ?= 1.0
 ECO_ROUTE ?= guides
 eco_source_dir = $(LANE_WORK)/$(LANE_ECO_SOURCE)
-eco_products = /5_2_route.odb /5_2_route_routed.odb /5_3_* /5_route.* /6_* /maze_eco.log \
+eco_products = /5_2_route.odb /5_2_route_routed.odb /5_3_* /5_route.* /6_* /maze_eco.log /5_2_route_eco.spef \
   /ntd_lane.lef /ntd_lane_*.lib /objects/ntd_lane_* /logs/5_3_* /logs/6_* \
   /reports/5_route_eco_drc.rpt /reports/6_*
 lane-eco: override LANE_VARIANT = $(LANE_ECO_VARIANT)
@@ -55,7 +57,8 @@ lane-eco:
 	mkdir -p $(lane_dir)
 	rsync -a --delete --delete-excluded $(addprefix --exclude=,$(eco_products)) $(eco_source_dir)/ $(lane_dir)/
 	cp -p $(eco_source_dir)/5_2_route.odb $(lane_dir)/5_2_route_routed.odb
-	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/eco.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAPACITANCE_SCALE=$(ECO_CAPACITANCE_SCALE) \
 	  ECO_ROUTE=$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_3_eco
 	test -f $(lane_dir)/5_2_route.odb
 	$(lane_orfs) do-5_3_fillcell

@@ -1,9 +1,11 @@
 # bump array centred on the die, VDD and VSS alternating along rows and
-# columns. The M8 and M9 straps alternate every bump_pitch / 8, so one strap
-# of each net passes under every pad at bump_pitch / 16 from its centre.
+# columns. The M8 and M9 straps alternate between the nets every bump_pitch / 16,
+# so two straps of each net pass under every pad, and a pad's own net has one on
+# each side of its centre.
 set ::bump_pitch 50.0
 set ::bump_pad 16.0
-set ::bump_strap_offset [expr {$::bump_pitch / 16}]
+set ::bump_strap_step [expr {$::bump_pitch / 16}]
+set ::bump_strap_width 2.0
 
 proc bump_sites {die_width die_height} {
   set pitch $::bump_pitch
@@ -21,15 +23,29 @@ proc bump_sites {die_width die_height} {
   return $sites
 }
 
-# feed points for signoff's [power] sources: four points on the net's own
-# M9 strap inside each pad
+# centres of the net's own M9 straps that lie whole under the pad at x
+proc bump_straps {net x} {
+  set step $::bump_strap_step
+  set first [expr {$net eq "VDD" ? -$step / 2 : $step / 2}]
+  set straps {}
+  foreach offset [list [expr {$first - 2 * $step}] $first [expr {$first + 2 * $step}]] {
+    if {abs($offset) + $::bump_strap_width / 2 <= $::bump_pad / 2} {
+      lappend straps [expr {$x + $offset}]
+    }
+  }
+  return $straps
+}
+
+# feed points for signoff's [power] sources: four points on each of the net's
+# M9 straps inside each pad
 proc bump_sources {die_width die_height} {
   set points {VDD {} VSS {}}
   foreach site [bump_sites $die_width $die_height] {
     lassign $site net x y
-    set strap_x [expr {$net eq "VDD" ? $x - $::bump_strap_offset : $x + $::bump_strap_offset}]
-    foreach step {-0.375 -0.125 0.125 0.375} {
-      dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step * $::bump_pad}]]
+    foreach strap_x [bump_straps $net $x] {
+      foreach step {-0.375 -0.125 0.125 0.375} {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step * $::bump_pad}]]
+      }
     }
   }
   set lines {}

@@ -1,10 +1,10 @@
 # clock trunk of the core clock along the bus strip
 # The port drives a spine to the middle of the strip, which splits in two and then in
 # four, so that each lane column gets its tap after the same number of buffers and
-# about the same wire. At each tap one buffer drives the lane's clock pin and another
-# heads the column's own registers, for which the tree builder makes the tree. Every
-# top register belongs to the column whose lane centre is nearest. The heads are delayed after the tree is built (clock_balance.tcl) to
-# match the lanes' own insertion.
+# about the same wire. Each tap drives its lane's clock pin directly and a head for the
+# column's own registers, for which the tree builder makes the tree. Every top register
+# belongs to the column whose lane centre is nearest. The heads are delayed after the
+# tree is built (clock_balance.tcl) to match the lanes' own insertion.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set ::trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
@@ -85,18 +85,18 @@ set taps [list \
   [trunk_run clktrunk_tap3 [expr {($x2 + $x3) / 2}] $x3 $east]]
 
 # lane pins and column heads
-# The west column's registers lie up to 170 um from the first tap, so their head is
-# fed from the spine's first buffer instead, and delayed like the others.
+# The west column's head hangs on the first tap, like column 0's. Fed from the
+# spine's first buffer, it needed 19 delay buffers to meet the lanes, which tracked
+# the trunk's wire delay badly across corners and failed hold at the fast corner by
+# 43 ps into bank 3.
 set ::clock_columns {}
 set ::clock_column_sinks {}
-set lane_nets {}
+set lane_nets $taps
 foreach entry $lanes tap $taps centre $centres index {0 1 2 3} {
-  lappend lane_nets [trunk_buffer clktrunk_lane$index $centre [expr {$lane_top + $micron}] $tap]
   dict set ::clock_columns $index [trunk_buffer clktrunk_head$index $centre [expr {$::strip_y + $micron}] $tap]
   dict set ::clock_column_sinks $index {}
 }
-set spine_first [$block findNet clktrunk_spine_1_clk]
-dict set ::clock_columns west [trunk_buffer clktrunk_headwest [expr {($core_x + $west_edge) / 2}] $::strip_y $spine_first]
+dict set ::clock_columns west [trunk_buffer clktrunk_headwest [expr {($core_x + $west_edge) / 2}] $::strip_y [lindex $taps 0]]
 dict set ::clock_column_sinks west {}
 
 # each sink onto its lane net or its column's head

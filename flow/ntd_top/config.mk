@@ -63,6 +63,9 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
 
 # placement
+# estimates with the top's own signal wire load (parasitics.tcl)
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
+export TOP_SIGNAL_CAPACITANCE_SCALE = 1.8
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 # Over the lanes only the M6 bands and M7 are free, and routability mode
@@ -108,6 +111,6 @@ export ENABLE_RESISTANCE_AWARE = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Repair after global routing is left out, because at the top repair_design there took
-# over three minutes for each thousand nets. With the buses on M6 and M7 the repair
-# after the tree, with its margin, has to serve.
+# over three minutes for each thousand nets. The ECO on the routed top (make top-eco)
+# repairs what extraction finds instead.
 export SKIP_INCREMENTAL_REPAIR = 1

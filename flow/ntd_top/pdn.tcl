@@ -17,21 +17,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um, so that no cell on a rail is more than 1.35 um from its
+# via stack. At 5.4 um the layers below M6 under the repeaters packed into the
+# lane channels dropped more than the mesh above them.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps evenly interleaved, over the lanes' M6 pins and the top's M5
+# M7 straps at the widest width the rules allow, evenly interleaved, over the
+# lanes' M6 pins and the top's M5
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 2.0
 
-# M8 and M9 mesh, lined up with the bump rows and columns
-set mesh_width 1.6
-set mesh_pitch [expr {$::bump_pitch / 4}]
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+# M8 and M9 mesh at the rules' widest strap, lined up with the bumps
+set mesh_width $::bump_strap_width
+set mesh_pitch [expr {2 * $::bump_strap_step}]
+set mesh_spacing [expr {$::bump_strap_step - $mesh_width}]
 set first [lindex [bump_sites $die_width $die_height] 0]
-set m9_offset [expr {fmod([lindex $first 1] - $::bump_strap_offset - $core_x, $mesh_pitch)}]
-set m8_offset [expr {fmod([lindex $first 2] - $::bump_strap_offset - $core_y, $mesh_pitch)}]
+set m9_offset [expr {fmod([lindex [bump_straps VDD [lindex $first 1]] 0] - $core_x, $mesh_pitch)}]
+set m8_offset [expr {fmod([lindex $first 2] - $::bump_strap_step / 2 - $core_y, $mesh_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 

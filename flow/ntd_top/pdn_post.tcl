@@ -11,10 +11,10 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# supply pins on the M9 strap under each bump, so that the grid is fed
+# supply pins on the net's M9 straps under each bump, so that the grid is fed
 # where the package feeds it
 set m9 [[ord::get_db_tech] findLayer M9]
-set half_width [expr {round(0.8 * $dbu)}]
+set half_width [expr {round($::bump_strap_width / 2 * $dbu)}]
 set half_pad [expr {round($::bump_pad / 2 * $dbu)}]
 set die [$block getDieArea]
 foreach site [bump_sites [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] {
@@ -26,10 +26,12 @@ foreach site [bump_sites [expr {double([$die xMax]) / $dbu}] [expr {double([$die
     $bterm setIoType INOUT
     $bterm setSigType [$net getSigType]
   }
-  set strap_x [expr {round(($name eq "VDD" ? $x - $::bump_strap_offset : $x + $::bump_strap_offset) * $dbu)}]
   set centre_y [expr {round($y * $dbu)}]
-  set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $m9 [expr {$strap_x - $half_width}] [expr {$centre_y - $half_pad}] \
-    [expr {$strap_x + $half_width}] [expr {$centre_y + $half_pad}]
-  $pin setPlacementStatus FIRM
+  foreach strap [bump_straps $name $x] {
+    set strap_x [expr {round($strap * $dbu)}]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $m9 [expr {$strap_x - $half_width}] [expr {$centre_y - $half_pad}] \
+      [expr {$strap_x + $half_width}] [expr {$centre_y + $half_pad}]
+    $pin setPlacementStatus FIRM
+  }
 }

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 TOP_THREADS ?= 4
 TOP_CPUS ?=
-LANE_VIEWS ?= build/ntd_lane/base
+LANE_VIEWS ?= $(or $(LANE_FINAL),build/ntd_lane/base)
 TOP_WORK ?= $(CURDIR)/build/ntd_top
 TOP_RESULTS = $(TOP_WORK)/results
 
@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-final top-views top-report top-bumps pictures top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-final top-eco top-views top-report top-bumps pictures top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -38,6 +38,38 @@ top-route: top-lane-views
 # fill, extraction, final report and GDS
 top-final: top-lane-views
 	$(top_flow) finish
+
+# ECO on a copy of the routed top, as for the lane
+# The copy keeps the routed database as 5_2_route_routed.odb and leaves out what the
+# ECO and finish write, so the stage can be run again.
+TOP_ECO_SOURCE ?= $(CURDIR)/build/ntd_top
+TOP_ECO_WORK ?= $(abspath $(or $(TOP_FINAL_WORK),build/ntd_top_eco))
+TOP_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_SLEW_MARGIN ?= 10
+# An incremental route of the repaired top counted 588,908 markers a third of the way
+# through its first pass, so the top is routed again from its guides (runs, top grid,
+# trunk and repair).
+TOP_ECO_ROUTE ?= guides
+# the scale of the flow's own estimate, TOP_SIGNAL_CAPACITANCE_SCALE in config.mk
+TOP_ECO_CAPACITANCE_SCALE ?= 1.8
+top_eco_products = results/5_2_route.odb results/5_2_route_routed.odb results/5_2_route_eco.spef \
+  results/5_3_* results/5_route.* results/6_* results/maze_eco.log results/ntd_top.lef results/ntd_top_*.lib \
+  logs/5_3_* logs/6_* reports/5_route_eco_drc.rpt reports/6_* objects/ntd_top_*
+top-eco: override TOP_WORK = $(TOP_ECO_WORK)
+top-eco: top-lane-views
+	test "$(TOP_ECO_WORK)" != "$(TOP_ECO_SOURCE)"
+	test -f $(TOP_ECO_SOURCE)/results/5_2_route.odb
+	mkdir -p $(TOP_ECO_WORK)
+	rsync -a --delete --delete-excluded $(addprefix --exclude=/,$(top_eco_products)) $(TOP_ECO_SOURCE)/ $(TOP_ECO_WORK)/
+	cp -p $(TOP_ECO_SOURCE)/results/5_2_route.odb $(TOP_RESULTS)/5_2_route_routed.odb
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAPACITANCE_SCALE=$(TOP_ECO_CAPACITANCE_SCALE) \
+	  ECO_ROUTE=$(TOP_ECO_ROUTE) RUN_LOG_NAME_STEM=5_3_eco
+	test -f $(TOP_RESULTS)/5_2_route.odb
+	$(top_flow) do-5_3_fillcell
+	$(top_flow) do-5_route do-5_route.sdc
+	$(top_flow) do-finish
+	$(top_flow) do-gds
 
 # the top's own abstract and timing views, one openroad session a corner
 top-views:

@@ -1,8 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_routed.odb 5_1_grt.sdc
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# the flow's constraints as they now stand, with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 proc destroy_wire {net} {
   set wire [$net getWire]
@@ -35,21 +39,46 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-# setup and hold repair on the routed lane
-# Global-route parasitics read 13 ps better than extraction on the first routed lane,
-# so repair keeps a setup margin of 20 ps.
+# extracted parasitics of the routed database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+write_spef $spef
+
+# Nets that the repair creates or changes get the placement estimate, with the signal
+# wires' capacitance scaled to what extraction read; every other net keeps its
+# extracted parasitics, the clock nets included. With the global router's estimate,
+# repair_design on the lane stopped with RSZ-0074 (a net's route missing a pin), and
+# on the top it took two minutes for each thousand nets.
+global_route -start_incremental
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+set platform [read $stream]
+close $stream
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platform -> resistance capacitance]} {
+  utl::error FLW 770 "no signal wire estimate in the platform's setRC.tcl"
+}
+set_wire_rc -signal -resistance $resistance -capacitance [expr {$::env(ECO_CAPACITANCE_SCALE) * $capacitance}]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# slew, capacitance, setup and hold repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-global_route -start_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # wires of every net on a new, resized or moved cell
 set touched {}
@@ -69,9 +98,9 @@ dict for {name net} $touched {
 utl::info FLW 774 "[dict size $touched] nets on new, resized or moved cells to be routed again"
 
 # rip up the marked nets
-# The markers sit at SRAM pins, where the router kept the same access point on every
-# pass. Their wires are destroyed and their global routes made again, so that the
-# detailed router starts from new guides.
+# The lane's markers sit at SRAM pins, where the router kept the same access point on
+# every pass. Their wires are destroyed and their global routes made again, so that
+# the detailed router starts from new guides.
 foreach name $marked {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -83,16 +112,20 @@ foreach name $marked {
   destroy_wire $net
   utl::info FLW 773 "rerouting [$net getName]"
 }
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# The flow's resistance-aware layer assignment holds for the new routes too. Without
+# it, the buffered result buses of the top went through the lane channels on M2 and
+# M3, with 13 kohm and 82 fF on a 148 um net and 1.4 ns of slew.
+set layer_assignment {}
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+  set layer_assignment -resistance_aware
+}
+global_route -end_incremental -allow_congestion {*}$layer_assignment
 
 # detailed routing
-# The incremental route stopped in its second pass with DRT-1231 (a pin without access
-# point) on a cell whose nets, neighbours and access points the ECO had not changed,
-# and its first pass had rerouted the whole lane anyway. By default the lane is therefore
-# routed from its guides with every signal wire destroyed, as the base lane was routed.
+# The incremental route of the lane stopped in its second pass with DRT-1231 (a pin
+# without access point) on a cell whose nets, neighbours and access points the ECO had
+# not changed, and its first pass had rerouted the whole lane anyway. ECO_ROUTE=guides
+# therefore routes every signal net from its guides, as the base run did, and
 # ECO_ROUTE=incremental keeps the untouched wires and falls back to that on DRT-1231.
 # The caught error holds only the code, so tee keeps the router's output for the pins.
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
@@ -121,7 +154,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$from_guides} {
     utl::error FLW 777 "detailed routing from the guides lost access points: [join $pins]"
   }
-  utl::warn FLW 776 "no access point on [join $pins], the lane is routed again from its guides"
+  utl::warn FLW 776 "no access point on [join $pins], routed again from the guides"
   destroy_signal_wires $block
   set from_guides 1
 }
