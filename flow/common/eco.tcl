@@ -50,7 +50,12 @@ write_spef $spef
 # extracted parasitics, the clock nets included. With the global router's estimate,
 # repair_design on the lane stopped with RSZ-0074 (a net's route missing a pin), and
 # on the top it took two minutes for each thousand nets.
-global_route -start_incremental
+if {$::env(ECO_ROUTE) ni {incremental guides global}} {
+  utl::error FLW 771 "ECO_ROUTE is $::env(ECO_ROUTE), not incremental, guides or global"
+}
+if {$::env(ECO_ROUTE) ne "global"} {
+  global_route -start_incremental
+}
 set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform [read $stream]
 close $stream
@@ -119,7 +124,18 @@ set layer_assignment {}
 if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
   set layer_assignment -resistance_aware
 }
-global_route -end_incremental -allow_congestion {*}$layer_assignment
+
+# global routing of the changed nets, or of every net
+# On the top, the changed nets' incremental routes found the M6 bands over the lanes
+# full and went round through the bus strip on M7, 400 um for a 148 um hop, so that
+# 171 pins stayed over the slew limit. ECO_ROUTE=global routes every net again, as the
+# flow does, on a database with no signal wires left.
+if {$::env(ECO_ROUTE) eq "global"} {
+  destroy_signal_wires $block
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layer_assignment
+} else {
+  global_route -end_incremental -allow_congestion {*}$layer_assignment
+}
 
 # detailed routing
 # The incremental route of the lane stopped in its second pass with DRT-1231 (a pin
@@ -127,14 +143,12 @@ global_route -end_incremental -allow_congestion {*}$layer_assignment
 # not changed, and its first pass had rerouted the whole lane anyway. ECO_ROUTE=guides
 # therefore routes every signal net from its guides, as the base run did, and
 # ECO_ROUTE=incremental keeps the untouched wires and falls back to that on DRT-1231.
+# ECO_ROUTE=global routes from the new global routes.
 # The caught error holds only the code, so tee keeps the router's output for the pins.
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-if {$::env(ECO_ROUTE) ni {guides incremental}} {
-  utl::error FLW 771 "ECO_ROUTE is $::env(ECO_ROUTE), not guides or incremental"
-}
-set from_guides [expr {$::env(ECO_ROUTE) eq "guides"}]
-if {$from_guides} {
+set from_guides [expr {$::env(ECO_ROUTE) ne "incremental"}]
+if {$::env(ECO_ROUTE) eq "guides"} {
   destroy_signal_wires $block
 }
 for {set attempt 1} {1} {incr attempt} {
