@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (runs ``lane-signoff-2`` and ``top-trunk-signoff``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (runs ``lane-signoff-2`` and ``top-r2-eco-3-signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +285,36 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 0
      - 4,358
+     - :doc:`top-r2`
+   * - top-r2-eco-3
+     - ``ntd_top``
+     - ECO on top-r2, routed from guides, resistance-aware layers, GDS
+     - -246.1
+     - -5,610
+     - +1.8
+     - 
+     - 0
+     - 4,358
+     - :doc:`top-r2`
+   * - top-r2-eco-3-signoff
+     - ``ntd_top``
+     - sign-off of top-r2-eco-3, recorded
+     - -246.1
+     - -3,239
+     - +4.1
+     - 
+     - 0
+     - 3,906
+     - :doc:`top-r2`
+   * - top-r2-eco-4
+     - ``ntd_top``
+     - ECO on top-r2 with a new global route, killed for memory in detailed routing
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
      - :doc:`top-r2`
    * - lane-eco-3
      - ``ntd_lane``

@@ -104,3 +104,43 @@ ECO
     worst slack min 15.00
 
 The first ECO kept the untouched wires and routed the 2,886 changed nets incrementally. A third of the way through its first pass the router counted 588,908 markers, against 10,118 for the whole first pass of ``top-r2``, so it was stopped, and the ECO routes the top again from its guides (``TOP_ECO_ROUTE = guides``).
+
+The second ECO (``top-r2-eco-2``) routed every net again from its guides. The unchanged nets kept their routes of ``top-r2`` (``job_data[90]``: 1.46 um of M2, 28.6 um of M3 and 3.85 um of M4 in both), but the changed nets had been given new global routes without the flow's resistance-aware layer assignment. The buffered result-bus hops went through the lane channels on M2 and M3, and the flow's final report read 284 pins over the slew limit, up to 1,440 ps (``u_merge/net34793``: 82 fF and 13.4 kohm over 148 um).
+
+The third ECO (``top-r2-eco-3``) gave the changed nets the resistance-aware assignment. It routed clean and signed off with hold met at every corner and the drop at 0.61% VDD and 0.56% VSS, but with setup and slew worse than before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``top-trunk-signoff``
+     - ``top-r2-signoff``
+     - ``top-r2-eco-3-signoff``
+   * - setup, func SS (ps)
+     - -259.0 (101 endpoints)
+     - -104.1 (15)
+     - -246.1 (48)
+   * - texel outputs, func SS (ps)
+     - met
+     - -63.0 (8)
+     - -235.7 (16)
+   * - hold, worst corner (ps)
+     - -43.4 at FF (80)
+     - -10.0 at FF (37)
+     - met
+   * - pins over the slew limit at SS
+     - 375
+     - 200
+     - 171, and 1 over its capacitance limit
+   * - static drop, VDD and VSS
+     - 3.99%, 4.36%
+     - 0.60%, 0.56%
+     - 0.61%, 0.56%
+   * - DRC, LVS, routing markers
+     - clean
+     - clean
+     - clean
+
+The worst hops are the ECO's own. The repair placed long-wire buffers at both ends of each lane crossing, and the changed nets' incremental global routes found the M6 bands over the lanes full, so they went round through the bus strip on M7, 400 um for a 148 um hop (``u_merge/net31204``: 179 um of M6 and 172 um of M7). The texel output registers that sit beside ``u_lane1`` reach the west port through one of those hops (94 fF, 410 ps).
+
+A fourth ECO (``top-r2-eco-4``, ``TOP_ECO_ROUTE = global``) routes every net again from a new global route of the whole top, so that the router can share the bands among all nets as it did in ``top-r2``. Its global route had no overflow and used 1.39% of M7 against 1.09% in ``top-r2``. Its detailed routing was killed by the kernel's out-of-memory handler 10% into its first pass, at 20.5 GB beside the sign-off run of ``top-r2-eco-3`` and the own timing checks, and it has not been run again. The make chain still uses ``TOP_ECO_ROUTE = guides``, the setting of ``top-r2-eco-3``.
