@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline that 54% utilization gives the lane's cells
+[[goal]]
+figure = "die_area_um2"
+max = 21000

@@ -72,3 +72,8 @@ max = 7.0
 [[goal]]
 figure = "bench_texel_latency_cycles"
 max = 74
+
+# outline of four lanes at 54% utilization in a 2:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 203000
