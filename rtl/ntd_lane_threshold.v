@@ -83,6 +83,20 @@ module ntd_lane_threshold (
             amount <= (sum_valid & sum_output) ? output_shift : hidden_shift;
     end
 
+    // hidden clamp to -128 to 127
+    function [7:0] hidden_clamp;
+        input [18:0] difference;
+        input above;
+        input below;
+        reg high;
+        reg low;
+        begin
+            high = ~difference[18] & (|difference[17:7]);
+            low = difference[18] & ~(&difference[17:7]);
+            hidden_clamp = (above | (~below & high)) ? 8'h7f : (below | low) ? 8'h80 : difference[7:0];
+        end
+    endfunction
+
     wire [63:0] outputs;
 
     genvar lane;
@@ -111,16 +125,23 @@ module ntd_lane_threshold (
             // bias and clamp
             // a total beyond 18 bits clamps whatever the 16-bit bias, so only
             // the low 18 bits enter the subtraction
-            wire [15:0] neuron_bias = third_output ? output_bias[16 * lane +: 16] : first_check ? hidden_bias[16 * lane +: 16] : hidden_bias[16 * (lane + 8) +: 16];
+            // The three biases are subtracted side by side and the clamped value is
+            // selected last, because the cycle controls fan out to all 64 bits.
             wire above = ~low[31] & (|low[30:17]);
             wire below = low[31] & ~(&low[30:17]);
-            wire [18:0] difference = {low[17], low[17:0]} - {{3{neuron_bias[15]}}, neuron_bias};
-            wire negative = difference[18];
-            wire hidden_high = ~negative & (|difference[17:7]);
-            wire hidden_low = negative & ~(&difference[17:7]);
-            wire output_high = ~negative & (|difference[17:8]);
-            wire [7:0] hidden_value = (above | (~below & hidden_high)) ? 8'h7f : (below | hidden_low) ? 8'h80 : difference[7:0];
-            wire [7:0] output_value = (above | (~below & output_high)) ? 8'hff : (below | negative) ? 8'h00 : difference[7:0];
+            wire [18:0] total = {low[17], low[17:0]};
+            wire [15:0] first_bias = hidden_bias[16 * lane +: 16];
+            wire [15:0] second_bias = hidden_bias[16 * (lane + 8) +: 16];
+            wire [15:0] third_bias = output_bias[16 * lane +: 16];
+            wire [18:0] first_difference = total - {{3{first_bias[15]}}, first_bias};
+            wire [18:0] second_difference = total - {{3{second_bias[15]}}, second_bias};
+            wire [18:0] output_difference = total - {{3{third_bias[15]}}, third_bias};
+            wire [7:0] first_value = hidden_clamp(first_difference, above, below);
+            wire [7:0] second_value = hidden_clamp(second_difference, above, below);
+            wire output_negative = output_difference[18];
+            wire output_high = ~output_negative & (|output_difference[17:8]);
+            wire [7:0] output_value = (above | (~below & output_high)) ? 8'hff : (below | output_negative) ? 8'h00 : output_difference[7:0];
+            wire [7:0] hidden_value = first_check ? first_value : second_value;
 
             assign outputs[8 * lane +: 8] = third_output ? output_value : hidden_value;
         end
