@@ -674,6 +674,103 @@ module ntd_tb;
     if (board.latency_max > 74) fail($sformatf("texel latency %0d cycles, target at most 74", board.latency_max));
   endtask
 
+  // low and irregular rates
+  localparam longint LATENCY_LIMIT = 74;
+  string sparse_part [$];
+  int sparse_gap [$];
+
+  // a negative gap marks the first request after a drain, sent at once
+  task automatic sparse_request(int gap, string part);
+    if (gap > 0) clocks(gap);
+    request_queue.push_back(make_request(15'(board.random.next()), 15'(board.random.next()), 2'(board.random.next())));
+    sparse_part.push_back(part);
+    sparse_gap.push_back(gap);
+  endtask
+
+  task automatic run_sparse();
+    int directed [5] = '{-1, 7, 7, 7, 16};
+    longint requested [$];
+    longint latencies [$];
+    int count;
+    int first;
+    int worst;
+    int delayed;
+    int random_over;
+    longint random_max;
+    int gap;
+    int lane_gap;
+    string over;
+    start_up(STYLE_VIRUS);
+    board.measure = 1'b1;
+    request_gap_percent = 0;
+    tex_stall_percent = 0;
+
+    // the review's case
+    foreach (directed[n]) sparse_request(directed[n], "directed");
+    drain();
+
+    // offset sweep
+    for (int offset = 8; offset <= 40; offset++) begin
+      for (int n = 0; n < 5; n++)
+        sparse_request(n == 0 ? -1 : n < 4 ? 7 : offset, $sformatf("sweep offset %0d", offset));
+      drain();
+    end
+
+    // random gaps
+    for (int n = 0; n < 150; n++) sparse_request(n == 0 ? -1 : board.random.range(7, 60), "random");
+    drain();
+    board.measure = 1'b0;
+
+    count = board.texel_latencies.size();
+    if (count != sparse_part.size()) begin
+      fail($sformatf("bench: %0d texels measured for %0d sparse requests", count, sparse_part.size()));
+      return;
+    end
+    for (int n = 0; n < count; n++) begin
+      latencies.push_back(board.texel_latencies[n]);
+      requested.push_back(board.texel_cycles[n] - board.texel_latencies[n]);
+    end
+
+    // the latency counts from the transfer, so a request held at the port would hide part of it
+    delayed = 0;
+    for (int n = 1; n < count; n++)
+      if (sparse_gap[n] > 0 && requested[n] - requested[n - 1] != longint'(sparse_gap[n])) delayed++;
+
+    $display("sparse directed: texels of the requests at cycles 0, 7, 14, 21, 37 took %0d, %0d, %0d, %0d, %0d cycles",
+             latencies[0], latencies[1], latencies[2], latencies[3], latencies[4]);
+    over = "";
+    for (int offset = 8; offset <= 40; offset++) begin
+      first = 5 + 5 * (offset - 8);
+      worst = first;
+      for (int n = first + 1; n < first + 5; n++) if (latencies[n] > latencies[worst]) worst = n;
+      $display("sparse sweep: fifth request %0d cycles after the fourth, texels %0d, %0d, %0d, %0d, %0d cycles", offset,
+               latencies[first], latencies[first + 1], latencies[first + 2], latencies[first + 3], latencies[first + 4]);
+      if (latencies[worst] > LATENCY_LIMIT)
+        over = {over, $sformatf(" %0d (+%0d)", offset, latencies[worst] - LATENCY_LIMIT)};
+    end
+    random_over = 0;
+    random_max = 0;
+    for (int n = count - 150; n < count; n++) begin
+      if (latencies[n] > LATENCY_LIMIT) random_over++;
+      if (latencies[n] > random_max) random_max = latencies[n];
+    end
+    $display("sparse sweep offsets over %0d cycles:%s", LATENCY_LIMIT, over == "" ? " none" : over);
+    $display("sparse random: %0d of 150 texels over %0d cycles, largest %0d", random_over, LATENCY_LIMIT, random_max);
+    $display("sparse: %0d requests transferred later than planned", delayed);
+
+    // worst texel, whose lane is its index mod 4 since the power-up reset
+    worst = 0;
+    for (int n = 1; n < count; n++) if (latencies[n] > latencies[worst]) worst = n;
+    gap = worst > 0 ? int'(requested[worst] - requested[worst - 1]) : 0;
+    lane_gap = worst > 3 ? int'(requested[worst] - requested[worst - 4]) : 0;
+    $display("sparse worst texel: %0d cycles, request %0d (%s) to lane %0d, %0d cycles after the previous request, %0d after the lane's last",
+             latencies[worst], worst, sparse_part[worst], worst % 4, gap, lane_gap);
+    $display("FIGURE texel_latency_sparse_cycles %0d", board.latency_max);
+    if (board.latency_max > LATENCY_LIMIT)
+      fail($sformatf("sparse texel latency %0d cycles, target at most %0d, its request %0d cycles after the previous one",
+                     board.latency_max, LATENCY_LIMIT, gap));
+  endtask
+
   task automatic run_random();
     int percent [4] = '{0, 10, 30, 60};
     start_up(STYLE_NORMAL);
@@ -1338,6 +1435,7 @@ module ntd_tb;
 
     case (test_name)
       "workload": run_workload();
+      "sparse": run_sparse();
       "random": run_random();
       "fill": run_fill();
       "reset_core": run_reset_core();
