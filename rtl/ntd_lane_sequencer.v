@@ -32,6 +32,7 @@ module ntd_lane_sequencer (
     localparam [4:0] LAST_CYCLE = 5'd27;
 
     reg [4:0] period;
+    reg [2:0] pending_age;
     reg current_valid;
     reg [1:0] current_slot;
     reg [7:0] current_tag;
@@ -64,9 +65,20 @@ module ntd_lane_sequencer (
     wire issue = wanted & ~level_block & ~queue_block & ~write_block;
     wire active = current_valid | previous_valid;
     wire advance = active & (issue | ~wanted);
-    wire wrap = advance & (period == LAST_CYCLE);
 
-    assign take = pending & (wrap | ~active);
+    // short period
+    // Without texel n at cycle 0, the period waits four cycles after layer 2 of
+    // texel n - 1, runs its layer 3 and ends, so that a texel arriving later
+    // starts a new period at once instead of waiting for cycle 0 of the next one.
+    wire short_period = ~current_valid;
+    wire skip = advance & short_period & (period == 5'd3);
+    wire wrap = advance & ((period == LAST_CYCLE) | (short_period & (period == 5'd19)));
+
+    // At the end of a full period a texel is taken only if its first level is
+    // full or due within two cycles, eight cycles after its first beat. A longer
+    // wait in layer 1 would hold up layer 3 of the texel ahead of it, so such a
+    // texel is left for the short period.
+    assign take = pending & ((wrap & (short_period | level_ready[0] | (pending_age[2:1] == 2'b11))) | ~active);
     assign demand_allowed = ~take & (~current_valid | (period >= DEMAND_CYCLE));
     assign result_tag = previous_tag;
 
@@ -84,10 +96,10 @@ module ntd_lane_sequencer (
             previous_valid <= 1'b0;
         end else begin
             if (advance)
-                period <= wrap ? 5'd0 : period + 5'd1;
+                period <= wrap ? 5'd0 : skip ? 5'd16 : period + 5'd1;
             if (wrap) begin
                 previous_valid <= current_valid;
-                current_valid <= pending;
+                current_valid <= take;
             end else if (~active) begin
                 current_valid <= pending;
             end
@@ -103,6 +115,14 @@ module ntd_lane_sequencer (
             current_slot <= texel_slot;
             current_tag <= texel_tag;
         end
+    end
+
+    // cycles since the first beat of the waiting texel, up to 7
+    always @(posedge clk) begin
+        if (!pending | take)
+            pending_age <= 3'd0;
+        else if (pending_age != 3'd7)
+            pending_age <= pending_age + 3'd1;
     end
 
     // load stage
