@@ -11,11 +11,9 @@ module ntd_merge (
   output reg texel_sent
 );
   reg [1:0] lane;
-  reg arrived;
-  reg [71:0] arrived_data;
 
   // texel n comes from lane n mod 4; result_ready is a register, so it is
-  // offered only while the arrival and output registers are empty and stay empty
+  // offered only while the output register is empty and stays empty
   wire take = |(result_valid & result_ready);
   wire [1:0] lane_next = lane + {1'b0, take};
 
@@ -27,27 +25,11 @@ module ntd_merge (
     end
   end
 
-  // arrival register
-  // The result buses cross up to four lanes, so a result is registered as it
-  // arrives and reaches the texel register a cycle later. The arrival register
-  // loads every cycle from the selected lane, and arrived marks a transfer.
-  always @(posedge clk) begin
-    if (!port_reset_n) begin
-      arrived <= 1'b0;
-    end else begin
-      arrived <= take;
-    end
-  end
-
-  always @(posedge clk) begin
-    arrived_data <= result_data[72 * lane +: 72];
-  end
-
   always @(posedge clk) begin
     if (!port_reset_n) begin
       tex_valid <= 1'b0;
     end else begin
-      tex_valid <= arrived | (tex_valid & ~tex_ready);
+      tex_valid <= take | (tex_valid & ~tex_ready);
     end
   end
 
@@ -58,15 +40,15 @@ module ntd_merge (
         if (!port_reset_n) begin
           result_ready[index] <= 1'b0;
         end else begin
-          result_ready[index] <= ~tex_valid & ~arrived & ~take & (lane_next == index);
+          result_ready[index] <= ~tex_valid & ~take & (lane_next == index);
         end
       end
     end
   endgenerate
 
   always @(posedge clk) begin
-    if (arrived) begin
-      tex_data <= arrived_data;
+    if (take) begin
+      tex_data <= result_data[72 * lane +: 72];
     end
   end
 

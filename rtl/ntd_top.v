@@ -356,14 +356,38 @@ module ntd_top (
     .scan_out(scan_out[15:12])
   );
 
+  // result stages
+  // Each lane's result is registered beside the lane, so that the bus that
+  // crosses up to three lanes to the merge unit starts at a flip-flop and not
+  // behind the lane's clock-to-output delay.
+  wire [3:0] held_valid;
+  wire [3:0] held_ready;
+  wire [287:0] held_data;
+
+  genvar stage;
+  generate
+    for (stage = 0; stage < 4; stage = stage + 1) begin : g_result
+      ntd_result_stage u_stage (
+        .clk(clk),
+        .port_reset_n(port_reset_n),
+        .lane_valid(result_valid[stage]),
+        .lane_ready(result_ready[stage]),
+        .lane_data(result_data[72 * stage +: 72]),
+        .held_valid(held_valid[stage]),
+        .held_ready(held_ready[stage]),
+        .held_data(held_data[72 * stage +: 72])
+      );
+    end
+  endgenerate
+
   // texel merge
   ntd_merge u_merge (
     .clk(clk),
     .port_reset_n(port_reset_n),
     .logic_reset_n(logic_reset_n),
-    .result_valid(result_valid),
-    .result_ready(result_ready),
-    .result_data(result_data),
+    .result_valid(held_valid),
+    .result_ready(held_ready),
+    .result_data(held_data),
     .tex_valid(tex_valid),
     .tex_ready(tex_ready),
     .tex_data(tex_data),
