@@ -36,12 +36,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # failed enables by up to 74 ps.
 
 # floorplan
-# Side from the first synthesis: 6,947 um2 of cells, 7,325 um2 with the 5,189 flops
-# swapped for scan flops, and 8,644 um2 with 18% for the clock tree, repair and hold
-# buffers. At 54% that needs 16,007 um2 of free core. The SRAM stack and its halos take
-# 3,393 um2, so the core is 19,400 um2 (139.28 um a side), and the lane 141.44 um with
-# its margins, rounded up to whole row pairs.
-LANE_SIDE = 141.48
+# Side from the final layout of the first routed lane: 9,071 um2 of cells with taps,
+# clock tree, repair and hold buffers. At 54% that needs 16,798 um2 of free core. The
+# SRAM stack and its halos take 3,393 um2, so the core is 20,191 um2 (142.1 um a side),
+# and the lane 144.26 um with its margins, rounded up to whole row pairs.
+LANE_SIDE = 144.72
 LANE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(LANE_SIDE) $(LANE_SIDE)
 export CORE_AREA = $(LANE_MARGIN) $(LANE_MARGIN) \

@@ -10,11 +10,16 @@ if {[llength $memories] != 2} {
   utl::error FLW 701 "expected two fakeram7_64x256 instances, found [llength $memories]"
 }
 
-# pin track grid
-# The SRAM pins sit on M4 at the track pitch, so each macro is moved up to the first
-# position at which its pins fall on the M4 tracks, in either orientation.
+# pin track grids
+# The SRAM pins are 0.036 um stubs on M4 at the macro's west edge. Each macro is moved
+# up to the first position at which its pins fall on the M4 tracks, in either
+# orientation, and west until an M5 track runs through the middle of the stubs. With
+# the stubs between two M5 tracks, the router reached two of them through a via
+# beside the stub, whose M4 enclosure overlapped the macro's M4 blockage.
 set m4 [[ord::get_db_tech] findLayer M4]
+set m5 [[ord::get_db_tech] findLayer M5]
 lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_pitch
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] column_origin column_count column_pitch
 proc pin_offset {master orient} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} continue
@@ -24,6 +29,13 @@ proc pin_offset {master orient} {
       return [expr {[$master getHeight] - $centre}]
     }
     return $centre
+  }
+}
+proc pin_column {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [[lindex [$mterm getMPins] 0] getGeometry]
+    return [expr {([[lindex $box 0] xMin] + [[lindex $box 0] xMax]) / 2}]
   }
 }
 proc on_track {y offset origin pitch} {
@@ -41,6 +53,7 @@ set y [$core yMin]
 foreach inst $memories orient {R0 MX} {
   set master [$inst getMaster]
   set x [expr {[$core xMax] - [$master getWidth]}]
+  set x [expr {$x - ($x + [pin_column $master] - $column_origin) % $column_pitch}]
   set y [on_track $y [pin_offset $master $orient] $track_origin $track_pitch]
   place_macro -macro_name [$inst getName] \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \

@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] bands.tcl]
 
 # outline and macros
-# the plan's 110 to 115 um assumed 27,000 cells; the 57,000 of the first
-# synthesis need 141.5 um for 54% in the final layout
-set target(side_min) 140.0
-set target(side_max) 143.0
+# the plan's 110 to 115 um assumed 27,000 cells; the 9,071 um2 of cells in
+# the first routed lane need 144.3 um for 54% in the final layout
+set target(side_min) 143.5
+set target(side_max) 146.0
 set target(macro_master) fakeram7_64x256
 set target(macro_count) 2
 set target(macro_orient) {R0 MX}
