@@ -64,7 +64,7 @@ if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $
 }
 set_wire_rc -signal -resistance $resistance -capacitance [expr {$::env(ECO_CAPACITANCE_SCALE) * $capacitance}]
 estimate_parasitics -placement
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_worst_slack -max

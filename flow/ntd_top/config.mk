@@ -21,10 +21,11 @@ export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(SRAM_LIB)
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_DONT_USE_CELLS = *_ASAP7_75t_SL
 export CORNER = WC
-export CORNERS = slow fast
+# Hold is repaired at all three corners. With slow and fast alone, the fill unit's
+# write data into a bank SRAM missed hold at TT by 17.6 ps in the flat check.
+export CORNERS = slow fast typical
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(SRAM_LIB)
-# typical, for the top's own views only
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_TYPICAL_LIB) $(SRAM_LIB)
 
 # synthesis

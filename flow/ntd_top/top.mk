@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-final top-eco top-views top-report top-bumps pictures top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-views top-report top-bumps pictures top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -31,6 +31,10 @@ top-place: top-lane-views
 
 top-cts: top-lane-views
 	$(top_flow) cts
+
+# global route alone, to judge congestion and timing before detailed routing
+top-grt: top-lane-views
+	$(top_flow) grt
 
 top-route: top-lane-views
 	$(top_flow) route
