@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
+The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. A third review, of the grown lane and die, the removal of clock gates, the clock trunk, the top power grid and the result stage of the result path, had only the requirements and the specification, and gave cases V1 to V3. Its failing case for V1 was then run as a bench run, which confirmed it. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +85,25 @@ The plan was reviewed twice before design work, against the requirements, by rea
    * - T1
      - The first synthesis gave 57,150 lane cells against the estimate of 27,000, so a 115 um lane would stand at about 75% utilization against the target of 54%.
      - high
-     - ``COLUMNS`` stays at 32 (at 24 the lane would still hold about 48,000 cells and need the rework of R4). The lane grows to 141.48 um and the die to 623.70 x 311.85 um, still 2:1. This change of floorplan has not yet had a review of its own.
+     - ``COLUMNS`` stays at 32 (at 24 the lane would still hold about 48,000 cells and need the rework of R4). The lane grows to 141.48 um and the die to 623.70 x 311.85 um, still 2:1. From the first routed lane's cell area the lane then grew to 144.72 um and the die to 636.66 x 318.33 um, which the third review checked (V3).
      - the lane trial-synthesis record; the floorplan check in CI
    * - T2
      - With inferred clock gates on 4,781 of the lane's 5,223 flops, the tree builder clocked the free flops 80 to 170 ps after the gated ones, insertion reached about 300 ps against 230 ps, and the fetch store's gates missed setup by 74 ps on enables from ``job_valid``.
      - high
-     - No clock gates at either level. Enables are multiplexers, and the lane tree has one level of sinks (flops 208 to 246 ps, SRAMs 223 ps). The lane grows by about 15,000 cells and every flop is clocked in every cycle, which raises the clock power under the power-virus load. This change of clock structure has not yet had a review of its own.
+     - No clock gates at either level. Enables are multiplexers, and the lane tree has one level of sinks (flops 208 to 246 ps, SRAMs 223 ps). The lane grows by about 15,000 cells and every flop is clocked in every cycle, which raises the clock power when the logic is idle. The third review found no failing case in this change.
      - the lane clock-tree record; the clock targets script; the IR-drop runs
+   * - V1
+     - A request that reaches a lane holding a texel, after that lane's period cycle 0, waits a whole period. Requests at cycles 0, 7, 14, 21 and 37 give the fifth texel 88 cycles; sending the fifth request 14 to 29 cycles after the fourth gives 75 to 90 cycles, and 8 to 13 cycles after delays the first texel to 75, because the fifth is taken before its features are full and holds up the first texel's layer 3.
+     - high
+     - A period without a new texel is short: it idles four cycles after layer 2, runs layer 3 of the texel ahead and ends, so that a later texel starts a new period at once. At the end of a full period a texel is taken only if its level 0 is full or due within two cycles. Workload latency stays at 73 cycles with an interval of 7.000, and the largest latency at lower rates is 64.
+     - bench run ``test=sparse`` (the review's requests, the fifth request swept from 8 to 40 cycles, 150 requests at random gaps of 7 to 60 cycles)
+   * - V2
+     - The specification said that two straps of a bump's net pass under its pad, one on each side of its centre. With straps of each net every 6.25 um and bumps 50 um apart, a reading with straps at whole multiples of 3.125 um from a bump's centre gives VSS bumps three straps and VDD bumps two.
+     - medium
+     - Not a fault of the grid: every bump centre lies halfway between a VDD and a VSS strap, 1.5625 um from each, so both nets have two straps under every pad. The specification now gives the offset.
+     - the bump script's strap positions; the top's IR-drop run in sign-off, each rail reported
+   * - V3
+     - The specification said that the grown lane reaches 54%, while its own figures give 9,071 um2 over 16,930 um2, 53.6%, because the side is rounded up to whole row pairs.
+     - medium
+     - The specification gives the expected 53.6%. The floorplan targets hold the final layout between 52% and 56%.
+     - the floorplan-targets script on the final lane

@@ -10,7 +10,7 @@ Data flow
 
 A request is taken into a register at the pins. From there it enters the hash unit once a lane has asked for its next texel and the request's weight slot is open. The hash unit handles two levels a cycle, so a texel leaves it as four beats. The dispatcher sends texel ``n`` to lane ``n mod 4`` and never skips a lane, so that texels stay in order without a reorder buffer. No accepted request waits in a queue except for a weight load.
 
-Each lane fetches one texel at a time. For each bank it presents that texel's next corner in the bank. Each of the eight banks has an arbiter beside its pins, which gives the bank to a fill write first and otherwise to the lanes in turn. The winning address reaches the SRAM in the same cycle, and the entry returns to the lane three cycles after the grant. When the four corners of a level are present, the lane interpolates them into four features and writes them to its feature register. The network reads the features two a cycle in level order, so the first layer starts on the first levels while later levels are still being fetched. Results leave each lane in order through a two-entry queue, and the merge unit takes them from lane ``n mod 4`` and drives the texel port.
+Each lane fetches one texel at a time. For each bank it presents that texel's next corner in the bank. Each of the eight banks has an arbiter beside its pins, which gives the bank to a fill write first and otherwise to the lanes in turn. The winning address reaches the SRAM in the same cycle, and the entry returns to the lane three cycles after the grant. When the four corners of a level are present, the lane interpolates them into four features and writes them to its feature register. The network reads the features two a cycle in level order, so the first layer starts on the first levels while later levels are still being fetched. Results leave each lane in order through a two-entry queue into a one-entry result stage beside the lane, and the merge unit takes them from the stage of lane ``n mod 4`` and drives the texel port. The stage takes the lane's clock-to-output delay out of the cycle in which a far lane's result crosses up to three lanes to the merge unit.
 
 Number formats
 --------------
@@ -140,7 +140,9 @@ A texel needs 32 x 16 + 16 x 16 + 16 x 8 = 896 products, which is 28 cycles of t
      - ``W16`` to ``W23`` of ``s(n)``
      - ``B1`` and ``B3`` of ``s(n)``
 
-Each layer has at least four cycles between the last product of the layer it depends on and its own first input: layer 2 of texel ``n`` waits from cycle 15 to 20, and layer 3 of texel ``n`` runs at cycle 44, 16 cycles after layer 2 ends. The array is busy in every cycle of a full period. A layer reads its biases from the memory that holds the other two slots' weights, which no other layer reads at the time. A layer always runs whole, because each column has one accumulator. An empty slot of the period (no texel ``n`` yet, or no texel ``n - 1``) is idle, and the period keeps its length.
+Each layer has at least four cycles between the last product of the layer it depends on and its own first input: layer 2 of texel ``n`` waits from cycle 15 to 20, and layer 3 of texel ``n`` runs at cycle 44, 16 cycles after layer 2 ends. The array is busy in every cycle of a full period. A layer reads its biases from the memory that holds the other two slots' weights, which no other layer reads at the time. A layer always runs whole, because each column has one accumulator.
+
+A texel is taken into the network at the end of a period, or at once when the network holds no texel. At the end of a full period it is taken only if its level 0 is full or due within two cycles, that is, if its first beat came at least six cycles earlier, since a level is full eight cycles after the first beat without conflicts. A longer wait in layer 1 would hold up layer 3 of the texel ahead of it. When no texel ``n`` is taken, the period is short: it idles in cycles 0 to 3, which keeps the four cycles after layer 2 of texel ``n - 1``, runs layer 3 of texel ``n - 1`` in cycles 16 to 19 and ends there. A texel that arrives later then starts a new period at once instead of waiting a whole period. A period without texel ``n - 1`` runs its layer-3 cycles idle and keeps its length.
 
 Layer 1 reads level ``L`` in period cycles ``2 L`` and ``2 L + 1``. Each level of the feature register has a full flag. The interpolator writes a level only when its flag is clear, and layer 1 clears it after reading. The network stalls, whole, in a cycle in which the level that layer 1 needs is not yet full, in which a weight write meets the memory that it reads, or in which the result queue could overflow. The fetch store is free for the next texel as soon as the last level is interpolated, and the lane then asks for its next job.
 
@@ -163,15 +165,15 @@ The top admits texels at least 7 cycles apart. Without that spacing a burst of d
    * - layer 1 start to the last threshold of layer 3
      - 52
      - 53
-   * - result queue, merge and texel register
+   * - result queue, result stage, merge and texel register
      - 3
-     - 3
+     - 4
    * - wait for the period and for the lane's demand
      - 0
      - up to 3
    * - total, against a limit of 74
      - 66
-     - 72 at most in the workload run
+     - 73 at most in the workload run, 64 at most at lower rates
 
 A lane raises ``job_ready`` at period cycle 13 once its fetch store is free and the network has taken its previous texel, or at once when it has no texel in layers 1 and 2. The demand then meets the top's five cycles to the first beat with one cycle to spare. Each level of the feature register is written in two halves on consecutive cycles, and its full flag is set with the first half. Each layer reads ``B3`` with its second-last weight word and its own bias word with its last. The result queue is checked at the first word of layer 3, which stalls while both entries are full.
 
@@ -220,11 +222,11 @@ Every SRAM sits behind a wrapper. The kit ships no model of ``fakeram7_64x256``,
 Floorplan
 ---------
 
-The die is a 2:1 rectangle of 623.70 x 311.85 um. The four lanes stand in a row along the south edge, ``u_lane0`` to ``u_lane3`` from west to east, all in R0, with channels of 10 um between them against a limit of 12 um. A column of top logic about 25 um wide lies west of ``u_lane0`` and holds the request register, hash, dispatch and merge, with the register-port logic at its south end. North of the lanes, a strip of about 30 um carries the bank request, entry and weight-fill buses, and above it the eight banks stand in mirrored pairs, one pair above each lane, with their pin edges facing a channel of about 35 um that holds the pair's arbiters and read path. Requests and texels are on the west edge, the fill port on the north edge and the register port on the south edge.
+The die is a 2:1 rectangle of 636.66 x 318.33 um. The four lanes stand in a row along the south edge, ``u_lane0`` to ``u_lane3`` from west to east, all in R0, with channels of 10 um between them against a limit of 12 um. A column of top logic about 25 um wide lies west of ``u_lane0`` and holds the request register, hash, dispatch and merge, with the register-port logic at its south end. North of the lanes, a strip of about 30 um carries the bank request, entry and weight-fill buses, and above it the eight banks stand in mirrored pairs, one pair above each lane, with their pin edges facing a channel of about 35 um that holds the pair's arbiters and read path. Requests and texels are on the west edge, the fill port on the north edge and the register port on the south edge.
 
-A lane is square, 141.48 um on a side, sized from its first synthesis so that the final layout reaches 54% utilization. The plan's 110 to 115 um assumed 27,000 cells a lane, and the first synthesis gave 57,150. The side follows from 6,947 um2 of cells, 7,325 um2 once the flip-flops are scan flip-flops, and 8,644 um2 with 18% more for the clock tree, repair and hold buffers. At 54% that needs 16,007 um2 of free core, and with the SRAM stack and its halos (3,393 um2) the core is 19,400 um2. Utilization is the area of placed standard cells (taps, clock and repair buffers included, fill and decap excluded) over the core area not covered by macros and their halos. The two weight SRAMs (93.6 um together) are stacked along the east edge with their pins facing west, the multiply array lies against that pin edge, the fetch store and interpolator along the north edge under the bank pins, and the job and result logic at the west edge.
+A lane is square, 144.72 um on a side, sized from the first routed lane so that the final layout reaches 54% utilization. The plan's 110 to 115 um assumed 27,000 cells a lane, and the first synthesis gave 57,150. The first routed lane, on a 141.48 um outline sized from that synthesis with 18% added for the clock tree, repair and hold buffers, ended at 9,071 um2 of cells and 56.6%, because the enable multiplexers that replaced the clock gates came after the outline. At 54% those cells need 16,798 um2 of free core, and with the SRAM stack and its halos (3,393 um2) the core is 20,191 um2, 142.1 um a side. The lane adds 1.08 um margins and is rounded up to whole row pairs, which gives 53.6% at the same cell area. Utilization is the area of placed standard cells (taps, clock and repair buffers included, fill and decap excluded) over the core area not covered by macros and their halos. The two weight SRAMs (93.6 um together) are stacked along the east edge with their pins facing west, the multiply array lies against that pin edge, the fetch store and interpolator along the north edge under the bank pins, and the job and result logic at the west edge. Each SRAM is placed so that its pin stubs lie on M4 tracks and an M5 track runs through the middle of each stub.
 
-Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizontal bands of 7.87 um (123 tracks each), carry no lane wire or strap and appear free in the lane's abstract. Narrow bands keep the M5 spans between the lane's M6 straps short, which the drop over the multiply array needs. The top uses them for the shared job bus and the result buses of the far lanes (about 400 wires over ``u_lane0``), with repeaters in the channels, and routes up to M7. M8 and M9 carry only power.
+Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizontal bands of 8.06 um (126 tracks each), carry no lane wire or strap and appear free in the lane's abstract. Narrow bands keep the M5 spans between the lane's M6 straps short, which the drop over the multiply array needs. The top uses them for the shared job bus and the result buses of the far lanes (about 400 wires over ``u_lane0``), with repeaters in the channels, and routes up to M7. M8 and M9 carry only power.
 
 Clocking
 --------
@@ -246,6 +248,8 @@ Power
 -----
 
 Static drop is linear in current, so the limit of 3% of the supply at 1.25 times the power-virus power is 2.4% at the virus power itself. The drops of the two levels add, so the lane is allowed 0.8% from its M6 pins and the top 1.6% from the bumps to the lane pins and its own cells. The lane grid uses M1 and M2 rails, M5 straps, and M6 straps outside the reserved bands, which are also its power pins. The top adds M7 straps that meet the lanes' M6 and an M8 and M9 mesh fed from bumps on a 50 um grid that alternate between VDD and VSS. The top's drop analysis carries each lane's power, taken from the lane's own sign-off run on the power-virus activity and applied at its M6 supply pins, so that the top's 1.6% covers the current of the whole block. A lane power that is missing or zero fails that run.
+
+Neither level has clock gates. Every enable is a multiplexer ahead of its flip-flop, so every flip-flop is clocked in every cycle, and the clock tree and the flip-flops' clock pins draw their full power whether the logic is busy or idle. This is a known power weakness. Gates that the tree builder can balance against the free branches are later work.
 
 .. list-table:: Top grid
    :header-rows: 1
@@ -269,4 +273,4 @@ Static drop is linear in current, so the limit of 3% of the supply at 1.25 times
      - 2.0 um, the widest that the rules allow
      - every 6.25 um, the nets alternating every 3.125 um
 
-The mesh is lined up with the bumps, so that two straps of a bump's net lie whole under its 16 um pad, one on each side of its centre. The drop analysis joins a block's current to each pin shape at the shape's centre, and each lane supply pin is one 0.288 um strap across the lane. The top's database therefore carries 5.4 um pieces laid over each lane pin, at the pitch of the lane's M5 straps, which is where the lane takes the current from its pins. Without them the whole lane current would be drawn at the lane's centre line, about 90 ohm from the ends of each pin.
+The mesh is lined up with the bumps. Every bump centre lies halfway between a VDD and a VSS strap, 1.5625 um from each, and because the 50 um bump pitch is eight periods of the mesh, the same holds at every bump. Two straps of a bump's net therefore lie whole under its 16 um pad, at 1.5625 um on one side of its centre and 4.6875 um on the other, for VDD and VSS bumps alike. The drop analysis joins a block's current to each pin shape at the shape's centre, and each lane supply pin is one 0.288 um strap across the lane. The top's database therefore carries 5.4 um pieces laid over each lane pin, at the pitch of the lane's M5 straps, which is where the lane takes the current from its pins. Without them the whole lane current would be drawn at the lane's centre line, about 90 ohm from the ends of each pin.
