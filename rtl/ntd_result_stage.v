@@ -10,17 +10,17 @@ module ntd_result_stage (
 );
   wire accept = lane_valid & lane_ready;
   wire taken = held_valid & held_ready;
-  wire held_next = accept | (held_valid & ~taken);
 
-  // lane_ready is a register, so it falls in the cycle after a result is
-  // accepted and rises in the cycle after the merge unit takes it
+  // lane_ready follows only the stage's own state, so that no path runs from
+  // the merge unit through the stage back to the lane in one cycle; it rises
+  // in the second cycle after the merge unit takes the result
   always @(posedge clk) begin
     if (!port_reset_n) begin
       held_valid <= 1'b0;
       lane_ready <= 1'b0;
     end else begin
-      held_valid <= held_next;
-      lane_ready <= ~held_next;
+      held_valid <= accept | (held_valid & ~taken);
+      lane_ready <= ~held_valid & ~accept;
     end
   end
 

@@ -68,6 +68,9 @@ export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
 export TOP_SIGNAL_CAPACITANCE_SCALE = 1.8
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/result_stages.tcl
+export RESULT_STAGE_WIDTH = 6
+export RESULT_STAGE_HEIGHT = 40
 export GPL_TIMING_DRIVEN = 1
 # Over the lanes only the M6 bands and M7 are free, and routability mode
 # spent over 15 minutes there without lowering the overflow, so congestion
