@@ -69,6 +69,8 @@ export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
 export TOP_SIGNAL_CAPACITANCE_SCALE = 1.8
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/result_stages.tcl
+# the rows' halo beside the lanes, which the flow does not pass to placement
+export RESULT_STAGE_GAP = $(MACRO_ROWS_HALO_X)
 export RESULT_STAGE_WIDTH = 6
 export RESULT_STAGE_HEIGHT = 40
 export GPL_TIMING_DRIVEN = 1
@@ -76,6 +78,10 @@ export GPL_TIMING_DRIVEN = 1
 # spent over 15 minutes there without lowering the overflow, so congestion
 # is judged by global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Repair can leave a buffer over the middle of a lane, 72 um from the nearest row, and
+# the legalizer's default reach of 500 sites and 100 rows (27 um) then fails with
+# DPL-0036, as it did on two wire buffers of u_merge in one rebuild of the placement.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 150}
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 
 # final report
