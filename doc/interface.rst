@@ -109,13 +109,13 @@ Ports of ``ntd_top``
      - in
      - 1
      - ``clk``, ``cfg_clk``
-     - south
+     - west
      - scan shift enable, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
      - 19, 19
      - ``clk``, ``cfg_clk``
-     - south
+     - west (chains 0 to 3 and 16 to 18), south (chains 4 to 15)
      - scan chains
 
 Scan chains 0 to 15 run through the lanes (chain ``4 i + j`` is chain ``j`` of ``u_lane<i>``), chains 16 and 17 through the core-domain logic of the top, and chain 18 through its ``cfg_clk`` domain. ``scan_en`` must be 0 whenever the block is in functional operation.

@@ -4,7 +4,7 @@
 # merge unit, and its loop from lane_ready back to itself crossed a lane twice.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $micron)}]
+set halo [expr {round($::env(RESULT_STAGE_GAP) * $micron)}]
 set width [expr {round($::env(RESULT_STAGE_WIDTH) * $micron)}]
 set reach [expr {round($::env(RESULT_STAGE_HEIGHT) * $micron / 2)}]
 
