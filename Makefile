@@ -12,8 +12,8 @@ BENCH_THREADS ?= 4
 
 all: ci
 
-# the final database of each level; the top's is the result of its ECO
-LANE_FINAL ?= build/ntd_lane/base
+# the final database of each level, the result of its ECO stage
+LANE_FINAL ?= build/ntd_lane/eco
 TOP_FINAL_WORK ?= build/ntd_top_eco
 TOP_FINAL ?= $(TOP_FINAL_WORK)/results
 
@@ -51,17 +51,25 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels for chip integration
+# GDS, LEF, Liberty, netlist, SPEF, SDC and IR report of both levels for chip integration
+# The SDC of each mode is the one that the sign-off run timed, written from constraints/
+# with the port budgets referred to the clock tree; the SPEF of each corner is its
+# extraction, and the IR report the summary of its static drop run on each rail.
 HANDOFF := build/handoff
 handoff:
 	$(MAKE) --no-print-directory top-views TOP_WORK=$(abspath $(TOP_FINAL_WORK)) LANE_VIEWS=$(LANE_FINAL)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ntd_lane $(HANDOFF)/ntd_top
 	for level in ntd_lane:$(LANE_FINAL) ntd_top:$(TOP_FINAL); do \
-	  name=$${level%%:*}; from=$${level#*:}; to=$(HANDOFF)/$$name; \
+	  name=$${level%%:*}; from=$${level#*:}; to=$(HANDOFF)/$$name; signed=build/signoff/$$name; \
 	  cp $$from/6_final.gds $$to/$$name.gds && cp $$from/6_final.v $$to/$$name.v && \
-	  cp $$from/6_final.spef $$to/$$name.spef && cp $$from/6_final.sdc $$to/$$name.sdc && \
-	  cp $$from/$$name.lef $$to/ && cp $$from/$${name}_slow.lib $$from/$${name}_fast.lib $$from/$${name}_typical.lib $$to/ \
+	  cp $$from/$$name.lef $$to/ && cp $$from/$${name}_slow.lib $$from/$${name}_fast.lib $$from/$${name}_typical.lib $$to/ && \
+	  for corner in SS TT FF; do cp $$signed/parasitics/$$corner.spef $$to/$${name}_$$corner.spef || exit 1; done && \
+	  for mode in func shift; do cp $$signed/timing/$$mode/SS/effective.sdc $$to/$${name}_$$mode.sdc || exit 1; done && \
+	  for net in VDD VSS; do echo "$$net"; grep -E '^(Total power|Supply voltage|Worstcase voltage|Average IR drop|Worstcase IR drop|Percentage drop)' \
+	    $$signed/ir/$$net.log | grep -q 'Percentage drop' || exit 1; \
+	    grep -E '^(Total power|Supply voltage|Worstcase voltage|Average IR drop|Worstcase IR drop|Percentage drop)' $$signed/ir/$$net.log; \
+	  done > $$to/$${name}_ir.rpt \
 	  || exit 1; done
 	ls -l $(HANDOFF)/*
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (runs ``lane-signoff-2`` and ``top-r2-eco-3-signoff``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (runs ``lane-grown-eco-signoff`` and ``top-r2-eco-3-signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +336,86 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 3
      - 9,008
      - :doc:`lane-signoff`
+   * - lane-grown
+     - ``ntd_lane``
+     - GDS, 144.72 um outline, SRAM pins on an M5 track, 22.5 GB peak in detailed routing
+     - -28.9
+     - -795
+     - +15.0
+     - 0
+     - 0
+     - 9,217
+     - :doc:`lane-grown`
+   * - lane-grown-signoff
+     - ``ntd_lane``
+     - sign-off of lane-grown
+     - -16.7
+     - -218
+     - +5.1
+     - 
+     - 0
+     - 9,153
+     - :doc:`lane-grown`
+   * - lane-grown-eco
+     - ``ntd_lane``
+     - ECO on lane-grown, extraction, repair, route from guides, GDS
+     - +13.4 before routing
+     - 
+     - +15.0 before routing
+     - 
+     - 0
+     - 
+     - :doc:`lane-grown`
+   * - lane-grown-eco-signoff
+     - ``ntd_lane``
+     - sign-off of lane-grown-eco, recorded, SIGNOFF OPEN
+     - -18.5
+     - -278
+     - +11.4
+     - 
+     - 0
+     - 9,192
+     - :doc:`lane-grown`
+   * - top-r3a
+     - ``ntd_top``
+     - global route, arrival register in the merge unit, stopped
+     - -68.9
+     - -471
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`top-r3`
+   * - top-r3b
+     - ``ntd_top``
+     - placement, result stages without regions, stopped
+     - -123.8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-r3`
+   * - top-r3c
+     - ``ntd_top``
+     - detailed route, result stages in regions, 26.3 GB peak
+     - -56.3 at global route
+     - -2,281
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`top-r3`
+   * - bench-sparse
+     - RTL
+     - bench run ``test=sparse`` before and after the sequencer change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench-latency`
    * - bench-latency
      - RTL
      - bench

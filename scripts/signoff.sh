@@ -32,12 +32,13 @@ signoff_level() {
     signoff run "$config" -j "$threads" "$@" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
 }
 
-# lane and its views, then the top and its ECO on them
+# lane, its ECO and its views, then the top and its ECO on them
 step lane-flow make lane-final LANE_VARIANT=base LANE_THREADS="$threads" LANE_CPUS="$cpus"
-step lane-views make lane-abstract LANE_VARIANT=base LANE_THREADS="$threads" LANE_CPUS="$cpus"
+step lane-eco make lane-eco LANE_ECO_SOURCE=base LANE_ECO_VARIANT=eco LANE_THREADS="$threads" LANE_CPUS="$cpus"
+step lane-views make lane-abstract LANE_VARIANT=eco LANE_THREADS="$threads" LANE_CPUS="$cpus"
 step lane-signoff signoff_level signoff/ntd_lane.toml
-step top-flow make top-final LANE_VIEWS=build/ntd_lane/base TOP_THREADS="$threads" TOP_CPUS="$cpus"
-step top-eco make top-eco LANE_VIEWS=build/ntd_lane/base TOP_THREADS="$threads" TOP_CPUS="$cpus"
+step top-flow make top-final LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
+step top-eco make top-eco LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
 step top-signoff signoff_level signoff/ntd_top.toml
 
 # own checks

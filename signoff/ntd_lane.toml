@@ -1,9 +1,9 @@
 include = "signoff/ntd_lane.limits.toml"
 design = "designs/ntd_lane.json"
 
-# the lane's run folder; its ECO is judged from a folder of its own
+# the lane's final database, from its ECO stage on the routed lane
 [vars]
-lane_dir = "build/ntd_lane/base"
+lane_dir = "build/ntd_lane/eco"
 
 [files]
 synth = "$lane_dir/1_2_yosys.v"
