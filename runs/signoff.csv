@@ -17,21 +17,22 @@ ntd_lane,setup_slack_ns,-0.018497
 ntd_lane,synth_cells,73567
 ntd_lane,timed_endpoints,27566
 ntd_lane,wire_length_um,389248
-ntd_top,bench_cycles,10935
+ntd_top,bench_cycles,10918
 ntd_top,bench_texel_interval_cycles,7
-ntd_top,bench_texel_latency_cycles,72
-ntd_top,bench_virus_end_ns,9902.07
-ntd_top,bench_virus_start_ns,3037.03
-ntd_top,cell_area_um2,3906.29
-ntd_top,core_area_um2,192016
-ntd_top,die_area_um2,194501
-ntd_top,excepted_endpoints,4926
+ntd_top,bench_texel_latency_cycles,73
+ntd_top,bench_texel_latency_sparse_cycles,64
+ntd_top,bench_virus_end_ns,9903.01
+ntd_top,bench_virus_start_ns,3037.97
+ntd_top,cell_area_um2,4853.03
+ntd_top,core_area_um2,200131
+ntd_top,die_area_um2,202668
+ntd_top,excepted_endpoints,5518
 ntd_top,exceptions,17
-ntd_top,hold_slack_ns,0.004145
+ntd_top,hold_slack_ns,0.002821
 ntd_top,max_delays_ns,18.943
 ntd_top,period_ns,0.943
-ntd_top,power_mw,305.841
-ntd_top,setup_slack_ns,-0.246109
-ntd_top,synth_cells,18423
-ntd_top,timed_endpoints,20537
-ntd_top,wire_length_um,802921
+ntd_top,power_mw,311.576
+ntd_top,setup_slack_ns,-0.151429
+ntd_top,synth_cells,19702
+ntd_top,timed_endpoints,22017
+ntd_top,wire_length_um,854926
