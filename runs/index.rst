@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (runs ``lane-grown-eco-signoff`` and ``top-r2-eco-3-signoff``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (runs ``lane-grown-eco-signoff`` and ``top-r3-eco-signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +404,36 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 0
      - 0
+     - 
+     - :doc:`top-r3`
+   * - top-r3-eco
+     - ``ntd_top``
+     - ECO on top-r3c with a new global route, GDS with the ECO lane, 27.2 GB peak
+     - -37.4 before routing
+     - 
+     - +15.0 before routing
+     - 0
+     - 0
+     - 
+     - :doc:`top-r3`
+   * - top-r3-eco-signoff
+     - ``ntd_top``
+     - sign-off of top-r3-eco without DRC, recorded
+     - -151.4
+     - -1,141
+     - +2.8
+     - 
+     - 
+     - 4,853
+     - :doc:`top-r3`
+   * - top-r3-drc
+     - ``ntd_top``
+     - DRC of top-r3-eco alone
+     - 
+     - 
+     - 
+     - 
+     - 30
      - 
      - :doc:`top-r3`
    * - bench-sparse

@@ -120,5 +120,8 @@ Run ``lane-grown-eco`` is the ECO stage on a copy of ``lane-grown``: extraction 
    * - cell area
      - 9,153 um2
      - 9,192 um2
+   * - utilization (own check)
+     - 54.5%
+     - 54.7%
 
 The ECO lane is the lane's final database (``LANE_FINAL``), and ``make signoff`` runs the ECO stage on every rebuild. The remaining setup miss is one path class: ``wfill_valid`` reaches the lane 600 ps into the cycle, by the port budget, and enables 256 fill registers through a buffer of fan-out 110 and 157 ps of wire. The hold buffers that the FF corner asks for on the same inputs, whose minimum input delay is 0, add to it. The top's side of the same bus missed by 101.7 ps before its own ECO, so the fill bus is short of time on both sides of the boundary. A register stage for the fill bus at each lane, with the slot tracker counting the extra cycle, is the fix at the cause, and is not built yet.

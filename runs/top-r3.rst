@@ -75,4 +75,13 @@ The sign-off run ``top-r3-eco-signoff`` (all groups but DRC, which ran alone as 
      - 305.8 mW
      - 311.6 mW
 
-The result path is closed: no result-stage or texel path is among the failing endpoints. What remains has three causes. The job bus from the dispatcher crosses three lanes in one cycle into the lane's 600 ps input budget, the same shape as the result bus before its stage. The slew misses are one-buffer hops of about 150 um across a lane between the merge unit and the result stages and on the job bus, which the router took at about 28 ohm/um (4.2 kOhm for 150 um) and where no repeater can sit. The scan output and port-register misses come from the top's core chains ending at the far banks. The drop rose by 0.17 points on the grown die with the same grid and has not yet been analysed.
+The result path is closed: no result-stage or texel path is among the failing endpoints. What remains has three causes. The job bus from the dispatcher crosses three lanes in one cycle into the lane's 600 ps input budget, the same shape as the result bus before its stage. The slew misses are one-buffer hops of about 150 um across a lane between the merge unit and the result stages and on the job bus, which the router took at about 28 ohm/um (4.2 kOhm for 150 um) and where no repeater can sit. The scan output and port-register misses come from the top's core chains ending at the far banks. The drop rose by 0.17 points. The own drop check at 1.25 times the virus power reads 0.95% VDD and 0.86% VSS, with the hot spot at a clock buffer of the result stage of ``u_lane3`` in its channel (333.1, 61.0 um): the stage's 321 cells and its clock branch sit in a 6 um wide region where only the channel's straps feed them.
+
+DRC ran alone as ``top-r3-drc`` on 410 of the die's 2,048 windows and failed one rule::
+
+    fail rule/M9.L.1: 30 of 'Minimum feature length of M9 : 40nm' at (389.64, 242.16) in ntd_top,
+      (395.89, 242.16) in ntd_top, (389.64, 226.16) in ntd_top and 27 more; stock blocks have none
+
+The database shows the cause: the VSS strap under the bump at (393.33, 234.17) um runs from 387.642 to 389.642 um and the bump pin over it from 387.643 to 389.643 um. The grown die puts the bump array at x = 43.33 um, and the pins are drawn from the bump centre while the straps are snapped to the grid on their own, so each pin end leaves a 1 nm sliver. The fix is to draw each pin from its strap's edges in the bump script; it needs the top rebuilt from its floorplan and has not been run.
+
+The own checks on ``top-r3-eco``: clock insertion 552.5 ps; lane clock pins 305.4 to 330.6 ps from the port except ``u_lane1`` at 357.4 ps; skew across levels 134.6 ps against 100 ps; the top's port registers 58.0 ps (func) and 80.0 ps (shift) from their mean against 40 ps; flat timing func SS -281.2 ps (TNS -13.7 ns) into ``u_lane3``'s fetch registers from the job bus, func FF +25.4 ps, shift met at SS and FF, hold +32.8 ps at SS and +2.8 ps at FF; drop at 1.25 times the virus power 0.95% VDD and 0.86% VSS; scan shift through all chains, the four-state check and the floorplan targets pass (SLVT 13.4%, channels 9.94 to 10.08 um).

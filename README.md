@@ -4,71 +4,73 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 ![ntd_top routed](doc/images/ntd_top_routed.png)
 
-The top after its ECO (run `top-r2-eco-3`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The routed lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
+The top after its ECO stage (run `top-r3-eco`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The routed lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off. RTL frozen.** Both levels have been through every stage of the flow to GDS and a complete `signoff run`. The lane's verdict is SIGNOFF OPEN (every miss is in `signoff/pending`). The top now passes static drop, DRC, LVS, routing, macros and hold. Its full run read SIGNOFF FAIL on slack and electrical, which signoff/pending did not yet list as they stand; with the rows renewed, the same groups rerun alone read OPEN, so the top's verdict is SIGNOFF OPEN on setup, texel outputs, slew and capacitance, with levels open on the lane. Figures below come from the RTL, constraints and flow of commit `24d9724` and the runs named in [runs/index.rst](runs/index.rst): the lane from run `lane-base` and its sign-off `lane-signoff-2`, the top from run `top-r2`, its ECO `top-r2-eco-3` and that ECO's sign-off `top-r2-eco-3-signoff`.
+**Status: not signed off.** Both levels were rebuilt from synthesis to GDS with the changes listed under Open and Closed, each with its ECO stage, and went through a complete `signoff run`. The lane's verdict is SIGNOFF OPEN, with only setup at SS open. The top's run read SIGNOFF FAIL on electrical and clocks, because two pending rows still described the earlier top when it started; with the rows renewed, those groups rerun alone read OPEN (run `top-r3-eco-rows`), and the top stands open on setup at SS, one scan output, slew and one port register's skew, with levels open on the lane. Its DRC ran on its own (run `top-r3-drc`) and fails on 30 markers of M9's minimum feature length at the VSS bump pins. Figures below come from the RTL of commit `b783de2`, the flow of commit `be0140c` (run `top-r3c` placed before the top's legalizer setting of `61a2d00`, which only widens the legalizer's search) and the runs named in [runs/index.rst](runs/index.rst): the lane from `lane-grown`, its ECO `lane-grown-eco` and that ECO's sign-off `lane-grown-eco-signoff`; the top from `top-r3c`, its ECO `top-r3-eco` and that ECO's sign-off `top-r3-eco-signoff`. The RTL changed at three causes named in their commits: the threshold unit's bias select, the lane sequencer's period (design review V1), and a result stage beside each lane.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | texel interval, workload | at most 7.0 cycles | 7.000 | bench `test=workload` |
-| request-to-texel latency, workload | at most 74 cycles | 72 | bench `test=workload` |
-| every texel against the model | all | all 11 runs pass | bench, all runs |
-| coverage of lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` (CI) |
-| mutants | sign-off's bar | pass at both levels, one survivor at the top | `lane-signoff-2`, `top-r2-eco-3-signoff` |
-| lane setup, func | 0 | SS -15.9 ps (89 of 10,974 endpoints, TNS -428.9 ps), TT +50.4 ps, FF +78.0 ps | `lane-signoff-2` |
-| lane setup, shift | 0 | SS +5,345 ps | `lane-signoff-2` |
-| lane hold, func and shift | 0 | SS +34.2 ps, TT +21.3 ps, FF +10.3 ps | `lane-signoff-2` |
-| lane routing | no marker | 3 markers at SRAM output pins | `lane-signoff-2` |
-| lane DRC and LVS | clean | clean | `lane-signoff-2` |
-| lane utilization, final layout | 54% (52 to 56 in the own check) | 56.6% | own check on `lane-base` |
-| lane static IR drop at the virus power | 0.8% | 0.31% | `lane-signoff-2` |
-| lane static IR drop at 1.25 times the virus power | 1.0% | 0.37% VDD, 0.36% VSS | own check on `lane-base` |
-| top setup, func | 0 | SS -246.1 ps (48 of 9,098 endpoints, TNS -3.24 ns), TT -43.0 ps (1 endpoint), FF met; -104.1 ps at SS before the ECO | `top-r2-eco-3-signoff` |
-| top output ports, func | 0 | SS -235.7 ps (16 of 111 texel outputs), TT -116.7 ps, FF -35.1 ps; -63.0 ps at SS before the ECO | `top-r2-eco-3-signoff` |
-| top setup, shift | 0 | SS +4,906 ps | `top-r2-eco-3-signoff` |
-| top hold, func and shift | 0 | SS +33.3 ps, TT +17.0 ps, FF +4.1 ps in func; SS +27.9 ps, TT +15.2 ps, FF +4.1 ps in shift | `top-r2-eco-3-signoff` |
-| top slew and capacitance | 320 ps, the cells' limits | 171 pins over at SS (worst 840 ps), 159 at TT, 155 at FF; one output over its capacitance limit (93.2 fF against 92.16 fF) | `top-r2-eco-3-signoff` |
-| top port registers from the mean arrival | 47 ps | met at every corner | `top-r2-eco-3-signoff` (clocks) |
-| top routing | no marker | 0 markers | `top-r2-eco-3-signoff` |
-| top DRC and LVS | clean | clean | `top-r2-eco-3-signoff` |
-| top static IR drop at the virus power | 1.6% | 0.61% VDD, 0.56% VSS; 3.99% and 4.36% before the IR fix | `top-r2-eco-3-signoff`; before: `top-trunk-signoff` |
-| top static IR drop at 1.25 times the virus power | 2.0% | 0.73% VDD, 0.69% VSS; 4.86% and 5.31% before the IR fix | own check on `top-r2-eco-3`; before: `top-trunk` |
-| flat timing across both levels | 0 | func: setup SS -251.9 ps (TNS -18.5 ns), TT -121.1 ps, FF -39.5 ps, hold met; shift: setup met, hold TT -17.6 ps at the bank 3 SRAM | own check on `top-r2-eco-3` |
-| clock insertion, SS | 595 ps | 551.9 ps | own check on `top-r2-eco-3` |
-| port to lane clock pin, SS | 340 ps | 345.3 to 367.3 ps | own check on `top-r2-eco-3` |
-| inside a lane, SS | 230 ps | 197.2 ps alone, about 170 ps in the top | own check |
-| skew inside a lane | 80 ps | 23.5 ps | own check |
-| skew across levels | 100 ps | 58.4 ps at SS | own check on `top-r2-eco-3` |
-| port registers within 40 ps of their level's mean | 40 ps | top 29.6 ps in func and in shift, where all 2,070 top registers are on port paths; lanes at most 15.6 ps | own check on `top-r2-eco-3` |
-| SLVT share | at most 25% a level | lane 2.0%, top 7.1% | own check on `lane-base`, `top-r2-eco-3` |
-| lane outline | square | 141.48 x 141.48 um | `lane-base` |
-| die | 2:1 | 623.70 x 311.85 um | `top-r2` |
-| channels between lanes | at most 12 um | 10.01 um | own check on `top-r2-eco-3` |
+| request-to-texel latency | at most 74 cycles | 73 in the workload, 64 at lower and irregular rates (90 before the sequencer change) | bench `test=workload`, `test=sparse` |
+| every texel against the model | all | all 12 runs pass | bench, all runs |
+| coverage of lines and branches | sign-off's bar | pass at both levels | `lane-grown-eco-signoff`, `top-r3-eco-signoff` |
+| mutants | sign-off's bar | pass at both levels | `lane-grown-eco-signoff`, `top-r3-eco-signoff` |
+| lane setup, func | 0 | SS -18.5 ps (36 of 10,980 endpoints, TNS -278 ps), TT +38.7 ps, FF +60.3 ps | `lane-grown-eco-signoff` |
+| lane outputs, func | 0 | met | `lane-grown-eco-signoff` |
+| lane setup, shift | 0 | SS +5,348 ps | `lane-grown-eco-signoff` |
+| lane hold, func and shift | 0 | SS +37.4 ps, TT +23.8 ps, FF +11.4 ps | `lane-grown-eco-signoff` |
+| lane slew and capacitance | 320 ps, the cells' limits | met | `lane-grown-eco-signoff` |
+| lane routing | no marker | 0 markers (3 before the SRAM placement fix) | `lane-grown-eco-signoff` |
+| lane DRC and LVS | clean | clean | `lane-grown-eco-signoff` |
+| lane utilization, final layout | 54% (52 to 56 in the own check) | 54.7% (56.6% before the outline grew) | own check on `lane-grown-eco` |
+| lane static IR drop at the virus power | 0.8% | 0.29% VDD, 0.37% VSS | `lane-grown-eco-signoff` |
+| lane static IR drop at 1.25 times the virus power | 1.0% | 0.35% VDD, 0.41% VSS | own check on `lane-grown-eco` |
+| top setup, func | 0 | SS -151.4 ps (27 of 9,690 endpoints, TNS -1.14 ns) on the job bus to `u_lane3`, TT +15.4 ps, FF +111.2 ps; SS -246.1 ps in `top-r2-eco-3-signoff` | `top-r3-eco-signoff` |
+| top output ports, func | 0 | every texel output met; SS -41.2 ps on `scan_out[16]`; -235.7 ps on texel outputs in `top-r2-eco-3-signoff` | `top-r3-eco-signoff` |
+| top setup, shift | 0 | SS +4,254 ps | `top-r3-eco-signoff` |
+| top hold, func and shift | 0 | SS +32.8 ps, TT +18.3 ps, FF +2.8 ps | `top-r3-eco-signoff` |
+| top slew and capacitance | 320 ps, the cells' limits | 76 pins over at SS (worst 777 ps), 69 at TT, 66 at FF; capacitance met (171 slew pins and one capacitance pin before) | `top-r3-eco-signoff` |
+| top port registers from the mean arrival | 47 ps | 53.9 ps at one of 390, the last register of scan chain 17 | `top-r3-eco-signoff` (clocks) |
+| top routing | no marker | 0 markers | `top-r3-eco-signoff` |
+| top DRC and LVS | clean | LVS clean; DRC 30 markers of M9.L.1 at the VSS bump pins | `top-r3-eco-signoff`, `top-r3-drc` |
+| top static IR drop at the virus power | 1.6% | 0.78% VDD, 0.71% VSS; 3.99% and 4.36% before the grid fix | `top-r3-eco-signoff`; before: `top-trunk-signoff` |
+| top static IR drop at 1.25 times the virus power | 2.0% | 0.95% VDD, 0.86% VSS, at the result stage of `u_lane3` in its channel; 4.86% and 5.31% before the grid fix | own check on `top-r3-eco`; before: `top-trunk` |
+| flat timing across both levels | 0 | func setup SS -281.2 ps (TNS -13.7 ns) into `u_lane3`'s fetch registers from the job bus, hold SS +32.8 ps; func FF +25.4 ps, hold FF +2.8 ps; shift met at SS and FF; the TT corner was still running when these figures were taken | own check on `top-r3-eco` |
+| clock insertion, SS | 595 ps | 552.5 ps | own check on `top-r3-eco` |
+| port to lane clock pin, SS | 340 ps | 305.4 to 330.6 ps at `u_lane0`, `u_lane2` and `u_lane3`, 357.4 ps at `u_lane1` | own check on `top-r3-eco` |
+| inside a lane, SS | 230 ps | 215.3 ps alone, 187.7 to 190.0 ps in the top | own check |
+| skew inside a lane | 80 ps | 34.8 ps | own check |
+| skew across levels | 100 ps | 134.6 ps at SS (58.4 ps on `top-r2-eco-3`) | own check on `top-r3-eco` |
+| port registers within 40 ps of their level's mean | 40 ps | lanes at most 18.2 ps; top 58.0 ps in func and 80.0 ps in shift | own check on `top-r3-eco` |
+| SLVT share | at most 25% a level | lane 2.8%, top 13.4% | own check on `lane-grown-eco`, `top-r3-eco` |
+| lane outline | square, at most 21,000 um2 | 144.72 x 144.72 um, 20,944 um2 | `lane-grown` |
+| die | 2:1, at most 203,000 um2 | 636.66 x 318.33 um, 202,668 um2 | `top-r3c` |
+| channels between lanes | at most 12 um | 9.94 to 10.08 um | own check on `top-r3-eco` |
 | reserved M6 over each lane | one third | 33.4% in six bands | floorplan check (CI) |
-| lane cells at synthesis | 27,000 estimated, 81,000 allowed | 72,432 | `lane-base` |
-| scan chains | 4 a lane, 2 + 1 in the top | all 19 flushed in the final netlists (22,962 flops on clk, 45 on cfg_clk) | own scan check on `top-r2-eco-3` |
+| lane cells at synthesis | 27,000 estimated, 81,000 allowed | 73,567 | `lane-grown` |
 | both modes close at every level | sign-off | not met | |
 
-IR maps at 1.25 times the virus power: the top's [VDD](doc/images/ntd_top_ir_VDD.png) and [VSS](doc/images/ntd_top_ir_VSS.png) after the fix and [VDD](doc/images/ntd_top_ir_VDD_before.png) and [VSS](doc/images/ntd_top_ir_VSS_before.png) before it, and the lane's [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png).
+IR maps at 1.25 times the virus power: the top's [VDD](doc/images/ntd_top_ir_VDD.png) and [VSS](doc/images/ntd_top_ir_VSS.png) and [VDD](doc/images/ntd_top_ir_VDD_before.png) and [VSS](doc/images/ntd_top_ir_VSS_before.png) before the grid fix, and the lane's [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png).
+
+Power: neither level has clock gates. Every enable is a multiplexer ahead of its flip-flop, so every flip-flop is clocked in every cycle (design review T2). Recovering that power is later work.
 
 ## What is closed and what is open
 
-RTL freeze: the RTL and SRAM models are frozen as of commit `68e1509`, their last change. Any later change to them needs a reason from a report, a review or a failing test, named in its commit.
-
-Closed: the specification, interface document and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels (frozen), the self-checking bench with 100% line and branch coverage, mutation testing at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, the lane's clock tree and views, the top's clock trunk, the top's static drop after the grid fix ([runs/top-ir-probe.rst](runs/top-ir-probe.rst)), the top's hold after its ECO, the ECO stage of both levels, the hand-off views, and the own checks listed under Use, each seen to fail on its bad input.
+Closed: the specification, interface document, integration notes and design review table (third review V1 to V3 entered, V1 fixed and covered by bench run `test=sparse`), the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS with their ECO stages, the lane's outline at 54.7%, the lane's router markers, the top's result path and texel outputs, the top's capacitance, static drop at both levels, the hand-off target (SDC of each mode and SPEF of each corner from the sign-off run, IR summaries), and the own checks listed under Use, each seen to fail on its bad input.
 
 Open:
-- the lane misses setup at SS by 15.9 ps on the threshold unit's bias-select path, and its router left three markers at SRAM output pins. The ECO on extracted parasitics reached +8.7 ps setup and +15.0 ps hold before routing, but its detailed routing needs 24 GB and was stopped twice beside the top's ([runs/lane-route.rst](runs/lane-route.rst));
-- the lane's final utilization is 56.6% against the 54% that it was sized for, because the lane has no clock gates (design review T2), and the lane and die outlines were not grown to match;
-- the top misses setup at SS by 246 ps (48 endpoints) and its texel outputs by 236 ps, and 171 pins are over the slew limit, all on the result-bus hops that the ECO buffered and that the router then took round through the bus strip, because the M6 bands over the lanes were full; before the ECO the top missed setup by 104 ps and hold by 10 ps. An ECO that routes every net again from a new global route (`TOP_ECO_ROUTE = global`) was killed for memory in its detailed routing and has not been run again ([runs/top-r2.rst](runs/top-r2.rst));
-- the trunk reaches the lane clock pins at 345 to 367 ps at SS against the 340 ps that the plan gives the top, because the spine from the west port to the farthest tap is 550 um long;
-- the flat check reads hold at TT 17.6 ps short on the fill unit's write data into the bank 3 SRAM in shift, where sign-off's TT hold passes; the ECO repairs hold at SS and FF only;
-- the growth of the lane (T1), the removal of clock gates (T2), the clock trunk and the new grid have not had a review of their own;
-- `make signoff` has not been run end to end since the ECO stage joined it; the runs above were made stage by stage with the same targets;
-- the locked limits give the scan ports no budget in `func`, so the top's configuration holds them to 380 ps there;
-- the flat timing check's bad input fails on setup, which the design also fails, so it shows little until setup closes.
+- lane setup at SS, -18.5 ps, on `wfill_valid` to the 256 fill registers that it enables: the port budget delivers it 600 ps into the cycle, and the top's side of the same bus missed by 101.7 ps before its ECO. A register stage for the fill bus beside each lane, with the slot tracker counting its cycle, is the fix at the cause and is not built ([runs/lane-grown.rst](runs/lane-grown.rst));
+- top setup at SS, -151.4 ps, on the job bus from the dispatcher to `u_lane3`, which crosses three lanes in one cycle into the lane's 600 ps input budget; the same remedy as for the result path (a stage beside each lane) applies ([runs/top-r3.rst](runs/top-r3.rst));
+- top slew: 76 pins, on one-buffer hops of about 150 um across a lane, where no repeater can sit, between the merge unit and the result stages and on the job bus;
+- `scan_out[16]` misses its functional budget by 41.2 ps, and the last register of chain 17 lies 53.9 ps from the top's mean arrival, because the top's core chains end at the far banks;
+- the top's clock: skew across levels 134.6 ps and the top's port registers 58.0 ps (func) and 80.0 ps (shift) from their mean, with the result stages in the channels clocked late through the column trees; `u_lane1`'s clock pin at 357.4 ps against 340 ps;
+- flat timing, as listed in the table;
+- the top's drop rose from 0.61% to 0.78% (VDD) at sign-off; the own check puts the hot spot at the result stage of `u_lane3` in its channel (333.1, 61.0 um), where the stage's cells and its clock branch sit on the channel's grid alone;
+- `make signoff` has not been run end to end; the runs above were made stage by stage with the same targets, the top's placement and tree on lane views from the lane's tree stage;
+- top DRC: each M9 bump pin lies 1 nm east of the strap under it, which leaves 1 nm slivers at the pad edges (30 markers of M9.L.1 in the sampled windows), because the grown die puts the bump array at x = 43.33 um and the pins are drawn from the bump centre; drawing each pin from its strap's own edges is the fix, and needs the top rebuilt from its floorplan;
+- the locked limits give the scan ports no budget in `func`, so the top's configuration holds them to 380 ps there.
 
 ## Tools
 
@@ -80,10 +82,10 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 |---|---|
 | `bash .ci/run` | the test command: installs, then `make ci` |
 | `make ci` | `signoff --only lock,design,bench,mutants,coverage` at both levels beside the lane flow through detailed placement, the floorplan and chain check on the placed lane and on a bad input, `signoff --early` on the placed lane and on the top's netlist |
-| `make signoff` | both levels from the sources to GDS, `signoff run` at each, then every own check and its bad input |
-| `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make lane-final`, `make top-final` | the flows into `build/ntd_lane/base/` and `build/ntd_top/` |
-| `make top-eco`, `make lane-eco` | the ECO on a copy of the routed top in `build/ntd_top_eco/`, the top's final database, and on a copy of the lane in `build/ntd_lane/eco/` |
+| `make signoff` | both levels from the sources to GDS with their ECO stages, `signoff run` at each, then every own check and its bad input |
+| `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF for each extraction corner, SDC for each mode and the IR summary of both levels in `build/handoff/` |
+| `make lane-final`, `make top-final`, `make top-grt` | the flows into `build/ntd_lane/base/` and `build/ntd_top/`, and the top through global routing alone |
+| `make lane-eco`, `make top-eco` | the ECO stage on a copy of the routed lane in `build/ntd_lane/eco/` and of the routed top in `build/ntd_top_eco/`, each level's final database |
 | `make lane-abstract`, `make top-views`, `make pictures` | views written one corner a session, layout pictures |
 | `make scan-lane`, `make scan-top`, `make scan-bad` | the scan shift simulation |
 | `make check-flat-timing`, `make check-clocks`, `make check-floorplan-targets` | flat timing across levels, clock targets, utilization, channels and SLVT, each with a `-bad` target |
