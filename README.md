@@ -58,7 +58,7 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 
 ## What is closed and what is open
 
-Closed: the specification, interface document, integration notes and design review table (third review V1 to V3 entered, V1 fixed and covered by bench run `test=sparse`), the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS with their ECO stages, the lane's outline at 54.7%, the lane's router markers, the top's result path and texel outputs, the top's capacitance, static drop at both levels, the hand-off target (SDC of each mode and SPEF of each corner from the sign-off run, IR summaries), and the own checks listed under Use, each seen to fail on its bad input.
+Closed: the specification, interface document, integration notes and design review table (third review V1 to V3 entered, V1 fixed and covered by bench run `test=sparse`), the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS with their ECO stages, the lane's outline at 54.7%, the lane's router markers, the top's result path and texel outputs, the top's capacitance, static drop at both levels, and the own checks listed under Use, each seen to fail on its bad input.
 
 Open:
 - lane setup at SS, -18.5 ps, on `wfill_valid` to the 256 fill registers that it enables: the port budget delivers it 600 ps into the cycle, and the top's side of the same bus missed by 101.7 ps before its ECO. A register stage for the fill bus beside each lane, with the slot tracker counting its cycle, is the fix at the cause and is not built ([runs/lane-grown.rst](runs/lane-grown.rst));
@@ -68,6 +68,7 @@ Open:
 - the top's clock: skew across levels 134.6 ps and the top's port registers 58.0 ps (func) and 80.0 ps (shift) from their mean, with the result stages in the channels clocked late through the column trees; `u_lane1`'s clock pin at 357.4 ps against 340 ps;
 - flat timing, as listed in the table;
 - the top's drop rose from 0.61% to 0.78% (VDD) at sign-off; the own check puts the hot spot at the result stage of `u_lane3` in its channel (333.1, 61.0 um), where the stage's cells and its clock branch sit on the channel's grid alone;
+- `make handoff` now takes the SDC of each mode and the SPEF of each corner from the sign-off runs and adds the IR summaries, but has not been run on these layouts;
 - `make signoff` has not been run end to end; the runs above were made stage by stage with the same targets, the top's placement and tree on lane views from the lane's tree stage;
 - top DRC: each M9 bump pin lies 1 nm east of the strap under it, which leaves 1 nm slivers at the pad edges (30 markers of M9.L.1 in the sampled windows), because the grown die puts the bump array at x = 43.33 um and the pins are drawn from the bump centre; drawing each pin from its strap's own edges is the fix, and needs the top rebuilt from its floorplan;
 - the locked limits give the scan ports no budget in `func`, so the top's configuration holds them to 380 ps there.
