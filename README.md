@@ -37,7 +37,7 @@ The top after its ECO stage (run `top-r3-eco`): the four lanes along the south e
 | top DRC and LVS | clean | LVS clean; DRC 30 markers of M9.L.1 at the VSS bump pins | `top-r3-eco-signoff`, `top-r3-drc` |
 | top static IR drop at the virus power | 1.6% | 0.78% VDD, 0.71% VSS; 3.99% and 4.36% before the grid fix | `top-r3-eco-signoff`; before: `top-trunk-signoff` |
 | top static IR drop at 1.25 times the virus power | 2.0% | 0.95% VDD, 0.86% VSS, at the result stage of `u_lane3` in its channel; 4.86% and 5.31% before the grid fix | own check on `top-r3-eco`; before: `top-trunk` |
-| flat timing across both levels | 0 | func setup SS -281.2 ps (TNS -13.7 ns) into `u_lane3`'s fetch registers from the job bus, hold SS +32.8 ps; func FF +25.4 ps, hold FF +2.8 ps; shift met at SS and FF; the TT corner was still running when these figures were taken | own check on `top-r3-eco` |
+| flat timing across both levels | 0 | func setup SS -281.2 ps (TNS -13.7 ns) into `u_lane3`'s fetch registers from the job bus, hold SS +32.8 ps; func TT -94.4 ps (TNS -126 ps), func FF +25.4 ps; hold met (SS +32.8, TT +15.0, FF +2.8 ps); shift met at SS and FF, shift TT still running when these figures were taken | own check on `top-r3-eco` |
 | clock insertion, SS | 595 ps | 552.5 ps | own check on `top-r3-eco` |
 | port to lane clock pin, SS | 340 ps | 305.4 to 330.6 ps at `u_lane0`, `u_lane2` and `u_lane3`, 357.4 ps at `u_lane1` | own check on `top-r3-eco` |
 | inside a lane, SS | 230 ps | 215.3 ps alone, 187.7 to 190.0 ps in the top | own check |
