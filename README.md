@@ -37,7 +37,7 @@ The top after its ECO stage (run `top-r3-eco`): the four lanes along the south e
 | top DRC and LVS | clean | LVS clean; DRC 30 markers of M9.L.1 at the VSS bump pins | `top-r3-eco-signoff`, `top-r3-drc` |
 | top static IR drop at the virus power | 1.6% | 0.78% VDD, 0.71% VSS; 3.99% and 4.36% before the grid fix | `top-r3-eco-signoff`; before: `top-trunk-signoff` |
 | top static IR drop at 1.25 times the virus power | 2.0% | 0.95% VDD, 0.86% VSS, at the result stage of `u_lane3` in its channel; 4.86% and 5.31% before the grid fix | own check on `top-r3-eco`; before: `top-trunk` |
-| flat timing across both levels | 0 | func setup SS -281.2 ps (TNS -13.7 ns) into `u_lane3`'s fetch registers from the job bus, hold SS +32.8 ps; func TT -94.4 ps (TNS -126 ps), func FF +25.4 ps; hold met (SS +32.8, TT +15.0, FF +2.8 ps); shift met at SS and FF, shift TT still running when these figures were taken | own check on `top-r3-eco` |
+| flat timing across both levels | 0 | func setup SS -281.2 ps (TNS -13.7 ns) into `u_lane3`'s fetch registers from the job bus, hold SS +32.8 ps; func TT -94.4 ps (TNS -126 ps), func FF +25.4 ps; hold met (SS +32.8, TT +15.0, FF +2.8 ps); shift met at SS, TT and FF | own check on `top-r3-eco` |
 | clock insertion, SS | 595 ps | 552.5 ps | own check on `top-r3-eco` |
 | port to lane clock pin, SS | 340 ps | 305.4 to 330.6 ps at `u_lane0`, `u_lane2` and `u_lane3`, 357.4 ps at `u_lane1` | own check on `top-r3-eco` |
 | inside a lane, SS | 230 ps | 215.3 ps alone, 187.7 to 190.0 ps in the top | own check |
@@ -58,7 +58,7 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 
 ## What is closed and what is open
 
-Closed: the specification, interface document, integration notes and design review table (third review V1 to V3 entered, V1 fixed and covered by bench run `test=sparse`), the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS with their ECO stages, the lane's outline at 54.7%, the lane's router markers, the top's result path and texel outputs, the top's capacitance, static drop at both levels, and the own checks listed under Use, each seen to fail on its bad input.
+Closed: the specification, interface document, integration notes and design review table (third review V1 to V3 entered, V1 fixed and covered by bench run `test=sparse`), the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS with their ECO stages, the lane's outline at 54.7%, the lane's router markers, the top's result path and texel outputs, the top's capacitance, static drop at both levels, the hand-off (`make handoff` on these layouts: GDS, LEF, Liberty at three corners, netlist, SPEF of each extraction corner and SDC of each mode from the sign-off runs, and the IR summary of each rail), and the own checks listed under Use, each seen to fail on its bad input.
 
 Open:
 - lane setup at SS, -18.5 ps, on `wfill_valid` to the 256 fill registers that it enables: the port budget delivers it 600 ps into the cycle, and the top's side of the same bus missed by 101.7 ps before its ECO. A register stage for the fill bus beside each lane, with the slot tracker counting its cycle, is the fix at the cause and is not built ([runs/lane-grown.rst](runs/lane-grown.rst));
@@ -68,7 +68,6 @@ Open:
 - the top's clock: skew across levels 134.6 ps and the top's port registers 58.0 ps (func) and 80.0 ps (shift) from their mean, with the result stages in the channels clocked late through the column trees; `u_lane1`'s clock pin at 357.4 ps against 340 ps;
 - flat timing, as listed in the table;
 - the top's drop rose from 0.61% to 0.78% (VDD) at sign-off; the own check puts the hot spot at the result stage of `u_lane3` in its channel (333.1, 61.0 um), where the stage's cells and its clock branch sit on the channel's grid alone;
-- `make handoff` now takes the SDC of each mode and the SPEF of each corner from the sign-off runs and adds the IR summaries, but has not been run on these layouts;
 - `make signoff` has not been run end to end; the runs above were made stage by stage with the same targets, the top's placement and tree on lane views from the lane's tree stage;
 - top DRC: each M9 bump pin lies 1 nm east of the strap under it, which leaves 1 nm slivers at the pad edges (30 markers of M9.L.1 in the sampled windows), because the grown die puts the bump array at x = 43.33 um and the pins are drawn from the bump centre; drawing each pin from its strap's own edges is the fix, and needs the top rebuilt from its floorplan;
 - the locked limits give the scan ports no budget in `func`, so the top's configuration holds them to 380 ps there.
