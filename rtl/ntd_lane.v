@@ -41,11 +41,12 @@ module ntd_lane #(
             fill_valid <= wfill_valid;
     end
 
+    // the address and word are taken in every cycle and used only while
+    // fill_valid is set, so that wfill_valid drives two flip-flops rather than
+    // the enables of all 263
     always @(posedge clk) begin
-        if (wfill_valid) begin
-            fill_address <= wfill_addr;
-            fill_word <= wfill_data;
-        end
+        fill_address <= wfill_addr;
+        fill_word <= wfill_data;
     end
 
     // fetch and interpolation

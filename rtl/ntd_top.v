@@ -98,7 +98,7 @@ module ntd_top (
   // requests, hash and dispatch
   wire [3:0] job_ready;
   wire [3:0] job_valid;
-  wire [133:0] job_data;
+  wire [535:0] job_data;
   wire [3:0] slot_held;
   wire [3:0] slot_drained;
   wire tracker_full;
@@ -152,15 +152,22 @@ module ntd_top (
     .out_beat(hash_beat)
   );
 
-  ntd_dispatch u_dispatch (
-    .clk(clk),
-    .logic_reset_n(logic_reset_n),
-    .beat_valid(hash_valid),
-    .beat_lane(hash_lane),
-    .beat_data(hash_beat),
-    .job_valid(job_valid),
-    .job_data(job_data)
-  );
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_dispatch
+      ntd_dispatch #(
+        .LANE(lane)
+      ) u_dispatch (
+        .clk(clk),
+        .logic_reset_n(logic_reset_n),
+        .beat_valid(hash_valid),
+        .beat_lane(hash_lane),
+        .beat_data(hash_beat),
+        .job_valid(job_valid[lane]),
+        .job_data(job_data[134 * lane +: 134])
+      );
+    end
+  endgenerate
 
   // fill port and slot hold-off
   wire [7:0] table_write;
@@ -221,7 +228,6 @@ module ntd_top (
   wire [255:0] entry_data;
 
   genvar bank;
-  genvar lane;
   generate
     for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
       wire [3:0] lane_request;
@@ -265,7 +271,7 @@ module ntd_top (
     .rst_n(logic_reset_n),
     .job_valid(job_valid[0]),
     .job_ready(job_ready[0]),
-    .job_data(job_data),
+    .job_data(job_data[133:0]),
     .result_valid(result_valid[0]),
     .result_ready(result_ready[0]),
     .result_data(result_data[71:0]),
@@ -289,7 +295,7 @@ module ntd_top (
     .rst_n(logic_reset_n),
     .job_valid(job_valid[1]),
     .job_ready(job_ready[1]),
-    .job_data(job_data),
+    .job_data(job_data[267:134]),
     .result_valid(result_valid[1]),
     .result_ready(result_ready[1]),
     .result_data(result_data[143:72]),
@@ -313,7 +319,7 @@ module ntd_top (
     .rst_n(logic_reset_n),
     .job_valid(job_valid[2]),
     .job_ready(job_ready[2]),
-    .job_data(job_data),
+    .job_data(job_data[401:268]),
     .result_valid(result_valid[2]),
     .result_ready(result_ready[2]),
     .result_data(result_data[215:144]),
@@ -337,7 +343,7 @@ module ntd_top (
     .rst_n(logic_reset_n),
     .job_valid(job_valid[3]),
     .job_ready(job_ready[3]),
-    .job_data(job_data),
+    .job_data(job_data[535:402]),
     .result_valid(result_valid[3]),
     .result_ready(result_ready[3]),
     .result_data(result_data[287:216]),
