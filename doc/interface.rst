@@ -321,7 +321,7 @@ The lane is a hardened partition, instantiated four times as ``u_lane0`` to ``u_
      - in
      - 134
      - west
-     - job beat, one bus shared by the four lanes
+     - job beat, from the lane's own copy of the dispatcher register, which changes only with a beat for this lane
    * - ``result_valid``, ``result_ready``
      - out, in
      - 1, 1

@@ -8,7 +8,7 @@ Every layer of the network follows the generic neuron of the reference thesis (*
 Data flow
 ---------
 
-A request is taken into a register at the pins. From there it enters the hash unit once a lane has asked for its next texel and the request's weight slot is open. The hash unit handles two levels a cycle, so a texel leaves it as four beats. The dispatcher sends texel ``n`` to lane ``n mod 4`` and never skips a lane, so that texels stay in order without a reorder buffer. No accepted request waits in a queue except for a weight load.
+A request is taken into a register at the pins. From there it enters the hash unit once a lane has asked for its next texel and the request's weight slot is open. The hash unit handles two levels a cycle, so a texel leaves it as four beats. The dispatcher sends texel ``n`` to lane ``n mod 4`` and never skips a lane, so that texels stay in order without a reorder buffer. The dispatcher's output register is kept as one copy a lane, in the channel beside the lane, and each copy loads only its own lane's beats. The hash unit's bus to the copies then has a whole cycle to reach the far lane, and each lane sees a job bus that changes only for its own texels. No accepted request waits in a queue except for a weight load.
 
 Each lane fetches one texel at a time. For each bank it presents that texel's next corner in the bank. Each of the eight banks has an arbiter beside its pins, which gives the bank to a fill write first and otherwise to the lanes in turn. The winning address reaches the SRAM in the same cycle, and the entry returns to the lane three cycles after the grant. When the four corners of a level are present, the lane interpolates them into four features and writes them to its feature register. The network reads the features two a cycle in level order, so the first layer starts on the first levels while later levels are still being fetched. Results leave each lane in order through a two-entry queue into a one-entry result stage beside the lane, and the merge unit takes them from the stage of lane ``n mod 4`` and drives the texel port. The stage takes the lane's clock-to-output delay out of the cycle in which a far lane's result crosses up to three lanes to the merge unit.
 
@@ -226,12 +226,42 @@ The die is a 2:1 rectangle of 636.66 x 318.33 um. The four lanes stand in a row 
 
 A lane is square, 144.72 um on a side, sized from the first routed lane so that the final layout reaches 54% utilization. The plan's 110 to 115 um assumed 27,000 cells a lane, and the first synthesis gave 57,150. The first routed lane, on a 141.48 um outline sized from that synthesis with 18% added for the clock tree, repair and hold buffers, ended at 9,071 um2 of cells and 56.6%, because the enable multiplexers that replaced the clock gates came after the outline. At 54% those cells need 16,798 um2 of free core, and with the SRAM stack and its halos (3,393 um2) the core is 20,191 um2, 142.1 um a side. The lane adds 1.08 um margins and is rounded up to whole row pairs, which gives 53.6% at the same cell area. Utilization is the area of placed standard cells (taps, clock and repair buffers included, fill and decap excluded) over the core area not covered by macros and their halos. The two weight SRAMs (93.6 um together) are stacked along the east edge with their pins facing west, the multiply array lies against that pin edge, the fetch store and interpolator along the north edge under the bank pins, and the job and result logic at the west edge. Each SRAM is placed so that its pin stubs lie on M4 tracks and an M5 track runs through the middle of each stub.
 
-Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizontal bands of 8.06 um (126 tracks each), carry no lane wire or strap and appear free in the lane's abstract. Narrow bands keep the M5 spans between the lane's M6 straps short, which the drop over the multiply array needs. The top uses them for the shared job bus and the result buses of the far lanes (about 400 wires over ``u_lane0``), with repeaters in the channels, and routes up to M7. M8 and M9 carry only power.
+Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizontal bands of 8.06 um (126 tracks each), carry no lane wire or strap and appear free in the lane's abstract. Narrow bands keep the M5 spans between the lane's M6 straps short, which the drop over the multiply array needs. The top uses them for the job bus and the result buses of the far lanes, with repeaters in the channels, and routes up to M7. M8 and M9 carry only power. The global router counts about 94 tracks in a band, after the platform's 25% adjustment, so each bus is given bands of its own. The lanes' job and result stages stand in the channel west of each lane at the height of their bands, and their buses run west from there.
+
+.. list-table:: Reserved M6 bands over a lane (from the south edge)
+   :header-rows: 1
+
+   * - Band
+     - Span (um)
+     - Bus
+     - Wires over ``u_lane0``
+   * - 0
+     - 8.000 to 16.064
+     - result bus of ``u_lane2``
+     - 74
+   * - 1
+     - 32.128 to 40.192
+     - result bus of ``u_lane1``, the lanes' result pins
+     - 74
+   * - 2, 3
+     - 56.256 to 64.320, 80.384 to 88.448
+     - job bus, the lanes' job pins in band 2
+     - 140
+   * - 4
+     - 104.512 to 112.576
+     - result bus of ``u_lane3``, the lanes' reset and scan pins
+     - 76
+   * - 5
+     - 128.640 to 136.704
+     - spare
+     - 0
+
+A result bus is 72 data wires, the valid and the stage's ready. The job bus is 134 data wires, the valid and the two-bit lane, and the three far lanes' ``job_ready``. Band 4 also carries the lanes' reset and ``scan_en``, while the scan chains of the lanes come up the channels from the south edge. The lane pins themselves are on M4 at the height of their bands, so they take no M6 track. With the job bus and two result buses in bands 1 and 2, the router detoured part of them round the lanes through the bus strip on M2 to M5, where a 150 um hop read 8 kOhm and 777 ps of slew at SS.
 
 Clocking
 --------
 
-``clk`` enters the top on the west edge beside the bus strip and runs on a trunk of SLVT buffers along the middle of the strip. The spine goes from the port to the channel between ``u_lane1`` and ``u_lane2``, splits there into two runs to the channels at the quarter points, and each of those splits again into a tap above a lane's centre, so that every lane column is reached through the same number of buffers over about the same length of wire. Each tap drives the lane's clock pin, which lies at the centre of the lane's north edge, and a buffer that heads the tree of that column's top registers and bank SRAMs. The west column's registers have a head of their own on the first tap, so that their clock passes the same trunk as the lanes' and follows it across corners. The heads are delayed by buffers in front of them until their registers are clocked with the lanes' registers, which each lane's own tree clocks about 166 ps after its pin at SS. The flow's tree builder makes only the trees below the heads.
+``clk`` enters the top on the west edge beside the bus strip and runs on a trunk of SLVT buffers along the middle of the strip. The spine goes from the port to the channel between ``u_lane1`` and ``u_lane2``, splits there into two runs to the channels at the quarter points, and each of those splits again into a tap above a lane's centre, so that every lane column is reached through the same number of buffers over about the same length of wire. Each tap drives the lane's clock pin, which lies at the centre of the lane's north edge, and a buffer that heads the tree of that column's top registers and bank SRAMs. The west column's registers have a head of their own on the first tap, so that their clock passes the same trunk as the lanes' and follows it across corners. The job and result stages in each channel east of ``u_lane0`` have a head of their own among them, on the tap of the lane east of the channel. Reached through a bank column's tree, they were clocked from the strip about 100 um away. The heads are delayed by buffers in front of them until their registers are clocked with the lanes' registers, which each lane's own tree clocks about 166 ps after its pin at SS. The flow's tree builder makes only the trees below the heads, and repair leaves the trunk, its heads and the lane clock nets alone. Repair after the tree once cloned a column head onto a lane's tap, which loaded that lane's clock pin and clocked it 27 ps after the others.
 
 Inside the lane the tree has a single level of sinks, because no register is behind a clock gate. Every enable is a multiplexer ahead of its flip-flop. The tree builder balanced gated branches against free ones poorly, and a clock gate clocked ahead of its flops left no room for enables that arrive late in the cycle (see the run record of the lane clock tree). Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree at the level of the flops' last buffer, so that the SRAM is clocked with the registers and not on a separate macro tree.
 
@@ -242,7 +272,7 @@ The insertion delay at SS is at most 595 ps in all, of which at most 340 ps lies
 Reset and test
 --------------
 
-Both resets are synchronized in the top, in assertion and in release, and every other register uses a synchronous reset or none, because the ASAP7 scan flip-flops have no asynchronous reset. The lanes get the top's synchronized core reset. Scan is mux-D with ``SDFH`` cells, swapped in after floorplan and stitched by location after global placement. Each lane has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), and the top's core domain two (``scan_in[16]`` and ``scan_in[17]``) and its register-port domain one (``scan_in[18]``). At the top, ``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` reach the chains of lane ``i``. No chain crosses a clock domain or a level. The flip-flops of a domain are taken in a serpentine over strips of 10.8 um, and the sequence is cut into chains of equal length. A synchronizer's first stage is always followed by its own second stage, so that it drives nothing else and no chain ends on it. Each chain's input and output pass through a buffer beside the port. Because ``SDFH`` has only an inverted output, every stage inverts, and a chain of odd length delivers the complement of its input. In the ``shift`` mode ``scan_en`` is a free input, so that shift and capture are both timed. In the ``func`` mode it is held at 0.
+Both resets are synchronized in the top, in assertion and in release, and every other register uses a synchronous reset or none, because the ASAP7 scan flip-flops have no asynchronous reset. The lanes get the top's synchronized core reset. Scan is mux-D with ``SDFH`` cells, swapped in after floorplan and stitched by location after global placement. Each lane has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), and the top's core domain two (``scan_in[16]`` and ``scan_in[17]``) and its register-port domain one (``scan_in[18]``). At the top, ``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` reach the chains of lane ``i``. No chain crosses a clock domain or a level. The flip-flops of a domain are taken in a serpentine over strips of 10.8 um, and the sequence is cut into chains of equal length. Each chain then begins at its flip-flop nearest ``scan_in`` and ends at its flip-flop nearest ``scan_out``, so that the output path in ``func`` is short and the last register lies with the port's own logic. A synchronizer's first stage is always followed by its own second stage, so that it drives nothing else and no chain ends on it. Each chain's input and output pass through a buffer beside the port. Because ``SDFH`` has only an inverted output, every stage inverts, and a chain of odd length delivers the complement of its input. In the ``shift`` mode ``scan_en`` is a free input, so that shift and capture are both timed. In the ``func`` mode it is held at 0.
 
 Power
 -----

@@ -113,6 +113,29 @@ proc port_buffer {name location} {
   return $inst
 }
 
+proc distance {inst location} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+}
+
+# members reordered so that the flop nearest each port is at that end, leaving out
+# both stages of synchronizers, which stay together
+proc chain_ends {members in_location out_location} {
+  set single {}
+  foreach inst $members {
+    if {[second_stage_of $inst] ne "NULL" || [regexp {/second_stage} [$inst getName]]} continue
+    lappend single $inst
+  }
+  if {[llength $single] < 2} {
+    return $members
+  }
+  set first [lindex [lsort -real -index 0 [lmap inst $single {list [distance $inst $in_location] $inst}]] 0 1]
+  set rest [lmap inst $single {expr {$inst eq $first ? [continue] : $inst}}]
+  set last [lindex [lsort -real -index 0 [lmap inst $rest {list [distance $inst $out_location] $inst}]] 0 1]
+  set middle [lmap inst $members {expr {$inst eq $first || $inst eq $last ? [continue] : $inst}}]
+  return [concat [list $first] $middle [list $last]]
+}
+
 set tie_net [$block findNet scan_tie_low]
 if {$tie_net ne "NULL"} {
   $tie_net setDoNotTouch 0
@@ -159,6 +182,11 @@ dict for {clock ports} $::env(SCAN_CHAINS) {
     set members [lrange $order $start [expr {$end - 1}]]
     set start $end
     set index [lindex $ports $chain]
+
+    # The flops nearest the chain's ports open and close it. Ended wherever the
+    # serpentine stopped, the top's first chain drove scan_out from a bank 500 um
+    # away, over the request port's budget in func.
+    set members [chain_ends $members [port_location "scan_in\[$index\]"] [port_location "scan_out\[$index\]"]]
 
     set in_port "scan_in\[$index\]"
     set in_buffer [port_buffer $in_port [port_location $in_port]]

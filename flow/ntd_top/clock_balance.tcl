@@ -2,7 +2,7 @@
 # A lane's registers are clocked LANE_CLOCK_INSERTION_PS after its clock pin, while a
 # column's tree is shallower. Buffers go in front of each head until the mean arrival
 # of the column's registers at the slow corner is within half a buffer of its lane's
-# (u_lane0's for the west column).
+# (u_lane0's for the west column, and its own lane's for a channel's stages).
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -30,7 +30,7 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set added 0
   dict for {column net} $::clock_columns {
-    set lane [expr {$column eq "west" ? 0 : $column}]
+    set lane [dict get $::clock_column_lane $column]
     set target [expr {[get_property [get_pins u_lane$lane/clk] arrival_max_rise] + $::env(LANE_CLOCK_INSERTION_PS)}]
     set mean [column_mean $column]
     if {[dict exists $added_before $column] && [dict get $added_before $column] > 0} {
@@ -47,11 +47,13 @@ for {set round 1} {$round <= 3} {incr round} {
       set input [[$head findITerm A] getNet]
       set name clktrunk_delay${column}_[incr ::clock_delay_count]
       set delay [odb::dbInst_create $block $::trunk_master $name]
+      $delay setDoNotTouch 1
       $delay setLocation [expr {$x - ($index + 1) * [$::trunk_master getWidth]}] $y
       $delay setPlacementStatus PLACED
       [$delay findITerm A] connect $input
       set output [odb::dbNet_create $block ${name}_clk]
       $output setSigType CLOCK
+      $output setDoNotTouch 1
       [$delay findITerm Y] connect $output
       [$head findITerm A] disconnect
       [$head findITerm A] connect $output

@@ -91,43 +91,92 @@ set taps [list \
 # 43 ps into bank 3.
 set ::clock_columns {}
 set ::clock_column_sinks {}
+set ::clock_column_lane {}
 set lane_nets $taps
 foreach entry $lanes tap $taps centre $centres index {0 1 2 3} {
   dict set ::clock_columns $index [trunk_buffer clktrunk_head$index $centre [expr {$::strip_y + $micron}] $tap]
   dict set ::clock_column_sinks $index {}
+  dict set ::clock_column_lane $index $index
 }
 dict set ::clock_columns west [trunk_buffer clktrunk_headwest [expr {($core_x + $west_edge) / 2}] $::strip_y [lindex $taps 0]]
 dict set ::clock_column_sinks west {}
+dict set ::clock_column_lane west 0
 
-# each sink onto its lane net or its column's head
-set counts {0 0 0 0 0}
+# each sink onto its lane net or its column
+# The job and result stages in the channel west of u_lane1 to u_lane3 get a column of
+# their own, whose head stands among them and hangs on their lane's tap. Reached
+# through a bank column's tree, they were clocked late from the strip 100 um away.
+set targets {}
+set stage_places {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set lane [lsearch -exact -index 0 $lanes [$inst getName]]
   if {$lane >= 0} {
-    set net [lindex $lane_nets $lane]
+    lappend targets [list $iterm lane $lane]
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  lassign [$inst getLocation] x y
+  if {[regexp {^g_(result|dispatch)\[([1-3])\]\.} $name -> kind stage]} {
+    set column stage$stage
+    dict lappend stage_places $column [list $x $y]
+  } elseif {$x < $west_edge} {
+    set column west
   } else {
-    lassign [$inst getLocation] x y
     set column 0
     foreach centre $centres index {0 1 2 3} {
       if {abs($x - $centre) < abs($x - [lindex $centres $column])} {
         set column $index
       }
     }
-    if {$x < $west_edge} {
-      set column west
-    }
-    set slot [expr {$column eq "west" ? 4 : $column}]
-    lset counts $slot [expr {[lindex $counts $slot] + 1}]
-    set net [dict get $::clock_columns $column]
+  }
+  lappend targets [list $iterm column $column]
+}
+# A feed buffer at the head of the channel splits the run from the tap, which is
+# about 200 um long, into two of the trunk's steps.
+dict for {column places} $stage_places {
+  set lane [string range $column 5 end]
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places])}]
+  set feed [trunk_buffer clktrunk_feed$column $x [expr {$lane_top - 2 * $micron}] [lindex $taps $lane]]
+  dict set ::clock_columns $column [trunk_buffer clktrunk_head$column $x $y $feed]
+  dict set ::clock_column_sinks $column {}
+  dict set ::clock_column_lane $column $lane
+}
+
+set counts {}
+foreach target $targets {
+  lassign $target iterm kind where
+  if {$kind eq "lane"} {
+    set net [lindex $lane_nets $where]
+  } else {
+    dict incr counts $where
+    set net [dict get $::clock_columns $where]
+    set inst [$iterm getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict lappend ::clock_column_sinks $column "[$inst getName]/[[$iterm getMTerm] getName]"
+      dict lappend ::clock_column_sinks $where "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
   $iterm disconnect
   $iterm connect $net
 }
-utl::info FLW 782 "column sinks $counts (lanes 0 to 3, west), lane pins on [join [lmap net $lane_nets {$net getName}] {, }]"
+utl::info FLW 782 "column sinks $counts, lane pins on [join [lmap net $lane_nets {$net getName}] {, }]"
+
+# The trunk is left alone by repair. Repair after the tree once cloned column 1's head
+# onto the lane's tap, which loaded u_lane1's clock pin with a wire to the channel.
+foreach inst [$block getInsts] {
+  if {[string match clktrunk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [concat [list $port_net] $lane_nets [lmap inst [$block getInsts] {
+  if {![string match clktrunk_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[lsearch -exact [dict values $::clock_columns] $net] >= 0} continue
+  set net
+}]] {
+  $net setDoNotTouch 1
+}
 
 # the tree builder works below the heads only, and on the register-port clock
 set tree_nets [lmap {index net} $::clock_columns {$net getName}]

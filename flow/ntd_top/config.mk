@@ -68,11 +68,14 @@ export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
 export TOP_SIGNAL_CAPACITANCE_SCALE = 1.8
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/result_stages.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/lane_stages.tcl
 # the rows' halo beside the lanes, which the flow does not pass to placement
-export RESULT_STAGE_GAP = $(MACRO_ROWS_HALO_X)
-export RESULT_STAGE_WIDTH = 6
-export RESULT_STAGE_HEIGHT = 40
+export LANE_STAGE_GAP = $(MACRO_ROWS_HALO_X)
+export LANE_STAGE_WIDTH = 6
+export LANE_JOB_STAGE_HEIGHT = 40
+export LANE_RESULT_STAGE_HEIGHT = 24
+# the reserved M6 band of each lane's result bus, u_lane0 to u_lane3
+export LANE_RESULT_BANDS = 1 1 0 4
 export GPL_TIMING_DRIVEN = 1
 # Over the lanes only the M6 bands and M7 are free, and routability mode
 # spent over 15 minutes there without lowering the overflow, so congestion

@@ -13,8 +13,10 @@ foreach obstruction [$block getObstructions] {
 
 # supply pins on the net's M9 straps under each bump, so that the grid is fed
 # where the package feeds it
+# Each pin takes the x edges of the strap drawn under it, because the bump centres
+# fall off the manufacturing grid by 1 nm on this die, and a pin drawn from the
+# centre left a 1 nm sliver of M9 beside the strap.
 set m9 [[ord::get_db_tech] findLayer M9]
-set half_width [expr {round($::bump_strap_width / 2 * $dbu)}]
 set half_pad [expr {round($::bump_pad / 2 * $dbu)}]
 set die [$block getDieArea]
 foreach site [bump_sites [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] {
@@ -29,9 +31,21 @@ foreach site [bump_sites [expr {double([$die xMax]) / $dbu}] [expr {double([$die
   set centre_y [expr {round($y * $dbu)}]
   foreach strap [bump_straps $name $x] {
     set strap_x [expr {round($strap * $dbu)}]
+    set edges {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $m9} continue
+        if {[$box xMin] <= $strap_x && $strap_x <= [$box xMax] && [$box yMin] <= $centre_y && $centre_y <= [$box yMax]} {
+          set edges [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    if {$edges eq {}} {
+      utl::error FLW 811 [format "no %s strap on M9 under the bump at %.3f, %.3f um" $name $strap $y]
+    }
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $m9 [expr {$strap_x - $half_width}] [expr {$centre_y - $half_pad}] \
-      [expr {$strap_x + $half_width}] [expr {$centre_y + $half_pad}]
+    odb::dbBox_create $pin $m9 [lindex $edges 0] [expr {$centre_y - $half_pad}] \
+      [lindex $edges 1] [expr {$centre_y + $half_pad}]
     $pin setPlacementStatus FIRM
   }
 }
