@@ -226,7 +226,7 @@ The die is a 2:1 rectangle of 636.66 x 318.33 um. The four lanes stand in a row 
 
 A lane is square, 144.72 um on a side, sized from the first routed lane so that the final layout reaches 54% utilization. The plan's 110 to 115 um assumed 27,000 cells a lane, and the first synthesis gave 57,150. The first routed lane, on a 141.48 um outline sized from that synthesis with 18% added for the clock tree, repair and hold buffers, ended at 9,071 um2 of cells and 56.6%, because the enable multiplexers that replaced the clock gates came after the outline. At 54% those cells need 16,798 um2 of free core, and with the SRAM stack and its halos (3,393 um2) the core is 20,191 um2, 142.1 um a side. The lane adds 1.08 um margins and is rounded up to whole row pairs, which gives 53.6% at the same cell area. Utilization is the area of placed standard cells (taps, clock and repair buffers included, fill and decap excluded) over the core area not covered by macros and their halos. The two weight SRAMs (93.6 um together) are stacked along the east edge with their pins facing west, the multiply array lies against that pin edge, the fetch store and interpolator along the north edge under the bank pins, and the job and result logic at the west edge. Each SRAM is placed so that its pin stubs lie on M4 tracks and an M5 track runs through the middle of each stub.
 
-Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizontal bands of 8.06 um (126 tracks each), carry no lane wire or strap and appear free in the lane's abstract. Narrow bands keep the M5 spans between the lane's M6 straps short, which the drop over the multiply array needs. The top uses them for the job bus and the result buses of the far lanes, with repeaters in the channels, and routes up to M7. M8 and M9 carry only power. The global router counts about 94 tracks in a band, after the platform's 25% adjustment, so each bus is given bands of its own. The lanes' job and result stages stand in the channel west of each lane at the height of their bands, and their buses run west from there.
+Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizontal bands of 8.06 um (126 tracks each), carry no lane wire or strap and appear free in the lane's abstract. Narrow bands keep the M5 spans between the lane's M6 straps short, which the drop over the multiply array needs. The top uses them for the job bus and the result buses of the far lanes, with repeaters in the channels, and routes up to M7. M8 and M9 carry only power. The global router counts about 94 tracks in a band, after the platform's 25% adjustment. The job bus therefore has bands 2 and 3 to itself, and the dispatcher's copy for each lane stands in the channel west of the lane at their height. The result stages stand in the same channels at band 1, beside the lanes' result pins, as the merge unit needs them (see the run record of the top's job stages, bands and clock heads). A result stage's region spans the channel's 6 um of rows, so that the merge unit's select stays in the west column. The job stage's region takes the half of the rows beside the lane, from the result region up, and the other half holds the repeaters and clock buffers of the buses that pass, since the placer keeps every other cell out of a region.
 
 .. list-table:: Reserved M6 bands over a lane (from the south edge)
    :header-rows: 1
@@ -237,31 +237,31 @@ Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizont
      - Wires over ``u_lane0``
    * - 0
      - 8.000 to 16.064
-     - result bus of ``u_lane2``
-     - 74
+     - overflow of the result buses
+     - 
    * - 1
      - 32.128 to 40.192
-     - result bus of ``u_lane1``, the lanes' result pins
-     - 74
+     - result buses, the lanes' result pins
+     - 222
    * - 2, 3
      - 56.256 to 64.320, 80.384 to 88.448
      - job bus, the lanes' job pins in band 2
      - 140
    * - 4
      - 104.512 to 112.576
-     - result bus of ``u_lane3``, the lanes' reset and scan pins
-     - 76
+     - the lanes' reset and ``scan_en``, their reset and scan pins
+     - 2
    * - 5
      - 128.640 to 136.704
-     - spare
-     - 0
+     - free
+     - 
 
-A result bus is 72 data wires, the valid and the stage's ready. The job bus is 134 data wires, the valid and the two-bit lane, and the three far lanes' ``job_ready``. Band 4 also carries the lanes' reset and ``scan_en``, while the scan chains of the lanes come up the channels from the south edge. The lane pins themselves are on M4 at the height of their bands, so they take no M6 track. With the job bus and two result buses in bands 1 and 2, the router detoured part of them round the lanes through the bus strip on M2 to M5, where a 150 um hop read 8 kOhm and 777 ps of slew at SS.
+A result bus is 72 data wires, the valid and the stage's ready. The job bus is 134 data wires, the valid and the two-bit lane, and the three far lanes' ``job_ready``. The lanes' scan chains come up the channels from the south edge. The lane pins are on M4 at the height of their bands, so they take no M6 track. The three result buses over ``u_lane0`` exceed band 1, and the router takes the rest into the neighbouring bands or round the lanes through the bus strip on M2 to M5, where a 150 um hop of ``top-r3-eco`` read 8 kOhm and 777 ps of slew at SS. Stages at bands 1, 0 and 4 for ``u_lane1`` to ``u_lane3`` pulled the merge unit's select between the bands and failed the result path by more than 250 ps at the clock tree (runs ``top-r4a`` and ``top-r4b``).
 
 Clocking
 --------
 
-``clk`` enters the top on the west edge beside the bus strip and runs on a trunk of SLVT buffers along the middle of the strip. The spine goes from the port to the channel between ``u_lane1`` and ``u_lane2``, splits there into two runs to the channels at the quarter points, and each of those splits again into a tap above a lane's centre, so that every lane column is reached through the same number of buffers over about the same length of wire. Each tap drives the lane's clock pin, which lies at the centre of the lane's north edge, and a buffer that heads the tree of that column's top registers and bank SRAMs. The west column's registers have a head of their own on the first tap, so that their clock passes the same trunk as the lanes' and follows it across corners. The job and result stages in each channel east of ``u_lane0`` have a head of their own among them, on the tap of the lane east of the channel. Reached through a bank column's tree, they were clocked from the strip about 100 um away. The heads are delayed by buffers in front of them until their registers are clocked with the lanes' registers, which each lane's own tree clocks about 166 ps after its pin at SS. The flow's tree builder makes only the trees below the heads, and repair leaves the trunk, its heads and the lane clock nets alone. Repair after the tree once cloned a column head onto a lane's tap, which loaded that lane's clock pin and clocked it 27 ps after the others.
+``clk`` enters the top on the west edge beside the bus strip and runs on a trunk of SLVT buffers along the middle of the strip. The spine goes from the port to the channel between ``u_lane1`` and ``u_lane2``, splits there into two runs to the channels at the quarter points, and each of those splits again into a tap above a lane's centre, so that every lane column is reached through the same number of buffers over about the same length of wire. Each tap drives the lane's clock pin, which lies at the centre of the lane's north edge, and a buffer that heads the tree of that column's top registers and bank SRAMs. The west column's registers have a head of their own on the first tap, so that their clock passes the same trunk as the lanes' and follows it across corners. The dispatcher copies in each channel east of ``u_lane0`` have a head of their own among them, fed from the tap of the lane east of the channel through a buffer at the head of the channel. The result stages in the channels hang on the nearest bank column. The heads are delayed by buffers in front of them until their registers are clocked with the lanes' registers, which each lane's own tree clocks about 166 ps after its pin at SS. The flow's tree builder makes only the trees below the heads, and repair leaves the trunk's buffers and heads alone. Repair after the tree once cloned a column head onto a lane's tap, which loaded that lane's clock pin and clocked it 27 ps after the others.
 
 Inside the lane the tree has a single level of sinks, because no register is behind a clock gate. Every enable is a multiplexer ahead of its flip-flop. The tree builder balanced gated branches against free ones poorly, and a clock gate clocked ahead of its flops left no room for enables that arrive late in the cycle (see the run record of the lane clock tree). Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree at the level of the flops' last buffer, so that the SRAM is clocked with the registers and not on a separate macro tree.
 

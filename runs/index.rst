@@ -466,3 +466,63 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`mutants-slot-tracker`
+   * - lane-fill
+     - ``ntd_lane``
+     - detailed route, fill register without enables, 23.3 GB peak
+     - -11.0
+     - -58.9
+     - +3.7
+     - 0
+     - 0
+     - 9,214
+     - :doc:`lane-fill`
+   * - lane-fill-eco
+     - ``ntd_lane``
+     - ECO on lane-fill, 27.9 GB peak
+     - -13.1
+     - -14.8
+     - +8.6
+     - 0
+     - 0
+     - 9,238
+     - :doc:`lane-fill`
+   * - lane-fill-eco-signoff
+     - ``ntd_lane``
+     - sign-off of lane-fill-eco, SIGNOFF FAIL on clock slew at TT, slack open
+     - -14.7
+     - -21.9
+     - +11.6
+     - 
+     - 0
+     - 9,174
+     - :doc:`lane-fill`
+   * - top-r4a
+     - ``ntd_top``
+     - clock tree, result stages at bands 1, 0, 4 on own heads, stopped
+     - -267.8
+     - -96,380
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-r4`
+   * - top-r4b
+     - ``ntd_top``
+     - clock tree, result stages at band 1 in half the channel, stopped
+     - -330.9
+     - -113,249
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-r4`
+   * - top-r4c
+     - ``ntd_top``
+     - global route, result stages across the channel
+     - -45.6
+     - -1,536
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`top-r4`

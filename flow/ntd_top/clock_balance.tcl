@@ -47,13 +47,11 @@ for {set round 1} {$round <= 3} {incr round} {
       set input [[$head findITerm A] getNet]
       set name clktrunk_delay${column}_[incr ::clock_delay_count]
       set delay [odb::dbInst_create $block $::trunk_master $name]
-      $delay setDoNotTouch 1
       $delay setLocation [expr {$x - ($index + 1) * [$::trunk_master getWidth]}] $y
       $delay setPlacementStatus PLACED
       [$delay findITerm A] connect $input
       set output [odb::dbNet_create $block ${name}_clk]
       $output setSigType CLOCK
-      $output setDoNotTouch 1
       [$delay findITerm Y] connect $output
       [$head findITerm A] disconnect
       [$head findITerm A] connect $output
@@ -63,3 +61,12 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$added == 0} break
 }
 detailed_placement
+
+# The trunk's buffers are kept from the repair that follows, which once cloned
+# column 1's head onto the lane's tap and loaded u_lane1's clock pin with a wire to
+# the channel. The tree builder had to be free to buffer the trunk's nets.
+foreach inst [$block getInsts] {
+  if {[string match clktrunk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}

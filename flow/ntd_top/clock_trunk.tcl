@@ -103,9 +103,11 @@ dict set ::clock_column_sinks west {}
 dict set ::clock_column_lane west 0
 
 # each sink onto its lane net or its column
-# The job and result stages in the channel west of u_lane1 to u_lane3 get a column of
-# their own, whose head stands among them and hangs on their lane's tap. Reached
-# through a bank column's tree, they were clocked late from the strip 100 um away.
+# The dispatcher copies in the channel west of u_lane1 to u_lane3 get a column of their
+# own, whose head stands among them and hangs on their lane's tap, which clocks them
+# late against the hash unit that feeds them. The result stages stay on the nearest
+# bank column; on heads of their own they were clocked 40 to 50 ps after the lanes,
+# late for the merge unit that they feed across the lanes (run top-r4a).
 set targets {}
 set stage_places {}
 foreach iterm $sinks {
@@ -117,7 +119,7 @@ foreach iterm $sinks {
   }
   set name [string map {\\ {}} [$inst getName]]
   lassign [$inst getLocation] x y
-  if {[regexp {^g_(result|dispatch)\[([1-3])\]\.} $name -> kind stage]} {
+  if {[regexp {^g_dispatch\[([1-3])\]\.} $name -> stage]} {
     set column stage$stage
     dict lappend stage_places $column [list $x $y]
   } elseif {$x < $west_edge} {
@@ -161,22 +163,6 @@ foreach target $targets {
   $iterm connect $net
 }
 utl::info FLW 782 "column sinks $counts, lane pins on [join [lmap net $lane_nets {$net getName}] {, }]"
-
-# The trunk is left alone by repair. Repair after the tree once cloned column 1's head
-# onto the lane's tap, which loaded u_lane1's clock pin with a wire to the channel.
-foreach inst [$block getInsts] {
-  if {[string match clktrunk_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [concat [list $port_net] $lane_nets [lmap inst [$block getInsts] {
-  if {![string match clktrunk_* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {[lsearch -exact [dict values $::clock_columns] $net] >= 0} continue
-  set net
-}]] {
-  $net setDoNotTouch 1
-}
 
 # the tree builder works below the heads only, and on the register-port clock
 set tree_nets [lmap {index net} $::clock_columns {$net getName}]

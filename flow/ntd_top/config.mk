@@ -71,11 +71,13 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/lane_stages.tcl
 # the rows' halo beside the lanes, which the flow does not pass to placement
 export LANE_STAGE_GAP = $(MACRO_ROWS_HALO_X)
-export LANE_STAGE_WIDTH = 6
-export LANE_JOB_STAGE_HEIGHT = 40
-export LANE_RESULT_STAGE_HEIGHT = 24
-# the reserved M6 band of each lane's result bus, u_lane0 to u_lane3
-export LANE_RESULT_BANDS = 1 1 0 4
+export LANE_STAGE_WIDTH = 3
+export LANE_JOB_STAGE_HEIGHT = 64
+export LANE_RESULT_STAGE_HEIGHT = 40
+# the reserved M6 band of each lane's result stage, u_lane0 to u_lane3
+# Stages at bands 1, 1, 0 and 4 pulled the merge unit's select between the bands and
+# clocked through their own heads, read -265.6 ps at the clock tree (run top-r4a).
+export LANE_RESULT_BANDS = 1 1 1 1
 export GPL_TIMING_DRIVEN = 1
 # Over the lanes only the M6 bands and M7 are free, and routability mode
 # spent over 15 minutes there without lowering the overflow, so congestion
@@ -85,6 +87,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # the legalizer's default reach of 500 sites and 100 rows (27 um) then fails with
 # DPL-0036, as it did on two wire buffers of u_merge in one rebuild of the placement.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 150}
+# The detailed improver ignores placement regions, and moved five cells of u_lane0's
+# stages out of theirs, which fails the placement check.
+export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 
 # final report

@@ -1,11 +1,16 @@
 # job and result stages beside their lanes
 # Each lane's copy of the dispatcher (g_dispatch[i].u_dispatch) and its result stage
-# (g_result[i].u_stage) are kept in the channel west of the lane, each at the height
-# of the lane's reserved M6 bands that its bus takes west over the lanes nearer the
-# port. The job bus takes bands 2 and 3, and the result buses of u_lane1 to u_lane3
-# one band each (LANE_RESULT_BANDS), because the global router's capacity of about
-# 94 tracks a band, after the platform's adjustment, held neither the job bus nor
-# two result buses, and their overflow detoured through the bus strip on M2 to M5.
+# (g_result[i].u_stage) are kept in the channel west of the lane. The copy stands at
+# the height of bands 2 and 3 of the lane's reserved M6, so that the job bus from the
+# hash unit can take both bands over the lanes, since the global router counts about
+# 94 tracks a band after the platform's adjustment. The result stage stands at the
+# band given in LANE_RESULT_BANDS, by the lane's result pins.
+# The placer keeps every other cell out of a region. The result stage's region spans
+# the channel, as in run top-r3c; with half the channel free beside it the placer
+# spread the merge unit's select along the free half, and the result path read
+# -330.9 ps at the clock tree (run top-r4b). The job stage's region takes the half
+# of the channel beside the lane from the result region up, and the other half stays
+# free for the repeaters and clock buffers of the buses that pass.
 source [file join [file dirname [info script]] .. ntd_lane bands.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -55,13 +60,15 @@ foreach index {0 1 2 3} band $::env(LANE_RESULT_BANDS) {
   }
   set box [$lane getBBox]
   set east [expr {[$box xMin] - $halo}]
-  set west [expr {$east - $width}]
+  set middle [expr {$east - $width}]
+  set west [expr {$middle - $width}]
 
   set result_y [expr {[$box yMin] + round([band_middle $lane_bands $band] * $micron)}]
+  set result_y [expr {max($result_y, [[$block getCoreArea] yMin] + $result_reach)}]
   stage_region result_stage$index [stage_members "g_result\[$index\].u_stage/"] \
     $west [expr {$result_y - $result_reach}] $east [expr {$result_y + $result_reach}]
 
-  set job_y [expr {[$box yMin] + round($job_middle * $micron)}]
+  set job_south [expr {max([$box yMin] + round($job_middle * $micron) - $job_reach, $result_y + $result_reach)}]
   stage_region job_stage$index [stage_members "g_dispatch\[$index\].u_dispatch/"] \
-    $west [expr {$job_y - $job_reach}] $east [expr {$job_y + $job_reach}]
+    $middle $job_south $east [expr {$job_south + 2 * $job_reach}]
 }

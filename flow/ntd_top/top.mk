@@ -51,9 +51,10 @@ TOP_ECO_WORK ?= $(abspath $(or $(TOP_FINAL_WORK),build/ntd_top_eco))
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_SLEW_MARGIN ?= 10
 # An incremental route of the repaired top counted 588,908 markers a third of the way
-# through its first pass, so the top is routed again from its guides (runs, top grid,
-# trunk and repair).
-TOP_ECO_ROUTE ?= guides
+# through its first pass (runs, top grid, trunk and repair), and a route from the old
+# guides left the repaired hops on their detours round the M6 bands, so the top is
+# routed again from a new global route.
+TOP_ECO_ROUTE ?= global
 # the scale of the flow's own estimate, TOP_SIGNAL_CAPACITANCE_SCALE in config.mk
 TOP_ECO_CAPACITANCE_SCALE ?= 1.8
 top_eco_products = results/5_2_route.odb results/5_2_route_routed.odb results/5_2_route_eco.spef \

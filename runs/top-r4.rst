@@ -1,0 +1,45 @@
+Top job stages, bands and clock heads
+=====================================
+
+Run ``top-r3-eco-signoff`` left five classes open at the top: setup at SS (-151.4 ps) on the job bus from the single dispatcher register to ``u_lane3``, 76 pins over the slew limit, ``scan_out[16]`` over its functional budget, one port register 53.9 ps from the mean, and 30 M9.L.1 markers at the bump pins (run ``top-r3-drc``). The own clock check added ``u_lane1``'s clock pin at 357.4 ps and the skew across levels at 134.6 ps. Each was traced to its cause on the ``top-r3-eco`` database before the next rebuild.
+
+Causes
+------
+
+Job bus. One dispatcher register drove the job bus to all four lanes, so the beat for ``u_lane3`` crossed three lanes in the same cycle as the lane's own input logic. The register is now one copy a lane (``g_dispatch[i].u_dispatch``), each loaded only by its own lane's beats and placed in a region in the channel west of its lane. The hash unit's bus to the copies has a whole cycle.
+
+Slew. The worst pins sat at the far end of hops between a channel and the west column. ``report_wire_length`` on the routed database showed that they did not cross the lane on M6 but went round it through the bus strip::
+
+    [INFO GRT-0240] Net u_merge/net35973 detailed route wire length: 277.38um
+        Layer M2   : 148.04um
+        Layer M3   : 75.95um
+        Layer M5   : 51.89um
+
+Extraction read 8.06 kOhm and 54 fF on that net. The global router counts 94 of a band's 126 tracks after the platform's 25% layer adjustment, and the job bus (140 wires) and the three result buses (74 each) all faced bands 1 and 2 over ``u_lane0``. The dispatcher copies now stand at the height of bands 2 and 3, so that the job bus can take both.
+
+Clock. ``clone_1_clktrunk_head1`` was found on ``u_lane1``'s tap net, ahead of the column's delay buffers, with a wire buffer out to the channel west of ``u_lane2``. Repair after the tree had cloned the column head (``RSZ-0049 Cloned 12 instances``), which loaded the lane's clock pin. The trunk's buffers are now marked dont_touch once the heads are balanced. The tree builder must stay free to buffer the trunk's nets, since marking them failed its wire repair (``RSZ-3006``). The dispatcher copies east of ``u_lane0`` get a head of their own, fed from their lane's tap through a buffer at the head of the channel.
+
+Scan output. The top's first core chain ended on a bank register 500 um from ``scan_out[16]``. Each chain now begins at its flip-flop nearest ``scan_in`` and ends at its flip-flop nearest ``scan_out``, synchronizer stages aside.
+
+Bump pins. The bump centres of the grown die fall 1 nm off the manufacturing grid, and each M9 pin drawn from the centre left a 1 nm sliver beside the strap. Each pin now takes the x edges of the strap drawn under it. All 72 VDD and 72 VSS pins of the new floorplan lie on their straps' edges.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``top-r4a``
+     - result stages of ``u_lane1`` to ``u_lane3`` at bands 1, 0 and 4, stages on their own clock heads
+     - placement -8.3 ps; clock tree -267.8 ps (TNS -96.4 ns), the result stages clocked 40 to 50 ps after the lanes and the merge unit's select spread between the bands
+   * - ``top-r4b``
+     - result stages back at band 1, half the channel each, result stages back on the bank columns
+     - placement -11.8 ps; clock tree -330.9 ps on ``g_result[3]`` to ``u_merge/tex_data[62]``, with about 1,150 cells of ``u_merge`` placed in the free half of the channels
+   * - ``top-r4c``
+     - result stage regions across the whole channel as in ``top-r3c``, job regions in the half beside the lane above them
+     - placement -37.0 ps; clock tree -453.1 ps on the placement estimate; global route -45.6 ps (TNS -1.54 ns) with no overflow
+
+The clock-tree figures come from the repair after the tree, on the placement estimate with 1.8 times the signal wire capacitance, which reads the long buses far worse than the global route does (``top-r3c`` stood at -56.3 ps at global route). ``top-r4a`` and ``top-r4b`` were stopped at the clock tree, ``top-r4c`` was routed.
