@@ -518,11 +518,21 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - :doc:`top-r4`
    * - top-r4c
      - ``ntd_top``
-     - global route, result stages across the channel
-     - -45.6
-     - -1,536
-     - 
+     - detailed route, result stages across the channel, 26.9 GB peak
+     - -45.6 at global route, -76.1 routed
+     - -2,482
+     - -19.8
      - 0
+     - 0
+     - 5,591
+     - :doc:`top-r4`
+   * - top-r4-eco
+     - ``ntd_top``
+     - ECO on top-r4c, stopped at its global route with 32 overflows
+     - -218.1 after repair
+     - 
+     - +15.0 after repair
+     - 32
      - 
      - 
      - :doc:`top-r4`

@@ -43,3 +43,14 @@ Attempts
      - placement -37.0 ps; clock tree -453.1 ps on the placement estimate; global route -45.6 ps (TNS -1.54 ns) with no overflow
 
 The clock-tree figures come from the repair after the tree, on the placement estimate with 1.8 times the signal wire capacitance, which reads the long buses far worse than the global route does (``top-r3c`` stood at -56.3 ps at global route). ``top-r4a`` and ``top-r4b`` were stopped at the clock tree, ``top-r4c`` was routed.
+
+Route and ECO
+-------------
+
+Detailed routing of ``top-r4c`` took 52 minutes on 8 threads at a peak of 26.9 GB and ended with no marker. The flow's final report on the routed top, with the final lane's views, reads setup at SS -76.1 ps (TNS -2.48 ns) and hold -19.8 ps.
+
+The ECO stage, ``top-r4-eco``, stopped in its new global route. Extraction read -76.1 ps of setup and -35.1 ps of hold, led by the weight fill to ``u_lane3``. The final lane's timing view asks 68 ps of setup at ``wfill_data`` where the lane's early view asked -81 ps, because the lane's own ECO put hold buffers on the fill inputs once the fill register lost its enables, and the lane's budget gives those inputs a minimum delay of 0. Repair inserted 39 slew buffers, 193 setup buffers and 55 hold buffers and resized 1,742 cells, and ended at -218.1 ps on the placement estimate for the changed nets. The global route of every net then ended with 32 overflows (M5 3, M6 4, M7 25) and stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The top's final database of this session is therefore ``top-r4c`` as routed, without its ECO stage. A minimum input delay for the lane's fill inputs that matches the top's fill bus, so that the lane's ECO does not pad them, is the next step.

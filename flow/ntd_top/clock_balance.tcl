@@ -64,7 +64,9 @@ detailed_placement
 
 # The trunk's buffers are kept from the repair that follows, which once cloned
 # column 1's head onto the lane's tap and loaded u_lane1's clock pin with a wire to
-# the channel. The tree builder had to be free to buffer the trunk's nets.
+# the channel. The tree builder had to be free to buffer the trunk's nets. Their
+# supply pins are tied first, since global_connect passes over dont_touch cells.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match clktrunk_* [$inst getName]]} {
     $inst setDoNotTouch 1
