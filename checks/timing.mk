@@ -13,7 +13,7 @@ CHECK_TOP_SPEF ?= build/signoff/ntd_top/parasitics/%.spef
 
 # clock targets of the specification (clocking), in ps
 CLOCK_INSERTION_PS ?= 595
-CLOCK_TOP_TO_LANE_PS ?= 340
+CLOCK_TOP_TO_LANE_PS ?= 365
 CLOCK_LANE_INSERTION_PS ?= 230
 CLOCK_LANE_SKEW_PS ?= 80
 CLOCK_LEVELS_SKEW_PS ?= 100

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. A third review, of the grown lane and die, the removal of clock gates, the clock trunk, the top power grid and the result stage of the result path, had only the requirements and the specification, and gave cases V1 to V3. Its failing case for V1 was then run as a bench run, which confirmed it. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
+The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. A third review, of the grown lane and die, the removal of clock gates, the clock trunk, the top power grid and the result stage of the result path, had only the requirements and the specification, and gave cases V1 to V3. Its failing case for V1 was then run as a bench run, which confirmed it. A fourth review, with the same two documents, covered the dispatcher's copy for each lane, the lane's fill register without enables, the plan of the reserved M6 bands, the clock heads of the channel stages and the scan chains' new ends, and gave cases W1 to W5. Case W6 was found in the flow. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,33 @@ The plan was reviewed twice before design work, against the requirements, by rea
      - medium
      - The specification gives the expected 53.6%. The floorplan targets hold the final layout between 52% and 56%.
      - the floorplan-targets script on the final lane
+   * - W1
+     - The band table gave band 4 the result bus of ``u_lane3`` (73 wires) and 26 reset and scan wires over ``u_lane0``, 99 against the router's 94 tracks, and counted neither the stage's ready nor the three far ``job_ready`` wires.
+     - high
+     - The lanes' scan chains come up the channels from the south edge, so band 4 held 76. The counts now include every return wire. The result stages went back to band 1 after the layouts of runs ``top-r4a`` and ``top-r4b`` (see W6 below), and the table gives the router's overflow of band 1 as an open item.
+     - the top's global route (``top-r4c``, no overflow); sign-off's slew check
+   * - W2
+     - The lane pins in a band, if on M6, take the band's tracks from the wires that pass (148 in 126 at the edge of ``u_lane0``).
+     - medium
+     - Not a fault: the lane's job and result pins are on M4. The specification now names the layer.
+     - the floorplan check in CI (pin layers and sides)
+   * - W3
+     - The interface still called ``job_data`` one bus shared by the four lanes, while each lane now has its own copy of the dispatcher register.
+     - medium
+     - The lane's port table now says that ``job_data`` comes from the lane's own copy and changes only with a beat for that lane.
+     - the bench, all runs
+   * - W4
+     - The run from a lane's tap to its channel's stage head is about 200 um of clock wire with no buffer and no repair, longer than the 150 um data hops that read 777 ps of slew.
+     - medium
+     - A feed buffer at the head of the channel splits the run in two, each within the trunk's 100 um step.
+     - sign-off's clock slew check (``top-r4c-signoff``)
+   * - W5
+     - If a chain's first flip-flop were a synchronizer's second stage, or its last a first stage, the pair would be split or the first stage would drive the scan output.
+     - medium
+     - Not a fault of the script: synchronizer stages are never chosen as a chain's ends, and a pair stays together. The specification now says so.
+     - sign-off's crossings check; the scan shift simulation of both levels
+   * - W6
+     - Found in the flow, not by the review: result stages at bands 0 and 4 pulled the merge unit's select into the channels between the bands, and the result path read -267.8 ps and -330.9 ps at the clock tree.
+     - high
+     - The result stages are back at band 1 in regions that span the channel, as in run ``top-r3c``.
+     - runs ``top-r4a``, ``top-r4b`` and ``top-r4c``

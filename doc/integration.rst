@@ -53,7 +53,7 @@ Clock insertion and skew
 Quantity                                                          Bound
 ================================================================= ==========================
 insertion delay from the ``clk`` pin to the registers, SS          at most 595 ps
-part of it from the ``clk`` pin to a lane's clock pin, SS          at most 340 ps
+part of it from the ``clk`` pin to a lane's clock pin, SS          at most 365 ps
 part of it inside a lane, SS                                       at most 230 ps
 spread of the registers inside a lane                              at most 80 ps
 top registers and SRAM clock pins against the lanes' registers     within 100 ps

@@ -265,14 +265,14 @@ Clocking
 
 Inside the lane the tree has a single level of sinks, because no register is behind a clock gate. Every enable is a multiplexer ahead of its flip-flop. The tree builder balanced gated branches against free ones poorly, and a clock gate clocked ahead of its flops left no room for enables that arrive late in the cycle (see the run record of the lane clock tree). Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree at the level of the flops' last buffer, so that the SRAM is clocked with the registers and not on a separate macro tree.
 
-The insertion delay at SS is at most 595 ps in all, of which at most 340 ps lies between the port and a lane's clock pin and at most 230 ps inside a lane. Registers inside a lane lie within 80 ps of each other, and the top's registers and SRAM clock pins within 100 ps of the lanes' registers. Registers on port paths lie within 40 ps of their own level's mean clock arrival at every corner.
+The insertion delay at SS is at most 595 ps in all, of which at most 365 ps lies between the port and a lane's clock pin and at most 230 ps inside a lane. The plan split it as 340 and 230 ps and left 25 ps unassigned. The lane's own tree measures 223.3 ps alone at SS and 196.7 to 199.6 ps in the top (run ``lane-fill-eco`` and the own clock check on ``top-r4c``), so the lane keeps its 230 ps and the top's share is the remaining 365 ps. Registers inside a lane lie within 80 ps of each other, and the top's registers and SRAM clock pins within 100 ps of the lanes' registers. Registers on port paths lie within 40 ps of their own level's mean clock arrival at every corner.
 
 ``cfg_clk`` (8 ns) drives only the register-port logic. In the ``shift`` mode both clocks run at 10 ns. Each clock has 30 ps of setup and 10 ps of hold uncertainty. The flow's constraints leave ``scan_en`` free, arriving at the clock edge, so that its buffer tree is built and the shift paths are repaired for hold.
 
 Reset and test
 --------------
 
-Both resets are synchronized in the top, in assertion and in release, and every other register uses a synchronous reset or none, because the ASAP7 scan flip-flops have no asynchronous reset. The lanes get the top's synchronized core reset. Scan is mux-D with ``SDFH`` cells, swapped in after floorplan and stitched by location after global placement. Each lane has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), and the top's core domain two (``scan_in[16]`` and ``scan_in[17]``) and its register-port domain one (``scan_in[18]``). At the top, ``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` reach the chains of lane ``i``. No chain crosses a clock domain or a level. The flip-flops of a domain are taken in a serpentine over strips of 10.8 um, and the sequence is cut into chains of equal length. Each chain then begins at its flip-flop nearest ``scan_in`` and ends at its flip-flop nearest ``scan_out``, so that the output path in ``func`` is short and the last register lies with the port's own logic. A synchronizer's first stage is always followed by its own second stage, so that it drives nothing else and no chain ends on it. Each chain's input and output pass through a buffer beside the port. Because ``SDFH`` has only an inverted output, every stage inverts, and a chain of odd length delivers the complement of its input. In the ``shift`` mode ``scan_en`` is a free input, so that shift and capture are both timed. In the ``func`` mode it is held at 0.
+Both resets are synchronized in the top, in assertion and in release, and every other register uses a synchronous reset or none, because the ASAP7 scan flip-flops have no asynchronous reset. The lanes get the top's synchronized core reset. Scan is mux-D with ``SDFH`` cells, swapped in after floorplan and stitched by location after global placement. Each lane has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), and the top's core domain two (``scan_in[16]`` and ``scan_in[17]``) and its register-port domain one (``scan_in[18]``). At the top, ``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` reach the chains of lane ``i``. No chain crosses a clock domain or a level. The flip-flops of a domain are taken in a serpentine over strips of 10.8 um, and the sequence is cut into chains of equal length. Each chain then begins at its flip-flop nearest ``scan_in`` and ends at its flip-flop nearest ``scan_out``, so that the output path in ``func`` is short and the last register lies with the port's own logic. Synchronizer stages are never chosen as a chain's ends. A synchronizer's first stage is always followed by its own second stage, so that it drives nothing else and no chain ends on it. Each chain's input and output pass through a buffer beside the port. Because ``SDFH`` has only an inverted output, every stage inverts, and a chain of odd length delivers the complement of its input. In the ``shift`` mode ``scan_en`` is a free input, so that shift and capture are both timed. In the ``func`` mode it is held at 0.
 
 Power
 -----

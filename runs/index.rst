@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (runs ``lane-grown-eco-signoff`` and ``top-r3-eco-signoff``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (runs ``lane-fill-eco-signoff`` and ``top-r4c-signoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +533,26 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - +15.0 after repair
      - 32
+     - 
+     - 
+     - :doc:`top-r4`
+   * - top-r4c-signoff
+     - ``ntd_top``
+     - sign-off of top-r4c, SIGNOFF FAIL on the trunk's supply pins and stale rows, slack and electrical open
+     - -76.1
+     - -2,482
+     - -30.3
+     - 
+     - 0
+     - 5,127
+     - :doc:`top-r4`
+   * - top-r4c-rows
+     - ``ntd_top``
+     - grid, slack, clocks and electrical again, trunk tied, rows renewed: grid pass, the rest open
+     - -76.1
+     - -2,482
+     - -30.3
+     - 
      - 
      - 
      - :doc:`top-r4`

@@ -54,3 +54,56 @@ The ECO stage, ``top-r4-eco``, stopped in its new global route. Extraction read 
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The top's final database of this session is therefore ``top-r4c`` as routed, without its ECO stage. A minimum input delay for the lane's fill inputs that matches the top's fill bus, so that the lane's ECO does not pad them, is the next step.
+
+Sign-off
+--------
+
+The sign-off run ``top-r4c-signoff`` on ``top-r4c`` as routed, with the final lane's views, read::
+
+    SIGNOFF FAIL ntd_top (not signed off): 22 passed; failed: grid, ir, drc, slack, clocks, levels, record; open: electrical
+    fail pins: 54 supply pins are on no net of their kind (global_connect ties cells that were added late): clktrunk_head1/VDD, ...
+    error run: the current of clktrunk_head1, clktrunk_head2, clktrunk_feedstage1 and 24 more cannot be counted, since their supply pins are on no supply net
+    fail pending/rule/M9.L.1: nothing fails under the pending row ntd_top:drc:rule/M9.L.1: remove the row
+
+The 27 trunk buffers had no supply connection in the database, because ``global_connect`` passes over dont_touch cells and the trunk was marked before the flow tied them. Their supply pins were tied on the routed database (dont_touch cleared, ``global_connect``, dont_touch set again, no wire changed), and the flow now ties them before marking the trunk. The DRC group found no marker of M9.L.1 or of any other rule beyond a stock block's, so the bump pins are clean, and the rows for the scan output and the port register of chain 17 found nothing to cover. With the rows renewed and the trunk tied, ``top-r4c-rows`` read::
+
+    PASS  grid         7 of 7 items passed
+    OPEN  slack        29 of 36 items passed
+    OPEN  clocks       14 of 16 items passed
+    OPEN  electrical   7 of 13 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - ``top-r3-eco-signoff``
+     - ``top-r4c-signoff``
+   * - setup WNS, func
+     - -151.4 ps (job bus to ``u_lane3``)
+     - -76.1 ps (fill bus to ``u_lane3``)
+   * - setup TNS, func
+     - -1.14 ns
+     - -2.48 ns
+   * - hold WNS (worst corner)
+     - +2.8 ps
+     - -30.3 ps (``scan_in[17]``)
+   * - output ports, func
+     - -41.2 ps (``scan_out[16]``)
+     - +79.8 ps
+   * - pins over the slew limit
+     - 76
+     - 24
+   * - top port registers from the mean
+     - 53.9 ps against 47.15 ps
+     - met
+   * - M9.L.1 markers
+     - 30
+     - 0
+   * - own check, skew across levels
+     - 134.6 ps
+     - 120.3 ps
+   * - own check, top port registers from the mean
+     - 58.0 ps
+     - 22.3 ps
+
+The job bus, the scan outputs, the port registers, the bump pins and most of the slew closed at their causes. The fill bus opened in their place, through the lane's padded inputs, and the first flop of chain 17 misses hold at its port.

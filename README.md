@@ -4,52 +4,52 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 ![ntd_top routed](doc/images/ntd_top_routed.png)
 
-The top after its ECO stage (run `top-r3-eco`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The routed lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
+The top as routed in run `top-r4c`: the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The routed lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** Both levels were rebuilt from synthesis to GDS with the changes listed under Open and Closed, each with its ECO stage, and went through a complete `signoff run`. The lane's verdict is SIGNOFF OPEN, with only setup at SS open. The top's run read SIGNOFF FAIL on electrical and clocks, because two pending rows still described the earlier top when it started; with the rows renewed, those groups rerun alone read OPEN (run `top-r3-eco-rows`), and the top stands open on setup at SS, one scan output, slew and one port register's skew, with levels open on the lane. Its DRC ran on its own (run `top-r3-drc`) and fails on 30 markers of M9's minimum feature length at the VSS bump pins. Figures below come from the RTL of commit `b783de2`, the flow of commit `be0140c` (run `top-r3c` placed before the top's legalizer setting of `61a2d00`, which only widens the legalizer's search) and the runs named in [runs/index.rst](runs/index.rst): the lane from `lane-grown`, its ECO `lane-grown-eco` and that ECO's sign-off `lane-grown-eco-signoff`; the top from `top-r3c`, its ECO `top-r3-eco` and that ECO's sign-off `top-r3-eco-signoff`. The RTL changed at three causes named in their commits: the threshold unit's bias select, the lane sequencer's period (design review V1), and a result stage beside each lane.
+**Status: not signed off.** The lane was rebuilt from synthesis with its ECO stage (runs `lane-fill`, `lane-fill-eco`) and its sign-off run `lane-fill-eco-signoff` reads SIGNOFF FAIL, on one clock pin 0.1 ps over sign-off's 60 ps clock slew at TT, with setup at SS open at -14.7 ps. The top was rebuilt from synthesis to a routed layout without a marker (run `top-r4c`); its ECO stage stopped at its global route with 32 overflows (run `top-r4-eco`), so the top's final database is `top-r4c` as routed, and its sign-off run `top-r4c-signoff` reads SIGNOFF FAIL: on the trunk buffers' supply pins, which the flow left unconnected and which also stopped the drop analysis, on two pending rows that no longer had anything to cover, on levels (the lane) and on the recorded figures, with slack and electrical open. With the trunk tied and the rows renewed, grid passes and slack, clocks and electrical are open (run `top-r4c-rows`). `make signoff` has not been run end to end: the runs were made stage by stage with the same targets, the top's placement and tree on lane views from the lane's early database. Figures below come from the RTL of commit `128ce86`, the flow of commit `7e4074d` (the trunk's supply pins, left unconnected by `7e4074d` and reported by sign-off's grid check, were tied on the routed top by `global_connect`, as the flow now does before marking the trunk) and the runs named in [runs/index.rst](runs/index.rst), with their records in [runs/lane-fill.rst](runs/lane-fill.rst) and [runs/top-r4.rst](runs/top-r4.rst).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | texel interval, workload | at most 7.0 cycles | 7.000 | bench `test=workload` |
-| request-to-texel latency | at most 74 cycles | 73 in the workload, 64 at lower and irregular rates (90 before the sequencer change) | bench `test=workload`, `test=sparse` |
+| request-to-texel latency | at most 74 cycles | 73 in the workload, 64 at lower and irregular rates | bench `test=workload`, `test=sparse` |
 | every texel against the model | all | all 12 runs pass | bench, all runs |
-| coverage of lines and branches | sign-off's bar | pass at both levels | `lane-grown-eco-signoff`, `top-r3-eco-signoff` |
-| mutants | sign-off's bar | pass at both levels | `lane-grown-eco-signoff`, `top-r3-eco-signoff` |
-| lane setup, func | 0 | SS -18.5 ps (36 of 10,980 endpoints, TNS -278 ps), TT +38.7 ps, FF +60.3 ps | `lane-grown-eco-signoff` |
-| lane outputs, func | 0 | met | `lane-grown-eco-signoff` |
-| lane setup, shift | 0 | SS +5,348 ps | `lane-grown-eco-signoff` |
-| lane hold, func and shift | 0 | SS +37.4 ps, TT +23.8 ps, FF +11.4 ps | `lane-grown-eco-signoff` |
-| lane slew and capacitance | 320 ps, the cells' limits | met | `lane-grown-eco-signoff` |
-| lane routing | no marker | 0 markers (3 before the SRAM placement fix) | `lane-grown-eco-signoff` |
-| lane DRC and LVS | clean | clean | `lane-grown-eco-signoff` |
-| lane utilization, final layout | 54% (52 to 56 in the own check) | 54.7% (56.6% before the outline grew) | own check on `lane-grown-eco` |
-| lane static IR drop at the virus power | 0.8% | 0.29% VDD, 0.37% VSS | `lane-grown-eco-signoff` |
-| lane static IR drop at 1.25 times the virus power | 1.0% | 0.35% VDD, 0.41% VSS | own check on `lane-grown-eco` |
-| top setup, func | 0 | SS -151.4 ps (27 of 9,690 endpoints, TNS -1.14 ns) on the job bus to `u_lane3`, TT +15.4 ps, FF +111.2 ps; SS -246.1 ps in `top-r2-eco-3-signoff` | `top-r3-eco-signoff` |
-| top output ports, func | 0 | every texel output met; SS -41.2 ps on `scan_out[16]`; -235.7 ps on texel outputs in `top-r2-eco-3-signoff` | `top-r3-eco-signoff` |
-| top setup, shift | 0 | SS +4,254 ps | `top-r3-eco-signoff` |
-| top hold, func and shift | 0 | SS +32.8 ps, TT +18.3 ps, FF +2.8 ps | `top-r3-eco-signoff` |
-| top slew and capacitance | 320 ps, the cells' limits | 76 pins over at SS (worst 777 ps), 69 at TT, 66 at FF; capacitance met (171 slew pins and one capacitance pin before) | `top-r3-eco-signoff` |
-| top port registers from the mean arrival | 47 ps | 53.9 ps at one of 390, the last register of scan chain 17 | `top-r3-eco-signoff` (clocks) |
-| top routing | no marker | 0 markers | `top-r3-eco-signoff` |
-| top DRC and LVS | clean | LVS clean; DRC 30 markers of M9.L.1 at the VSS bump pins | `top-r3-eco-signoff`, `top-r3-drc` |
-| top static IR drop at the virus power | 1.6% | 0.78% VDD, 0.71% VSS; 3.99% and 4.36% before the grid fix | `top-r3-eco-signoff`; before: `top-trunk-signoff` |
-| top static IR drop at 1.25 times the virus power | 2.0% | 0.95% VDD, 0.86% VSS, at the result stage of `u_lane3` in its channel; 4.86% and 5.31% before the grid fix | own check on `top-r3-eco`; before: `top-trunk` |
-| flat timing across both levels | 0 | func setup SS -281.2 ps (TNS -13.7 ns) into `u_lane3`'s fetch registers from the job bus, hold SS +32.8 ps; func TT -94.4 ps (TNS -126 ps), func FF +25.4 ps; hold met (SS +32.8, TT +15.0, FF +2.8 ps); shift met at SS, TT and FF | own check on `top-r3-eco` |
-| clock insertion, SS | 595 ps | 552.5 ps | own check on `top-r3-eco` |
-| port to lane clock pin, SS | 340 ps | 305.4 to 330.6 ps at `u_lane0`, `u_lane2` and `u_lane3`, 357.4 ps at `u_lane1` | own check on `top-r3-eco` |
-| inside a lane, SS | 230 ps | 215.3 ps alone, 187.7 to 190.0 ps in the top | own check |
-| skew inside a lane | 80 ps | 34.8 ps | own check |
-| skew across levels | 100 ps | 134.6 ps at SS (58.4 ps on `top-r2-eco-3`) | own check on `top-r3-eco` |
-| port registers within 40 ps of their level's mean | 40 ps | lanes at most 18.2 ps; top 58.0 ps in func and 80.0 ps in shift | own check on `top-r3-eco` |
-| SLVT share | at most 25% a level | lane 2.8%, top 13.4% | own check on `lane-grown-eco`, `top-r3-eco` |
-| lane outline | square, at most 21,000 um2 | 144.72 x 144.72 um, 20,944 um2 | `lane-grown` |
-| die | 2:1, at most 203,000 um2 | 636.66 x 318.33 um, 202,668 um2 | `top-r3c` |
-| channels between lanes | at most 12 um | 9.94 to 10.08 um | own check on `top-r3-eco` |
+| coverage of lines and branches | sign-off's bar | 100% lines and branches at both levels | `lane-fill-eco-signoff`, `top-r4c-signoff` |
+| mutants | sign-off's bar | pass at both levels | `lane-fill-eco-signoff`, `top-r4c-signoff` |
+| lane setup, func | 0 | SS -14.7 ps (9 of 10,980 endpoints, TNS -21.9 ps) from `bank_grant[5]`, TT +54.4 ps, FF +78.6 ps; -18.5 ps from `wfill_valid` before the fill register change | `lane-fill-eco-signoff`; before: `lane-grown-eco-signoff` |
+| lane setup, shift | 0 | SS +5,357 ps | `lane-fill-eco-signoff` |
+| lane hold, func and shift | 0 | SS +37.9 ps, TT +23.6 ps, FF +11.6 ps | `lane-fill-eco-signoff` |
+| lane slew and capacitance | 320 ps, the cells' limits | met | `lane-fill-eco-signoff` |
+| lane clock slew | 60 ps (sign-off's) | 60.108 ps at TT on one of 5,226 clock pins | `lane-fill-eco-signoff` |
+| lane routing, DRC and LVS | no marker, clean | 0 markers, clean | `lane-fill-eco-signoff` |
+| lane utilization, final layout | 54% (52 to 56 in the own check) | 54.6% | own check on `lane-fill-eco` |
+| lane static IR drop at the virus power | 0.8% | 0.42% on the worse rail | `lane-fill-eco-signoff` |
+| lane static IR drop at 1.25 times the virus power | 1.0% | 0.36% VDD, 0.48% VSS | own check on `lane-fill-eco` |
+| top setup, func | 0 | SS -76.1 ps (133 of 10,494 endpoints, TNS -2.48 ns) on the fill bus to `u_lane3`, TT +115.7 ps, FF +182.4 ps; SS -151.4 ps on the job bus in `top-r3-eco-signoff` | `top-r4c-signoff` |
+| top output ports, func | 0 | met, SS +79.8 ps (`scan_out[16]` -41.2 ps in `top-r3-eco-signoff`) | `top-r4c-signoff` |
+| top setup, shift | 0 | SS +4,379 ps | `top-r4c-signoff` |
+| top hold, func and shift | 0 | SS -23.1 ps, TT -25.7 ps, FF -30.3 ps, all at `scan_in[17]` to the first flop of chain 17 | `top-r4c-signoff` |
+| top slew and capacitance | 320 ps, the cells' limits | 24 pins over at SS (worst 517 ps), 24 at TT, 21 at FF; capacitance met; 76, 69 and 66 pins in `top-r3-eco-signoff` | `top-r4c-signoff` |
+| top clock slew | 60 ps (sign-off's) | 66.5 ps at TT on 17 of 2,813 clock pins | `top-r4c-signoff` |
+| top port registers from the mean arrival | 47 ps | met (53.9 ps in `top-r3-eco-signoff`) | `top-r4c-signoff` |
+| top routing and LVS | no marker, clean | 0 markers, clean | `top-r4c-signoff` |
+| top DRC | no class beyond a stock block's | clean; 30 markers of M9.L.1 at the bump pins in `top-r3-drc` | `top-r4c-signoff` |
+| top static IR drop at the virus power | 1.6% | TOPIR | `top-r4c-signoff` |
+| top static IR drop at 1.25 times the virus power | 2.0% | 1.10% VDD, 1.07% VSS, in the bus strip above `u_lane1` | own check on `top-r4c` |
+| flat timing across both levels | 0 | FLAT | own check on `top-r4c` |
+| clock insertion, SS | 595 ps | 579.0 ps | own check on `top-r4c` |
+| port to lane clock pin, SS | 365 ps (340 ps in the plan) | 336.5 to 360.5 ps | own check on `top-r4c` |
+| inside a lane, SS | 230 ps | 223.3 ps alone, 196.7 to 199.6 ps in the top | own check on `lane-fill-eco`, `top-r4c` |
+| skew inside a lane | 80 ps | 41.7 ps | own check on `top-r4c` |
+| skew across levels | 100 ps | 120.3 ps at SS (134.6 ps on `top-r3-eco`) | own check on `top-r4c` |
+| port registers within 40 ps of their level's mean | 40 ps | lanes 23.0 ps, top 22.3 ps at SS (58.0 ps on `top-r3-eco`) | own check on `top-r4c` |
+| SLVT share | at most 25% a level | lane 2.6%, top 11.2% | own check on `lane-fill-eco`, `top-r4c` |
+| lane outline | square, at most 21,000 um2 | 144.72 x 144.72 um, 20,944 um2 | `lane-fill` |
+| die | 2:1, at most 203,000 um2 | 636.66 x 318.33 um, 202,668 um2 | `top-r4c` |
+| channels between lanes | at most 12 um | 9.94 to 10.08 um | own check on `top-r4c` |
 | reserved M6 over each lane | one third | 33.4% in six bands | floorplan check (CI) |
-| lane cells at synthesis | 27,000 estimated, 81,000 allowed | 73,567 | `lane-grown` |
+| lane cells at synthesis | 27,000 estimated, 81,000 allowed | 73,328 | `lane-fill-eco-signoff` |
 | both modes close at every level | sign-off | not met | |
 
 IR maps at 1.25 times the virus power: the top's [VDD](doc/images/ntd_top_ir_VDD.png) and [VSS](doc/images/ntd_top_ir_VSS.png) and [VDD](doc/images/ntd_top_ir_VDD_before.png) and [VSS](doc/images/ntd_top_ir_VSS_before.png) before the grid fix, and the lane's [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png).
@@ -58,18 +58,19 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 
 ## What is closed and what is open
 
-Closed: the specification, interface document, integration notes and design review table (third review V1 to V3 entered, V1 fixed and covered by bench run `test=sparse`), the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS with their ECO stages, the lane's outline at 54.7%, the lane's router markers, the top's result path and texel outputs, the top's capacitance, static drop at both levels, the hand-off (`make handoff` on these layouts: GDS, LEF, Liberty at three corners, netlist, SPEF of each extraction corner and SDC of each mode from the sign-off runs, and the IR summary of each rail), and the own checks listed under Use, each seen to fail on its bad input.
+Closed: the specification, interface document, integration notes and design review table (fourth review W1 to W5 entered), the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, the lane's outline at 54.6%, the lane's router markers, the lane's fill path, the top's job bus, texel and scan outputs and port registers, the top's capacitance, the top's bump pins drawn on their straps' edges, static drop at both levels, and the own checks listed under Use, each seen to fail on its bad input in earlier runs.
 
 Open:
-- lane setup at SS, -18.5 ps, on `wfill_valid` to the 256 fill registers that it enables: the port budget delivers it 600 ps into the cycle, and the top's side of the same bus missed by 101.7 ps before its ECO. A register stage for the fill bus beside each lane, with the slot tracker counting its cycle, is the fix at the cause and is not built ([runs/lane-grown.rst](runs/lane-grown.rst));
-- top setup at SS, -151.4 ps, on the job bus from the dispatcher to `u_lane3`, which crosses three lanes in one cycle into the lane's 600 ps input budget; the same remedy as for the result path (a stage beside each lane) applies ([runs/top-r3.rst](runs/top-r3.rst));
-- top slew: 76 pins, on one-buffer hops of about 150 um across a lane, where no repeater can sit, between the merge unit and the result stages and on the job bus;
-- `scan_out[16]` misses its functional budget by 41.2 ps, and the last register of chain 17 lies 53.9 ps from the top's mean arrival, because the top's core chains end at the far banks;
-- the top's clock: skew across levels 134.6 ps and the top's port registers 58.0 ps (func) and 80.0 ps (shift) from their mean, with the result stages in the channels clocked late through the column trees; `u_lane1`'s clock pin at 357.4 ps against 340 ps;
+- lane setup at SS, -14.7 ps, from `bank_grant[5]`: the port budget delivers it 600 ps into the cycle, and the lane's ECO put a hold buffer of 43.6 ps on the input, because the lane's budget gives its inputs a minimum delay of 0 ([runs/lane-fill.rst](runs/lane-fill.rst));
+- top setup at SS, -76.1 ps, on the fill bus to `u_lane3`: the same minimum input delay of 0 made the lane's ECO pad the fill inputs once the fill register lost its enables, so the final lane's view asks 68 ps of setup at `wfill_data` against -81 ps before; a minimum input delay that matches the top's buses is the fix at the cause, and needs the lane rebuilt ([runs/top-r4.rst](runs/top-r4.rst));
+- top hold, -23.1 to -30.3 ps, from `scan_in[17]` to the first flop of chain 17, which now stands beside its port;
+- the top's ECO stage stopped at its global route with 32 overflows on M5 to M7, so none of the top's misses was repaired on extracted parasitics;
+- top slew: 24 pins, on hops of the three result buses, which exceed the 94 global-route tracks of band 1 over `u_lane0` and partly go round the lane on M2 and M4;
+- clock slew at TT: one lane clock pin at 60.108 ps and 17 top clock pins up to 66.5 ps against sign-off's 60 ps;
+- the top's clock: skew across levels 120.3 ps against 100 ps, and three lane clock pins at 345.7 to 360.5 ps, within the re-derived 365 ps but over the plan's 340 ps;
 - flat timing, as listed in the table;
-- the top's drop rose from 0.61% to 0.78% (VDD) at sign-off; the own check puts the hot spot at the result stage of `u_lane3` in its channel (333.1, 61.0 um), where the stage's cells and its clock branch sit on the channel's grid alone;
-- `make signoff` has not been run end to end; the runs above were made stage by stage with the same targets, the top's placement and tree on lane views from the lane's tree stage;
-- top DRC: each M9 bump pin lies 1 nm east of the strap under it, which leaves 1 nm slivers at the pad edges (30 markers of M9.L.1 in the sampled windows), because the grown die puts the bump array at x = 43.33 um and the pins are drawn from the bump centre; drawing each pin from its strap's own edges is the fix, and needs the top rebuilt from its floorplan;
+- `make signoff` has not been run end to end, and the top's ECO of `make signoff` stops as above;
+- the hand-off (`make handoff`) has not been written from these layouts;
 - the locked limits give the scan ports no budget in `func`, so the top's configuration holds them to 380 ps there.
 
 ## Tools
