@@ -90,7 +90,7 @@ from (um above the lane)  8.000    32.128   56.256   80.384   104.512   128.640
 to (um above the lane)    16.064   40.192   64.320   88.448   112.576   136.704
 ========================= ======== ======== ======== ======== ========= =========
 
-The top routes the shared job bus and the result buses of the far lanes in these bands, with repeaters in the channels between the lanes. It routes signals up to M7, and its M7 also carries power straps that land on the lanes' M6 supply pins. M8 and M9 carry only power. The block's LEF view obstructs M1 to M9 over its whole area, and no chip wiring passes over the block.
+The top routes the job bus and the result buses of the far lanes in these bands, with repeaters in the channels between the lanes. It routes signals up to M7, and its M7 also carries power straps that land on the lanes' M6 supply pins. M8 and M9 carry only power. The block's LEF view obstructs M1 to M9 over its whole area, and no chip wiring passes over the block.
 
 Supplies and bumps
 ------------------
@@ -133,7 +133,7 @@ Chains      Clock         Flip-flops
 18          ``cfg_clk``   the register-port domain of the top
 =========== ============= ==============================================================
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, through a buffer beside each pin. Within a domain the flip-flops are taken in a serpentine over horizontal strips 10.8 um high, and the sequence is cut into chains of equal length. The cut may move by one flip-flop, because a synchronizer's first stage is kept directly ahead of its second stage and no chain ends on it. ``SDFH`` has only an inverted output, so each stage inverts and a chain of odd length delivers the complement of its input. Shift and capture are timed in the ``shift`` mode.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, through a buffer beside each pin. Within a domain the flip-flops are taken in a serpentine over horizontal strips 10.8 um high, and the sequence is cut into chains of equal length. Each chain then begins at its flip-flop nearest ``scan_in[n]`` and ends at its flip-flop nearest ``scan_out[n]``. The cut may move by one flip-flop, because a synchronizer's first stage is kept directly ahead of its second stage and no chain ends on it. ``SDFH`` has only an inverted output, so each stage inverts and a chain of odd length delivers the complement of its input. Shift and capture are timed in the ``shift`` mode.
 
 Hand-off views
 --------------
@@ -143,7 +143,7 @@ The hand-off holds the following views of each level, ``ntd_lane`` and ``ntd_top
 ============ ===================================================================================
 View         Corner, mode and origin
 ============ ===================================================================================
-GDS          final layout, for the top after its ECO
+GDS          final layout, for the top after its ECO stage
 LEF          abstract of the final layout
 Liberty      slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V, 0 C) and typical (TT, 0.7 V, 25 C), each from the final layout with its extracted parasitics and propagated clocks, one corner per session
 Verilog      final netlist

@@ -35,7 +35,7 @@ The top as routed in run `top-r4c`: the four lanes along the south edge with the
 | top port registers from the mean arrival | 47 ps | met (53.9 ps in `top-r3-eco-signoff`) | `top-r4c-signoff` |
 | top routing and LVS | no marker, clean | 0 markers, clean | `top-r4c-signoff` |
 | top DRC | no class beyond a stock block's | clean; 30 markers of M9.L.1 at the bump pins in `top-r3-drc` | `top-r4c-signoff` |
-| top static IR drop at the virus power | 1.6% | TOPIR | `top-r4c-signoff` |
+| top static IR drop at the virus power | 1.6% | 0.76% VDD, 0.73% VSS; 3.99% and 4.36% before the grid fix | `top-r4c-signoff-2`; before: `top-trunk-signoff` |
 | top static IR drop at 1.25 times the virus power | 2.0% | 1.10% VDD, 1.07% VSS, in the bus strip above `u_lane1` | own check on `top-r4c` |
 | flat timing across both levels | 0 | FLAT | own check on `top-r4c` |
 | clock insertion, SS | 595 ps | 579.0 ps | own check on `top-r4c` |
