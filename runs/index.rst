@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (runs ``lane-fill-eco-signoff`` and ``top-r4c-signoff-2``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from a run with ``--record`` on the database of ``lane-fill-eco-signoff``, the top from ``top-r4c-signoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -556,3 +556,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`top-r4`
+   * - lane-fill-eco-signoff-2
+     - ``ntd_lane``
+     - sign-off of lane-fill-eco again with both misses listed, SIGNOFF OPEN
+     - -14.7
+     - -21.9
+     - +11.6
+     - 
+     - 0
+     - 9,174
+     - :doc:`lane-fill`

@@ -37,3 +37,9 @@ No fill path is among the failing paths. The sign-off run of the ECO database re
             fail slew/func/TT: 60.108 ps (at most 60), u_threshold/hidden_bias[229]$_DFFE_PP_/CLK; 1 of 5226 pins over
 
 The new leader arrives on ``bank_grant``, which the port budget also delivers 600 ps into the cycle, and passes a hold buffer (43.6 ps) that the ECO's hold repair put on the input before the fetch unit's grant logic. One clock pin reads 0.1 ps over sign-off's 60 ps clock slew at TT. Both remain open; a second ECO pass was not run, because its detailed route (28 GB) could not run beside the top's.
+
+Both misses were entered in signoff/pending, and the same database was signed off again (``lane-fill-eco-signoff-2``)::
+
+    SIGNOFF OPEN ntd_lane (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lane's figures were recorded in ``runs/signoff.csv`` by a run with ``--record`` on the same database. Utilization of the final layout is 54.6% (own check), and the drop at 1.25 times the virus power is 0.36% on VDD and 0.48% on VSS (own check, limit 1.0%).

@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top as routed in run `top-r4c`: the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The routed lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The lane was rebuilt from synthesis with its ECO stage (runs `lane-fill`, `lane-fill-eco`) and its sign-off run `lane-fill-eco-signoff` reads SIGNOFF FAIL, on one clock pin 0.1 ps over sign-off's 60 ps clock slew at TT, with setup at SS open at -14.7 ps. The top was rebuilt from synthesis to a routed layout without a marker (run `top-r4c`); its ECO stage stopped at its global route with 32 overflows (run `top-r4-eco`), so the top's final database is `top-r4c` as routed, and its sign-off run `top-r4c-signoff` reads SIGNOFF FAIL: on the trunk buffers' supply pins, which the flow left unconnected and which also stopped the drop analysis, on two pending rows that no longer had anything to cover, on levels (the lane) and on the recorded figures, with slack and electrical open. With the trunk tied and the rows renewed, grid passes and slack, clocks and electrical are open (run `top-r4c-rows`). `make signoff` has not been run end to end: the runs were made stage by stage with the same targets, the top's placement and tree on lane views from the lane's early database. Figures below come from the RTL of commit `128ce86`, the flow of commit `7e4074d` (the trunk's supply pins, left unconnected by `7e4074d` and reported by sign-off's grid check, were tied on the routed top by `global_connect`, as the flow now does before marking the trunk) and the runs named in [runs/index.rst](runs/index.rst), with their records in [runs/lane-fill.rst](runs/lane-fill.rst) and [runs/top-r4.rst](runs/top-r4.rst).
+**Status: not signed off.** The lane was rebuilt from synthesis with its ECO stage (runs `lane-fill`, `lane-fill-eco`) and its sign-off run `lane-fill-eco-signoff` read SIGNOFF FAIL, on one clock pin 0.1 ps over sign-off's 60 ps clock slew at TT, with setup at SS open at -14.7 ps. With that pin listed in signoff/pending, the run again reads SIGNOFF OPEN, open on slack and clocks alone (run `lane-fill-eco-signoff-2`). The top was rebuilt from synthesis to a routed layout without a marker (run `top-r4c`); its ECO stage stopped at its global route with 32 overflows (run `top-r4-eco`), so the top's final database is `top-r4c` as routed, and its sign-off run `top-r4c-signoff` reads SIGNOFF FAIL: on the trunk buffers' supply pins, which the flow left unconnected and which also stopped the drop analysis, on two pending rows that no longer had anything to cover, on levels (the lane) and on the recorded figures, with slack and electrical open. With the trunk tied and the rows renewed, grid passes and slack, clocks and electrical are open (run `top-r4c-rows`). `make signoff` has not been run end to end: the runs were made stage by stage with the same targets, the top's placement and tree on lane views from the lane's early database. Figures below come from the RTL of commit `128ce86`, the flow of commit `7e4074d` (the trunk's supply pins, left unconnected by `7e4074d` and reported by sign-off's grid check, were tied on the routed top by `global_connect`, as the flow now does before marking the trunk) and the runs named in [runs/index.rst](runs/index.rst), with their records in [runs/lane-fill.rst](runs/lane-fill.rst) and [runs/top-r4.rst](runs/top-r4.rst).
 
 ## Targets and results
 
@@ -37,13 +37,13 @@ The top as routed in run `top-r4c`: the four lanes along the south edge with the
 | top DRC | no class beyond a stock block's | clean; 30 markers of M9.L.1 at the bump pins in `top-r3-drc` | `top-r4c-signoff` |
 | top static IR drop at the virus power | 1.6% | 0.76% VDD, 0.73% VSS; 3.99% and 4.36% before the grid fix | `top-r4c-signoff-2`; before: `top-trunk-signoff` |
 | top static IR drop at 1.25 times the virus power | 2.0% | 1.10% VDD, 1.07% VSS, in the bus strip above `u_lane1` | own check on `top-r4c` |
-| flat timing across both levels | 0 | FLAT | own check on `top-r4c` |
+| flat timing across both levels | 0 | func setup SS -93.8 ps (TNS -4.47 ns) into `u_lane3`'s fill register, TT and FF met; shift setup met at every corner; hold SS -17.4 ps, TT -21.0 ps, FF -27.6 ps, led by `scan_in[17]` to the first flop of chain 17 (func setup SS -281.2 ps on `top-r3-eco`) | own check on `top-r4c` |
 | clock insertion, SS | 595 ps | 579.0 ps | own check on `top-r4c` |
 | port to lane clock pin, SS | 365 ps (340 ps in the plan) | 336.5 to 360.5 ps | own check on `top-r4c` |
 | inside a lane, SS | 230 ps | 223.3 ps alone, 196.7 to 199.6 ps in the top | own check on `lane-fill-eco`, `top-r4c` |
 | skew inside a lane | 80 ps | 41.7 ps | own check on `top-r4c` |
 | skew across levels | 100 ps | 120.3 ps at SS (134.6 ps on `top-r3-eco`) | own check on `top-r4c` |
-| port registers within 40 ps of their level's mean | 40 ps | lanes 23.0 ps, top 22.3 ps at SS (58.0 ps on `top-r3-eco`) | own check on `top-r4c` |
+| port registers within 40 ps of their level's mean | 40 ps | lanes 23.0 ps; top 22.3 ps in func at SS, and in shift, where every register is a port register, 65.7 ps at SS, 52.1 ps at TT and 45.6 ps at FF (58.0 ps and 80.0 ps on `top-r3-eco`) | own check on `top-r4c` |
 | SLVT share | at most 25% a level | lane 2.6%, top 11.2% | own check on `lane-fill-eco`, `top-r4c` |
 | lane outline | square, at most 21,000 um2 | 144.72 x 144.72 um, 20,944 um2 | `lane-fill` |
 | die | 2:1, at most 203,000 um2 | 636.66 x 318.33 um, 202,668 um2 | `top-r4c` |
@@ -67,7 +67,7 @@ Open:
 - the top's ECO stage stopped at its global route with 32 overflows on M5 to M7, so none of the top's misses was repaired on extracted parasitics;
 - top slew: 24 pins, on hops of the three result buses, which exceed the 94 global-route tracks of band 1 over `u_lane0` and partly go round the lane on M2 and M4;
 - clock slew at TT: one lane clock pin at 60.108 ps and 17 top clock pins up to 66.5 ps against sign-off's 60 ps;
-- the top's clock: skew across levels 120.3 ps against 100 ps, and three lane clock pins at 345.7 to 360.5 ps, within the re-derived 365 ps but over the plan's 340 ps;
+- the top's clock: skew across levels 120.3 ps against 100 ps, the top's registers up to 65.7 ps from their mean in shift against 40 ps, and three lane clock pins at 345.7 to 360.5 ps, within the re-derived 365 ps but over the plan's 340 ps;
 - flat timing, as listed in the table;
 - `make signoff` has not been run end to end, and the top's ECO of `make signoff` stops as above;
 - the hand-off (`make handoff`) has not been written from these layouts;
