@@ -566,3 +566,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 9,174
      - :doc:`lane-fill`
+   * - top-r4c-signoff-2
+     - ``ntd_top``
+     - sign-off of top-r4c with the trunk tied, SIGNOFF FAIL on levels alone (OPEN when run after the lane's), slack, clocks and electrical open
+     - -76.1
+     - -2,482
+     - -30.3
+     - 
+     - 0
+     - 5,127
+     - :doc:`top-r4`

@@ -107,3 +107,10 @@ The 27 trunk buffers had no supply connection in the database, because ``global_
      - 22.3 ps
 
 The job bus, the scan outputs, the port registers, the bump pins and most of the slew closed at their causes. The fill bus opened in their place, through the lane's padded inputs, and the first flop of chain 17 misses hold at its port.
+
+The whole run on the tied database, ``top-r4c-signoff-2`` (with ``--record``), read::
+
+    SIGNOFF FAIL ntd_top (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    fail ntd_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+The lane's run ``lane-fill-eco-signoff-2`` had emptied its report folder a minute before this run started. Run alone after it, the group reads ``OPEN  levels  ... build/signoff/ntd_lane/report.json says OPEN`` (``top-r4c-levels``). Its drop analysis reads 0.76% on VDD and 0.73% on VSS at the virus power, against 1.6%, and its DRC found no marker.

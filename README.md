@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top as routed in run `top-r4c`: the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The routed lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The lane was rebuilt from synthesis with its ECO stage (runs `lane-fill`, `lane-fill-eco`) and its sign-off run `lane-fill-eco-signoff` read SIGNOFF FAIL, on one clock pin 0.1 ps over sign-off's 60 ps clock slew at TT, with setup at SS open at -14.7 ps. With that pin listed in signoff/pending, the run again reads SIGNOFF OPEN, open on slack and clocks alone (run `lane-fill-eco-signoff-2`). The top was rebuilt from synthesis to a routed layout without a marker (run `top-r4c`); its ECO stage stopped at its global route with 32 overflows (run `top-r4-eco`), so the top's final database is `top-r4c` as routed, and its sign-off run `top-r4c-signoff` reads SIGNOFF FAIL: on the trunk buffers' supply pins, which the flow left unconnected and which also stopped the drop analysis, on two pending rows that no longer had anything to cover, on levels (the lane) and on the recorded figures, with slack and electrical open. With the trunk tied and the rows renewed, grid passes and slack, clocks and electrical are open (run `top-r4c-rows`). `make signoff` has not been run end to end: the runs were made stage by stage with the same targets, the top's placement and tree on lane views from the lane's early database. Figures below come from the RTL of commit `128ce86`, the flow of commit `7e4074d` (the trunk's supply pins, left unconnected by `7e4074d` and reported by sign-off's grid check, were tied on the routed top by `global_connect`, as the flow now does before marking the trunk) and the runs named in [runs/index.rst](runs/index.rst), with their records in [runs/lane-fill.rst](runs/lane-fill.rst) and [runs/top-r4.rst](runs/top-r4.rst).
+**Status: not signed off.** The lane was rebuilt from synthesis with its ECO stage (runs `lane-fill`, `lane-fill-eco`) and its sign-off run `lane-fill-eco-signoff` read SIGNOFF FAIL, on one clock pin 0.1 ps over sign-off's 60 ps clock slew at TT, with setup at SS open at -14.7 ps. With that pin listed in signoff/pending, the run again reads SIGNOFF OPEN, open on slack and clocks alone (run `lane-fill-eco-signoff-2`). The top was rebuilt from synthesis to a routed layout without a marker (run `top-r4c`); its ECO stage stopped at its global route with 32 overflows (run `top-r4-eco`), so the top's final database is `top-r4c` as routed, and its sign-off run `top-r4c-signoff` reads SIGNOFF FAIL: on the trunk buffers' supply pins, which the flow left unconnected and which also stopped the drop analysis, on two pending rows that no longer had anything to cover, on levels (the lane) and on the recorded figures, with slack and electrical open. With the trunk tied and the rows renewed, the whole run again (`top-r4c-signoff-2`, recorded in `runs/signoff.csv`) reads SIGNOFF FAIL on levels alone, with slack, clocks and electrical open: the lane's own report was being rewritten when that run started. Run alone after the lane's run `lane-fill-eco-signoff-2`, levels reads OPEN (`top-r4c-levels`), so every group of the top passes or is open on a listed miss. `make signoff` has not been run end to end: the runs were made stage by stage with the same targets, the top's placement and tree on lane views from the lane's early database. Figures below come from the RTL of commit `128ce86`, the flow of commit `7e4074d` (the trunk's supply pins, left unconnected by `7e4074d` and reported by sign-off's grid check, were tied on the routed top by `global_connect`, as the flow now does before marking the trunk) and the runs named in [runs/index.rst](runs/index.rst), with their records in [runs/lane-fill.rst](runs/lane-fill.rst) and [runs/top-r4.rst](runs/top-r4.rst).
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ The top as routed in run `top-r4c`: the four lanes along the south edge with the
 | top clock slew | 60 ps (sign-off's) | 66.5 ps at TT on 17 of 2,813 clock pins | `top-r4c-signoff` |
 | top port registers from the mean arrival | 47 ps | met (53.9 ps in `top-r3-eco-signoff`) | `top-r4c-signoff` |
 | top routing and LVS | no marker, clean | 0 markers, clean | `top-r4c-signoff` |
-| top DRC | no class beyond a stock block's | clean; 30 markers of M9.L.1 at the bump pins in `top-r3-drc` | `top-r4c-signoff` |
+| top DRC | no class beyond a stock block's | clean; 30 markers of M9.L.1 at the bump pins in `top-r3-drc` | `top-r4c-signoff`, `top-r4c-signoff-2` |
 | top static IR drop at the virus power | 1.6% | 0.76% VDD, 0.73% VSS; 3.99% and 4.36% before the grid fix | `top-r4c-signoff-2`; before: `top-trunk-signoff` |
 | top static IR drop at 1.25 times the virus power | 2.0% | 1.10% VDD, 1.07% VSS, in the bus strip above `u_lane1` | own check on `top-r4c` |
 | flat timing across both levels | 0 | func setup SS -93.8 ps (TNS -4.47 ns) into `u_lane3`'s fill register, TT and FF met; shift setup met at every corner; hold SS -17.4 ps, TT -21.0 ps, FF -27.6 ps, led by `scan_in[17]` to the first flop of chain 17 (func setup SS -281.2 ps on `top-r3-eco`) | own check on `top-r4c` |
