@@ -1,10 +1,19 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The job, bank and fill inputs come from registers of the top. Their minimum delay
+# of 40 ps keeps the lane from padding them for hold, and leaves the hold that the
+# lane's timing view asks beyond it to the top, whose wires to the lane are long
+# (specification, clocking).
+set inner_min 40
+
 # job and result, west
+# The job bus comes from the dispatcher copy in the channel beside each lane, so its
+# inputs take less of the cycle at the top than the bank and fill buses do
+# (specification, clocking).
 set job_inputs [get_ports {job_valid job_data[*] result_ready}]
-set_input_delay {*}$outside -max 600 $job_inputs
-set_input_delay {*}$outside -min 0 $job_inputs
+set_input_delay {*}$outside -max 500 $job_inputs
+set_input_delay {*}$outside -min $inner_min $job_inputs
 set job_outputs [get_ports {job_ready result_valid result_data[*]}]
 set_output_delay {*}$outside -max 600 $job_outputs
 set_output_delay {*}$outside -min 0 $job_outputs
@@ -12,7 +21,7 @@ set_output_delay {*}$outside -min 0 $job_outputs
 # bank requests and entries, north
 set bank_inputs [get_ports {bank_grant[*] entry_valid[*] entry_tag[*] entry_data[*]}]
 set_input_delay {*}$outside -max 600 $bank_inputs
-set_input_delay {*}$outside -min 0 $bank_inputs
+set_input_delay {*}$outside -min $inner_min $bank_inputs
 set bank_outputs [get_ports {bank_req[*] bank_addr[*] bank_tag[*]}]
 set_output_delay {*}$outside -max 750 $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
@@ -20,7 +29,7 @@ set_output_delay {*}$outside -min 0 $bank_outputs
 # weight fill, north
 set fill_inputs [get_ports {wfill_valid wfill_addr[*] wfill_data[*]}]
 set_input_delay {*}$outside -max 600 $fill_inputs
-set_input_delay {*}$outside -min 0 $fill_inputs
+set_input_delay {*}$outside -min $inner_min $fill_inputs
 
 # reset and scan, west
 set test_inputs [get_ports {rst_n scan_in[*]}]

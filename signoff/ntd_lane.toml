@@ -38,7 +38,17 @@ modes = ["func"]
 output_ns = [0.0, 0.600]
 
 [[timing.port]]
-name = ["job_valid", "job_data", "result_ready", "bank_grant", "entry_valid", "entry_tag", "entry_data", "wfill_valid", "wfill_addr", "wfill_data", "rst_n", "scan_in"]
+name = ["job_valid", "job_data", "result_ready"]
+modes = ["func"]
+input_ns = [0.040, 0.500]
+
+[[timing.port]]
+name = ["bank_grant", "entry_valid", "entry_tag", "entry_data", "wfill_valid", "wfill_addr", "wfill_data"]
+modes = ["func"]
+input_ns = [0.040, 0.600]
+
+[[timing.port]]
+name = ["rst_n", "scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.600]
 

@@ -71,6 +71,111 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# clock pins far from their leaf buffer
+# A register that repair moved after the tree was built can sit tens of microns from
+# its leaf buffer, whose wire then gives its clock pin more slew than the tree's other
+# pins (on the lane, 65.1 ps at SS for one pin 46 um from its leaf, where the rest read
+# at most 31 ps). Each clock pin over ECO_CLOCK_SLEW_PS, the worst of the loaded
+# corners, is moved to the nearest leaf net of the same clock whose own pins are all
+# under the limit, and the two nets are extracted again from placement; the timing
+# repair below then sees the new arrival.
+# The tree builder names a net that drives registers clknet_leaf_N_ROOT or
+# clknet_N_M__leaf_ROOT, where ROOT is the net that the tree was built on.
+proc leaf_root {name} {
+  if {[regexp {^clknet_(?:leaf_\d+|\d+_\d+__leaf)_(.+)$} $name -> root]} {
+    return $root
+  }
+  return ""
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc nearest_leaf {block sink limit} {
+  set sink_net [$sink getNet]
+  set root [leaf_root [$sink_net getName]]
+  set sink_location [[$sink getInst] getLocation]
+  set best ""
+  set best_distance 1e30
+  foreach net [$block getNets] {
+    if {$net eq $sink_net || [leaf_root [$net getName]] ne $root} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set location [$driver getLocation]
+    set distance [expr {abs([lindex $location 0] - [lindex $sink_location 0]) \
+      + abs([lindex $location 1] - [lindex $sink_location 1])}]
+    if {$distance >= $best_distance} continue
+    set clean 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+        set clean 0
+        break
+      }
+    }
+    if {$clean} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  set limit $::env(ECO_CLOCK_SLEW_PS)
+  set moved 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      utl::error FLW 781 "no database pin for [get_full_name $pin]"
+    }
+    set old [$iterm getNet]
+    if {[leaf_root [$old getName]] eq ""} {
+      utl::warn FLW 782 "[get_full_name $pin] at [format %.1f $slew] ps is on [$old getName], not on a leaf net"
+      continue
+    }
+    set net [nearest_leaf $block $iterm $limit]
+    if {$net eq ""} {
+      utl::error FLW 783 "no leaf net of the clock near [get_full_name $pin] with its pins under $limit ps"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    destroy_wire $old
+    destroy_wire $net
+    incr moved
+    utl::info FLW 784 "[get_full_name $pin] at [format %.1f $slew] ps moved from [$old getName] to [$net getName]"
+  }
+  utl::info FLW 785 "$moved clock pins over $limit ps moved to a nearer leaf"
+  # The two nets of each move lost their wires, so extraction leaves them to the
+  # placement estimate, as it does for the nets that the repair changes.
+  if {$moved} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+  }
+}
+
+# early clock nets of one clock delayed into the window of the other level
+if {[info exists ::env(ECO_CLOCK_EARLIEST_PS)] && $::env(ECO_CLOCK_EARLIEST_PS) ne ""} {
+  set ::clock_window_spef $spef
+  source [file join [file dirname [info script]] clock_window.tcl]
+  clock_window_repair $block $::env(ECO_CLOCK_WINDOW_CLOCK) $::env(ECO_CLOCK_EARLIEST_PS) \
+    $::env(ECO_CLOCK_DELAY_CELL) $::env(ECO_CLOCK_WINDOW_ROUNDS)
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # slew, capacitance, setup and hold repair
 set before {}
 foreach inst [$block getInsts] {
@@ -132,7 +237,11 @@ if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWA
 # flow does, on a database with no signal wires left.
 if {$::env(ECO_ROUTE) eq "global"} {
   destroy_signal_wires $block
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layer_assignment
+  set congestion {}
+  if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
+    set congestion -allow_congestion
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layer_assignment {*}$congestion
 } else {
   global_route -end_incremental -allow_congestion {*}$layer_assignment
 }
@@ -178,5 +287,18 @@ close $stream
 utl::info FLW 779 "$markers markers after detailed routing, attempt $attempt"
 
 check_antennas
+# global_connect passes over dont_touch cells, such as the top's clock trunk, so their
+# marks are lifted while it ties the cells that the ECO added or that a database from
+# before the trunk's own tie still holds untied.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -14,7 +14,7 @@ lane_orfs = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
   RESULTS_DIR=$(lane_dir) LOG_DIR=$(lane_dir)/logs REPORTS_DIR=$(lane_dir)/reports \
   OBJECTS_DIR=$(lane_dir)/objects DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-report lane-abstract lane-ci lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco-finish lane-report lane-abstract lane-ci lane-clean
 
 lane-synth:
 	$(lane_orfs) synth
@@ -46,6 +46,14 @@ ECO_SETUP_MARGIN ?= 20
 ECO_SLEW_MARGIN ?= 10
 ECO_CAPACITANCE_SCALE ?= 1.0
 ECO_ROUTE ?= guides
+# Clock pins over 58 ps at SS, the worst loaded corner, move to a nearer leaf; sign-off
+# holds clock pins to 60 ps at TT, which read 0.92 times SS on the lane.
+ECO_CLOCK_SLEW_PS ?= 58
+# The ECO repairs hold at all three corners that sign-off times, TT included.
+ECO_CORNERS ?= slow fast typical
+# Inputs whose hold buffers from the flow are taken off before the ECO's repair, which
+# pads again what the 40 ps minimum input delay leaves short (eco_inputs.tcl); none.
+ECO_INPUT_HOLD_PORTS ?=
 eco_source_dir = $(LANE_WORK)/$(LANE_ECO_SOURCE)
 eco_products = /5_2_route.odb /5_2_route_routed.odb /5_3_* /5_route.* /6_* /maze_eco.log /5_2_route_eco.spef \
   /ntd_lane.lef /ntd_lane_*.lib /objects/ntd_lane_* /logs/5_3_* /logs/6_* \
@@ -57,9 +65,17 @@ lane-eco:
 	mkdir -p $(lane_dir)
 	rsync -a --delete --delete-excluded $(addprefix --exclude=,$(eco_products)) $(eco_source_dir)/ $(lane_dir)/
 	cp -p $(eco_source_dir)/5_2_route.odb $(lane_dir)/5_2_route_routed.odb
+	$(if $(strip $(ECO_INPUT_HOLD_PORTS)),$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_inputs_run.tcl \
+	  ECO_INPUT_HOLD_PORTS='$(ECO_INPUT_HOLD_PORTS)' RUN_LOG_NAME_STEM=5_3_eco_inputs)
 	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAPACITANCE_SCALE=$(ECO_CAPACITANCE_SCALE) \
-	  ECO_ROUTE=$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_3_eco
+	  ECO_ROUTE=$(ECO_ROUTE) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) CORNERS='$(ECO_CORNERS)' \
+	  RUN_LOG_NAME_STEM=5_3_eco
+	$(MAKE) --no-print-directory lane-eco-finish LANE_ECO_VARIANT=$(LANE_ECO_VARIANT)
+
+# fill, final report and GDS of the ECO's routed database
+lane-eco-finish: override LANE_VARIANT = $(LANE_ECO_VARIANT)
+lane-eco-finish:
 	test -f $(lane_dir)/5_2_route.odb
 	$(lane_orfs) do-5_3_fillcell
 	$(lane_orfs) do-5_route do-5_route.sdc
