@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from a run with ``--record`` on the database of ``lane-fill-eco-signoff``, the top from ``top-r4c-signoff-2``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-input-eco-signoff-2``, the top from ``top-r4c-signoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -576,3 +576,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 5,127
      - :doc:`top-r4`
+   * - lane-input-eco
+     - ``ntd_lane``
+     - ECO on lane-fill: one clock pin moved, hold at TT too, 40 ps minimum input delay; detailed route 31.6 min at 25.5 GB, flow's final report with the job budget at 600 ps
+     - -5.93
+     - -43.6
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`lane-inputs`
+   * - lane-input-eco-signoff-2
+     - ``ntd_lane``
+     - sign-off of lane-input-eco with the job budget at 500 ps and the lane's pending rows removed, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +12.0
+     - 
+     - 0
+     - 9,172
+     - :doc:`lane-inputs`
