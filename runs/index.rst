@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-input-eco-signoff-2``, the top from ``top-r4c-signoff-2``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-input-eco-signoff-2``, the top from ``top-r4c-eco-signoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -596,3 +596,33 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 9,172
      - :doc:`lane-inputs`
+   * - top-r4c-eco
+     - ``ntd_top``
+     - ECO on top-r4c with the views of lane-input-eco: 17 clock pins moved, 122 clock delay buffers, repair, new global route (no overflow), detailed route 48.6 min at 29.0 GB; flow's final report
+     - -28.3
+     - -179.8
+     - -31.9 (TT)
+     - 0
+     - 0
+     - 
+     - :doc:`top-r4c-eco`
+   * - top-r4c-eco-signoff
+     - ``ntd_top``
+     - sign-off of top-r4c-eco, SIGNOFF FAIL on record alone, slack, clocks and electrical open
+     - -28.3
+     - -179.8
+     - -29.6
+     - 
+     - 0
+     - 5,248
+     - :doc:`top-r4c-eco`
+   * - lane-fill-pads-eco
+     - ``ntd_lane``
+     - ECO on lane-fill with the fill inputs' hold buffers taken off (818), 7 threads; stopped in detailed routing for memory beside the top's sign-off
+     - +8.3 (estimate)
+     - 
+     - +15.0 (estimate)
+     - 
+     - 
+     - 
+     - :doc:`top-r4c-eco`

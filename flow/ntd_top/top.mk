@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-views top-report top-bumps pictures top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-views top-report top-bumps pictures pictures-routed top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -122,6 +122,17 @@ pictures:
 	  $(picture_gui) flow/common/layout_picture.tcl </dev/null
 	for level in ntd_lane ntd_top; do \
 	  klayout -zz -rd source=$(TOP_WORK)/pictures/$${level}_placed.png -rd target=doc/images/$${level}_placed.png \
+	    -rd width=$(PICTURE_WIDTH) -r flow/common/layout_picture.py || exit 1; done
+
+# routed views of the final databases of both levels for the README
+pictures-routed:
+	@mkdir -p $(TOP_WORK)/pictures doc/images
+	PICTURE_DB=$(abspath $(LANE_VIEWS))/6_final.odb PICTURE_FILE=$(TOP_WORK)/pictures/ntd_lane_routed.png \
+	  $(picture_gui) flow/common/layout_picture.tcl </dev/null
+	PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=$(TOP_WORK)/pictures/ntd_top_routed.png \
+	  $(picture_gui) flow/common/layout_picture.tcl </dev/null
+	for level in ntd_lane ntd_top; do \
+	  klayout -zz -rd source=$(TOP_WORK)/pictures/$${level}_routed.png -rd target=doc/images/$${level}_routed.png \
 	    -rd width=$(PICTURE_WIDTH) -r flow/common/layout_picture.py || exit 1; done
 
 top-clean:
