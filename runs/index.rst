@@ -618,11 +618,21 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - :doc:`top-r4c-eco`
    * - lane-fill-pads-eco
      - ``ntd_lane``
-     - ECO on lane-fill with the fill inputs' hold buffers taken off (818), 7 threads; stopped in detailed routing for memory beside the top's sign-off
+     - ECO on lane-fill with the fill inputs' hold buffers taken off (818), 7 threads; stopped in detailed routing for memory beside the top's sign-off, and ended by the kernel at 24.6 GB in its second attempt
      - +8.3 (estimate)
      - 
      - +15.0 (estimate)
      - 
      - 
      - 
+     - :doc:`top-r4c-eco`
+   * - top-r4c-eco-signoff-2
+     - ``ntd_top``
+     - sign-off of top-r4c-eco again with the rows renewed and ``--record``, SIGNOFF OPEN on slack, clocks and electrical
+     - -28.3
+     - -179.8
+     - -29.6
+     - 
+     - 0
+     - 5,248
      - :doc:`top-r4c-eco`

@@ -85,7 +85,13 @@ Three results fell short of the ECO's own estimates:
 
 The flat check also reads the fill bus to ``u_lane3`` at -41.7 ps at SS, which sign-off through the lane's view reads as met: the view's arc at ``wfill_data`` and the flat path through the lane's hold buffers differ by more than the 4 to 6 ps that block-level hold differed by on other designs.
 
+The second run, ``top-r4c-eco-signoff-2``, on the same database with the pending rows of this record and ``--record``, read the same figures in every group and::
+
+    SIGNOFF OPEN ntd_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv``. It ran beside the lane's second ECO attempt below, whose detailed route the kernel ended for memory; the sign-off run itself ran to its end.
+
 Lane without its fill-input buffers
 -----------------------------------
 
-``lane-fill-pads-eco`` was the lane's ECO again from ``lane-fill``, on 7 threads, with the hold buffers on ``wfill_*`` taken off first (``flow/common/eco_inputs.tcl``): 818 were removed, the repair added 104 hold buffers and 71 setup buffers and stood at +8.3 ps of setup and +15.0 ps of hold on the estimate (``lane-input-eco``: -1.7 and +15.0). Its detailed route was stopped by hand in its first pass, 22,595 markers in, because it and the top's sign-off run together left 2 GB of memory free. It is the next step for the fill bus in the flat check, together with a lane sign-off and a top sign-off on its views.
+``lane-fill-pads-eco`` was the lane's ECO again from ``lane-fill``, on 7 threads, with the hold buffers on ``wfill_*`` taken off first (``flow/common/eco_inputs.tcl``): 818 were removed, the repair added 104 hold buffers and 71 setup buffers and stood at +8.3 ps of setup and +15.0 ps of hold on the estimate (``lane-input-eco``: -1.7 and +15.0). Its detailed route was stopped by hand in its first pass, 22,595 markers in, because it and the top's sign-off run together left 2 GB of memory free. It was started again beside the top's second sign-off run, with its own out-of-memory score raised so that it and not the sign-off would be ended (``lane-fill-pads-eco-2``), and the kernel ended it in its second routing pass at 24.6 GB (peak 25.1 GB). No detailed route of the lane fits beside a sign-off run of the top. It is the next step for the fill bus in the flat check, run alone, followed by a lane sign-off and a top sign-off on its views.

@@ -70,7 +70,7 @@ Open (the design is not signed off):
 - the top's clock spread: skew across levels 121.2 ps against 100 ps, because the ECO's setup repair cloned a tree buffer and hung `g_result[2]`'s stage on the clone at 457.7 ps after the delay buffers were placed, and the top's registers up to 68.5 ps from their mean in shift against 40 ps;
 - flat timing: the fill bus to `u_lane3` at -41.7 ps at SS, which sign-off through the lane's view reads as met, because the lane's flow padded the fill inputs for hold; the lane's ECO with those buffers taken off (`ECO_INPUT_HOLD_PORTS`, run `lane-fill-pads-eco`) was stopped in detailed routing for memory and is the next step; and the top's hold miss above;
 - two mutants survive, each argued in its record and listed: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
-- `make signoff` has not been run end to end, so release 1.0 has not been made;
+- `make signoff` has not been run end to end, so release 1.0 has not been made; `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the layouts above, the top's from a layout that is not signed off;
 - the locked limits give the scan ports no budget in `func`, so the top's configuration holds them to 380 ps there.
 
 ## Tools
