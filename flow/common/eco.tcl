@@ -176,6 +176,62 @@ if {[info exists ::env(ECO_CLOCK_EARLIEST_PS)] && $::env(ECO_CLOCK_EARLIEST_PS) 
   report_worst_slack -min
 }
 
+# clock network held while the data paths are repaired
+# The setup repair of top-r4c-eco cloned a buffer of the top's tree and hung the result
+# stage of g_result[2] on the clone, 120 ps before the latest sinks. Every clock net,
+# and every net and buffer from a register, SRAM or lane clock pin back to the clock
+# port, is made dont_touch for the repair and released after it.
+proc clock_network {block} {
+  set nets {}
+  set insts {}
+  set front {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend front $net
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend front $net
+    }
+  }
+  while {[llength $front]} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      set inst [$iterm getInst]
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if {[$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL"} {
+          lappend inputs $input
+        }
+      }
+      if {[llength $inputs] != 1 || [[$inst getMaster] isBlock]} continue
+      dict set insts [$inst getName] $inst
+      set parent [[lindex $inputs 0] getNet]
+      if {$parent ne "NULL"} {
+        lappend front $parent
+      }
+    }
+  }
+  return [list [dict values $nets] [dict values $insts]]
+}
+lassign [clock_network $block] clock_nets clock_insts
+set held {}
+foreach object [concat $clock_nets $clock_insts] {
+  if {![$object isDoNotTouch]} {
+    $object setDoNotTouch 1
+    lappend held $object
+  }
+}
+utl::info FLW 786 "[llength $clock_nets] clock nets and [llength $clock_insts] clock buffers held for the repair"
+
 # slew, capacitance, setup and hold repair
 set before {}
 foreach inst [$block getInsts] {
@@ -184,6 +240,9 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach object $held {
+  $object setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
@@ -235,13 +294,34 @@ if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWA
 # full and went round through the bus strip on M7, 400 um for a 148 um hop, so that
 # 171 pins stayed over the slew limit. ECO_ROUTE=global routes every net again, as the
 # flow does, on a database with no signal wires left.
+# The new global route takes the layer adjustments of the level's FASTROUTE_TCL, which
+# can be newer than the routed database.
 if {$::env(ECO_ROUTE) eq "global"} {
   destroy_signal_wires $block
+  source $::env(FASTROUTE_TCL)
   set congestion {}
   if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
     set congestion -allow_congestion
   }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layer_assignment {*}$congestion
+
+  # hold repaired again on the new global routes
+  # The clock nets that the ECO changed were timed on the placement estimate, and on the
+  # top one of them, with three delay buffers behind it, was routed later than estimated:
+  # a bank scan path missed hold by 30 ps at sign-off while the repair had met it with
+  # its margin. The global routes give both the clock and the data nets their layers.
+  if {[info exists ::env(ECO_GLOBAL_ROUTE_HOLD)] && $::env(ECO_GLOBAL_ROUTE_HOLD)} {
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    detailed_placement
+    global_route -end_incremental {*}$layer_assignment {*}$congestion
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+  }
 } else {
   global_route -end_incremental -allow_congestion {*}$layer_assignment
 }

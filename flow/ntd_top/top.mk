@@ -57,10 +57,11 @@ TOP_ECO_SLEW_MARGIN ?= 10
 TOP_ECO_ROUTE ?= global
 # the scale of the flow's own estimate, TOP_SIGNAL_CAPACITANCE_SCALE in config.mk
 TOP_ECO_CAPACITANCE_SCALE ?= 1.8
-# Clock pins over 62 ps at SS, the worst loaded corner, move to a nearer leaf: 20 bank
+# Clock pins over 58 ps at SS, the worst loaded corner, move to a nearer leaf: 20 bank
 # registers of g_bank[7] hung 69 to 94 um from their buffer and read up to 66.5 ps
-# at TT (top-r4c), where sign-off allows 60.
-TOP_ECO_CLOCK_SLEW_PS ?= 62
+# at TT (top-r4c), where sign-off allows 60. With the limit at 62 ps, five pins left
+# on that leaf rose to 62.2 ps at TT once routed (top-r4c-eco).
+TOP_ECO_CLOCK_SLEW_PS ?= 58
 # Nets of clk whose registers or SRAM clock pins the tree clocks before 487 ps at SS
 # get delay buffers in front of their driver, so that the top's earliest sinks lie
 # within 100 ps of its latest (about 580 ps in top-r4c, where the earliest were at
@@ -72,6 +73,8 @@ TOP_ECO_CLOCK_WINDOW_ROUNDS ?= 5
 # The new global route of top-r4-eco ended with 32 overflows (M5 3, M6 4, M7 25) and
 # stopped; the detailed router is left to clear that many.
 TOP_ECO_ALLOW_CONGESTION ?= 1
+# hold repaired once more on the new global routes (flow/common/eco.tcl)
+TOP_ECO_GLOBAL_ROUTE_HOLD ?= 1
 top_eco_products = results/5_2_route.odb results/5_2_route_routed.odb results/5_2_route_eco.spef \
   results/5_3_* results/5_route.* results/6_* results/maze_eco.log results/ntd_top.lef results/ntd_top_*.lib \
   logs/5_3_* logs/6_* reports/5_route_eco_drc.rpt reports/6_* objects/ntd_top_*
@@ -87,7 +90,8 @@ top-eco: top-lane-views
 	  ECO_ROUTE=$(TOP_ECO_ROUTE) ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
 	  ECO_ALLOW_CONGESTION=$(TOP_ECO_ALLOW_CONGESTION) ECO_CLOCK_EARLIEST_PS=$(TOP_ECO_CLOCK_EARLIEST_PS) \
 	  ECO_CLOCK_WINDOW_CLOCK=$(TOP_ECO_CLOCK_WINDOW_CLOCK) ECO_CLOCK_DELAY_CELL=$(TOP_ECO_CLOCK_DELAY_CELL) \
-	  ECO_CLOCK_WINDOW_ROUNDS=$(TOP_ECO_CLOCK_WINDOW_ROUNDS) RUN_LOG_NAME_STEM=5_3_eco
+	  ECO_CLOCK_WINDOW_ROUNDS=$(TOP_ECO_CLOCK_WINDOW_ROUNDS) ECO_GLOBAL_ROUTE_HOLD=$(TOP_ECO_GLOBAL_ROUTE_HOLD) \
+	  RUN_LOG_NAME_STEM=5_3_eco
 	test -f $(TOP_RESULTS)/5_2_route.odb
 	$(top_flow) do-5_3_fillcell
 	$(top_flow) do-5_route do-5_route.sdc
