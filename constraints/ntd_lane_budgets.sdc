@@ -1,12 +1,6 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The job, bank and fill inputs come from registers of the top. Their minimum delay
-# of 40 ps keeps the lane from padding them for hold, and leaves the hold that the
-# lane's timing view asks beyond it to the top, whose wires to the lane are long
-# (specification, clocking).
-set inner_min 40
-
 # job and result, west
 # The job bus comes from the dispatcher copy in the channel beside each lane, so its
 # inputs take less of the cycle at the top than the bank and fill buses do

@@ -12,3 +12,7 @@ set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The top's registers drive the job, bank and fill inputs over the same wires in shift,
+# so those inputs keep their functional minimum delay.
+set_input_delay {*}$outside -min $inner_min $inner_inputs

@@ -269,7 +269,7 @@ The insertion delay at SS is at most 595 ps in all, of which at most 365 ps lies
 
 The ECO stage on each routed level adjusts the tree where the routed layout shows it off target. A register clock pin whose slew at SS exceeds 58 ps in the lane or 62 ps at the top (sign-off allows 60 ps at TT, which reads about 0.92 times SS) is moved to the nearest leaf net of the same tree; one lane register 46 um from its leaf and 20 bank registers 69 to 94 um from theirs needed it. At the top, each leaf net of ``clk`` whose registers or SRAM clock pin the tree clocks before 487 ps at SS on average gets delay buffers in front of its leaf buffer, one more a round, until it reaches 487 ps. The top's latest registers, the result stages in the channels, stand at about 580 ps behind long-wire repeaters, so the early side is the one that moves.
 
-The lane's port budgets count from the mean arrival of ``clk`` at the lane's registers, as the top's do. Its job inputs (``job_valid``, ``job_data``, ``result_ready``) have 500 ps, its other inputs and its outputs 600 ps, and its bank requests 750 ps (bank access). The job bus comes from the dispatcher copy in the channel beside each lane, and reached the lanes at SS at most 233.0 ps after their mean clock edge on ``top-r4c``; the bank entries and the fill word cross the strip and reached ``u_lane3`` at 644.9 ps and 756.2 ps, beyond their 600 ps, so on those inputs the lane's own sign-off is optimistic and only the top's, through the lane's timing view, judges the whole path. The job, bank and fill inputs come from registers of the top and have a minimum delay of 40 ps; the reset and scan inputs and all outputs have 0. The lane is therefore not padded for hold on those inputs up to 40 ps after its mean clock edge, and the top meets what the lane's timing view asks beyond that at its own side. With a minimum of 0 the lane's ECO padded its fill and grant inputs, which cost the lane 14.7 ps of setup at SS behind ``bank_grant[5]`` and gave the lane's view 68 ps of setup at ``wfill_data``, which the top's fill bus then missed by 76.1 ps (run ``lane-fill-eco-signoff`` and ``top-r4c-signoff``). On ``top-r4c`` the earliest of these inputs reached the lane at FF 11.2 ps (``bank_grant``), 21.7 ps (``job_data``) and 51.6 ps (``wfill_data``) after its mean clock edge, measured at the first cell inside the lane (a flat probe of the routed top with the lane of ``lane-fill-eco``).
+The lane's port budgets count from the mean arrival of ``clk`` at the lane's registers, as the top's do. Its job inputs (``job_valid``, ``job_data``, ``result_ready``) have 500 ps, its other inputs and its outputs 600 ps, and its bank requests 750 ps (bank access). The job bus comes from the dispatcher copy in the channel beside each lane, and reached the lanes at SS at most 233.0 ps after their mean clock edge on ``top-r4c``; the bank entries and the fill word cross the strip and reached ``u_lane3`` at 644.9 ps and 756.2 ps, beyond their 600 ps, so on those inputs the lane's own sign-off is optimistic and only the top's, through the lane's timing view, judges the whole path. The job, bank and fill inputs come from registers of the top and have a minimum delay of 40 ps in both modes, because the same registers drive them over the same wires in ``shift``. The reset and scan inputs and all outputs have 0. The lane is therefore not padded for hold on those inputs up to 40 ps after its mean clock edge, and the top meets what the lane's timing view asks beyond that at its own side. With a minimum of 0 the lane's ECO padded its fill and grant inputs, which cost the lane 14.7 ps of setup at SS behind ``bank_grant[5]`` and gave the lane's view 68 ps of setup at ``wfill_data``, which the top's fill bus then missed by 76.1 ps (run ``lane-fill-eco-signoff`` and ``top-r4c-signoff``). On ``top-r4c`` the earliest of these inputs reached the lane at FF 11.2 ps (``bank_grant``), 21.7 ps (``job_data``) and 51.6 ps (``wfill_data``) after its mean clock edge, measured at the first cell inside the lane (a flat probe of the routed top with the lane of ``lane-fill-eco``). The lane's ECO stage takes off the hold buffers that the lane's flow put on ``wfill_*`` before its repair (818 of them), because the flat path through them missed the fill bus to ``u_lane3`` by 41.7 ps at SS where the lane's view read it as met (run ``lane-fill-pads-eco-3``).
 
 ``cfg_clk`` (8 ns) drives only the register-port logic. In the ``shift`` mode both clocks run at 10 ns. Each clock has 30 ps of setup and 10 ps of hold uncertainty. The flow's constraints leave ``scan_en`` free, arriving at the clock edge, so that its buffer tree is built and the shift paths are repaired for hold.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-input-eco-signoff-2``, the top from ``top-r4c-eco-signoff-2``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-r4c-eco-signoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -636,3 +636,33 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 5,248
      - :doc:`top-r4c-eco`
+   * - lane-fill-pads-eco-3
+     - ``ntd_lane``
+     - ECO on lane-fill with the 818 hold buffers of ``wfill_*`` taken off, 8 threads, alone; detailed route 32.3 min at 25.5 GB; flow's final report
+     - -1.71
+     - -2.61
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`lane-fill-pads`
+   * - lane-fill-pads-signoff
+     - ``ntd_lane``
+     - sign-off of lane-fill-pads-eco-3, SIGNOFF FAIL on hold in ``shift`` at ``wfill_*`` (minimum input delay 0 in ``shift``)
+     - +9.3
+     - 0
+     - -20.8
+     - 
+     - 0
+     - 9,110
+     - :doc:`lane-fill-pads`
+   * - lane-fill-pads-signoff-2
+     - ``ntd_lane``
+     - sign-off of lane-fill-pads-eco-3 with the 40 ps minimum in ``shift`` too and ``--record``, SIGNOFF PASS
+     - +9.3
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 9,110
+     - :doc:`lane-fill-pads`

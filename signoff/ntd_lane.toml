@@ -53,9 +53,18 @@ modes = ["func"]
 input_ns = [0.0, 0.600]
 
 [[timing.port]]
-name = ["*"]
+name = ["job_valid", "job_data", "result_ready", "bank_grant", "entry_valid", "entry_tag", "entry_data", "wfill_valid", "wfill_addr", "wfill_data"]
+modes = ["shift"]
+input_ns = [0.040, 4.0]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["job_ready", "result_valid", "result_data", "bank_req", "bank_addr", "bank_tag", "scan_out"]
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]

@@ -3,7 +3,7 @@
 # repaired hold after the clock tree with a minimum input delay of 0, and padded the
 # fill, job and bank inputs with chains of hold buffers that the top's long wires make
 # needless: on the fill inputs they gave the lane's view about 75 ps of setup, which
-# the top's fill bus to u_lane3 missed by 62.6 ps (top-r4c-eco2's extraction). Every
+# the top's fill bus to u_lane3 missed by 62.6 ps (top-r4c-eco's extraction). Every
 # buffer named hold* on the net of such a port, and any behind it, is removed, so that
 # the hold repair that follows pads again only what the minimum input delay of the
 # budgets leaves short. Returns the number of buffers removed.

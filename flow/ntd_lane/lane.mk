@@ -52,8 +52,10 @@ ECO_CLOCK_SLEW_PS ?= 58
 # The ECO repairs hold at all three corners that sign-off times, TT included.
 ECO_CORNERS ?= slow fast typical
 # Inputs whose hold buffers from the flow are taken off before the ECO's repair, which
-# pads again what the 40 ps minimum input delay leaves short (eco_inputs.tcl); none.
-ECO_INPUT_HOLD_PORTS ?=
+# pads again what the 40 ps minimum input delay leaves short (eco_inputs.tcl). On the
+# fill inputs the flow's 818 buffers gave the lane's view about 75 ps of setup, and the
+# flat timing of the top missed the fill bus to u_lane3 by 41.7 ps through them.
+ECO_INPUT_HOLD_PORTS ?= wfill_*
 eco_source_dir = $(LANE_WORK)/$(LANE_ECO_SOURCE)
 eco_products = /5_2_route.odb /5_2_route_routed.odb /5_3_* /5_route.* /6_* /maze_eco.log /5_2_route_eco.spef \
   /ntd_lane.lef /ntd_lane_*.lib /objects/ntd_lane_* /logs/5_3_* /logs/6_* \
