@@ -67,6 +67,7 @@ export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
 # estimates with the top's own signal wire load (parasitics.tcl)
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export TOP_SIGNAL_CAPACITANCE_SCALE = 1.8
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/lane_stages.tcl
