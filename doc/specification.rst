@@ -226,7 +226,7 @@ The die is a 2:1 rectangle of 636.66 x 318.33 um. The four lanes stand in a row 
 
 A lane is square, 144.72 um on a side, sized from the first routed lane so that the final layout reaches 54% utilization. The plan's 110 to 115 um assumed 27,000 cells a lane, and the first synthesis gave 57,150. The first routed lane, on a 141.48 um outline sized from that synthesis with 18% added for the clock tree, repair and hold buffers, ended at 9,071 um2 of cells and 56.6%, because the enable multiplexers that replaced the clock gates came after the outline. At 54% those cells need 16,798 um2 of free core, and with the SRAM stack and its halos (3,393 um2) the core is 20,191 um2, 142.1 um a side. The lane adds 1.08 um margins and is rounded up to whole row pairs, which gives 53.6% at the same cell area. Utilization is the area of placed standard cells (taps, clock and repair buffers included, fill and decap excluded) over the core area not covered by macros and their halos. The two weight SRAMs (93.6 um together) are stacked along the east edge with their pins facing west, the multiply array lies against that pin edge, the fetch store and interpolator along the north edge under the bank pins, and the job and result logic at the west edge. Each SRAM is placed so that its pin stubs lie on M4 tracks and an M5 track runs through the middle of each stub.
 
-Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizontal bands of 8.06 um (126 tracks each), carry no lane wire or strap and appear free in the lane's abstract. Narrow bands keep the M5 spans between the lane's M6 straps short, which the drop over the multiply array needs. The top uses them for the job bus and the result buses of the far lanes, with repeaters in the channels, and routes up to M7. M8 and M9 carry only power. The global router counts about 94 tracks in a band, after the platform's 25% adjustment. The job bus therefore has bands 2 and 3 to itself, and the dispatcher's copy for each lane stands in the channel west of the lane at their height. The result stages stand in the same channels at band 1, beside the lanes' result pins, as the merge unit needs them (see the run record of the top's job stages, bands and clock heads). A result stage's region spans the channel's 6 um of rows, so that the merge unit's select stays in the west column. The job stage's region takes the half of the rows beside the lane, from the result region up, and the other half holds the repeaters and clock buffers of the buses that pass, since the placer keeps every other cell out of a region.
+Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizontal bands of 8.06 um (126 tracks each), carry no lane wire or strap and appear free in the lane's abstract. Narrow bands keep the M5 spans between the lane's M6 straps short, which the drop over the multiply array needs. The top uses them for the job bus and the result buses of the far lanes, with repeaters in the channels, and routes up to M7. M8 and M9 carry only power. The global router counts only some of a band's tracks as free: with the platform's reserve of a quarter of every layer it left about 3 of the 9 M6 tracks in a gcell of a band, and it counts no M7 track above the lanes' M6 obstructions. The top's global route therefore keeps every M6 and M7 track, and its clock trunk takes double spacing so that the signal wires packed onto the strip's M6 do not slow it (run ``top-band-eco-1``). The job bus has bands 2 and 3 to itself, and the dispatcher's copy for each lane stands in the channel west of the lane at their height. The result stages stand in the same channels at band 1, beside the lanes' result pins, as the merge unit needs them (see the run record of the top's job stages, bands and clock heads). A result stage's region spans the channel's 6 um of rows, so that the merge unit's select stays in the west column. The job stage's region takes the half of the rows beside the lane, from the result region up, and the other half holds the repeaters and clock buffers of the buses that pass, since the placer keeps every other cell out of a region.
 
 .. list-table:: Reserved M6 bands over a lane (from the south edge)
    :header-rows: 1
@@ -256,7 +256,7 @@ Lanes route M1 to M6. One third of the M6 tracks over each lane, in six horizont
      - free
      - 
 
-A result bus is 72 data wires, the valid and the stage's ready. The job bus is 134 data wires, the valid and the two-bit lane, and the three far lanes' ``job_ready``. The lanes' scan chains come up the channels from the south edge. The lane pins are on M4 at the height of their bands, so they take no M6 track. The three result buses over ``u_lane0`` exceed band 1, and the router takes the rest into the neighbouring bands or round the lanes through the bus strip on M2 to M5, where a 150 um hop of ``top-r3-eco`` read 8 kOhm and 777 ps of slew at SS. Stages at bands 1, 0 and 4 for ``u_lane1`` to ``u_lane3`` pulled the merge unit's select between the bands and failed the result path by more than 250 ps at the clock tree (runs ``top-r4a`` and ``top-r4b``).
+A result bus is 72 data wires, the valid and the stage's ready. The job bus is 134 data wires, the valid and the two-bit lane, and the three far lanes' ``job_ready``. The lanes' scan chains come up the channels from the south edge. The lane pins are on M4 at the height of their bands, so they take no M6 track. The three result buses over ``u_lane0`` exceed band 1, and the router takes the rest into the neighbouring bands. With the reserve on M6 and M7 it took them round the lanes instead, through the bus strip or the 1.4 um strip south of the lanes on M2 and M4, where a 150 um hop of ``top-r3-eco`` read 8 kOhm and 777 ps of slew at SS. Stages at bands 1, 0 and 4 for ``u_lane1`` to ``u_lane3`` pulled the merge unit's select between the bands and failed the result path by more than 250 ps at the clock tree (runs ``top-r4a`` and ``top-r4b``).
 
 Clocking
 --------
@@ -267,7 +267,7 @@ Inside the lane the tree has a single level of sinks, because no register is beh
 
 The insertion delay at SS is at most 595 ps in all, of which at most 365 ps lies between the port and a lane's clock pin and at most 230 ps inside a lane. The plan split it as 340 and 230 ps and left 25 ps unassigned. The lane's own tree measures 223.3 ps alone at SS and 196.7 to 199.6 ps in the top (run ``lane-fill-eco`` and the own clock check on ``top-r4c``), so the lane keeps its 230 ps and the top's share is the remaining 365 ps. Registers inside a lane lie within 80 ps of each other, and the top's registers and SRAM clock pins within 100 ps of the lanes' registers. Registers on port paths lie within 40 ps of their own level's mean clock arrival at every corner.
 
-The ECO stage on each routed level adjusts the tree where the routed layout shows it off target. A register clock pin whose slew at SS exceeds 58 ps in the lane or 62 ps at the top (sign-off allows 60 ps at TT, which reads about 0.92 times SS) is moved to the nearest leaf net of the same tree; one lane register 46 um from its leaf and 20 bank registers 69 to 94 um from theirs needed it. At the top, each leaf net of ``clk`` whose registers or SRAM clock pin the tree clocks before 487 ps at SS on average gets delay buffers in front of its leaf buffer, one more a round, until it reaches 487 ps. The top's latest registers, the result stages in the channels, stand at about 580 ps behind long-wire repeaters, so the early side is the one that moves.
+The ECO stage on each routed level adjusts the tree where the routed layout shows it off target. A register clock pin whose slew at SS exceeds 58 ps (sign-off allows 60 ps at TT, which reads about 0.92 times SS) is moved to the nearest leaf net of the same tree; one lane register 46 um from its leaf and 24 bank registers up to 94 um from theirs needed it. At the top, each leaf net of ``clk`` whose registers or SRAM clock pin the tree clocks before 487 ps at SS on average gets delay buffers in front of its leaf buffer, one more a round, until it reaches 487 ps. The top's latest registers, the result stages in the channels, stand at about 580 ps behind long-wire repeaters, so the early side is the one that moves. The ECO's repair leaves the tree alone, and it repairs hold a second time on the parasitics of its new global route, where the clock nets that it changed have their routes.
 
 The lane's port budgets count from the mean arrival of ``clk`` at the lane's registers, as the top's do. Its job inputs (``job_valid``, ``job_data``, ``result_ready``) have 500 ps, its other inputs and its outputs 600 ps, and its bank requests 750 ps (bank access). The job bus comes from the dispatcher copy in the channel beside each lane, and reached the lanes at SS at most 233.0 ps after their mean clock edge on ``top-r4c``; the bank entries and the fill word cross the strip and reached ``u_lane3`` at 644.9 ps and 756.2 ps, beyond their 600 ps, so on those inputs the lane's own sign-off is optimistic and only the top's, through the lane's timing view, judges the whole path. The job, bank and fill inputs come from registers of the top and have a minimum delay of 40 ps in both modes, because the same registers drive them over the same wires in ``shift``. The reset and scan inputs and all outputs have 0. The lane is therefore not padded for hold on those inputs up to 40 ps after its mean clock edge, and the top meets what the lane's timing view asks beyond that at its own side. With a minimum of 0 the lane's ECO padded its fill and grant inputs, which cost the lane 14.7 ps of setup at SS behind ``bank_grant[5]`` and gave the lane's view 68 ps of setup at ``wfill_data``, which the top's fill bus then missed by 76.1 ps (run ``lane-fill-eco-signoff`` and ``top-r4c-signoff``). On ``top-r4c`` the earliest of these inputs reached the lane at FF 11.2 ps (``bank_grant``), 21.7 ps (``job_data``) and 51.6 ps (``wfill_data``) after its mean clock edge, measured at the first cell inside the lane (a flat probe of the routed top with the lane of ``lane-fill-eco``). The lane's ECO stage takes off the hold buffers that the lane's flow put on ``wfill_*`` before its repair (818 of them), because the flat path through them missed the fill bus to ``u_lane3`` by 41.7 ps at SS where the lane's view read it as met (run ``lane-fill-pads-eco-3``).
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-r4c-eco-signoff-2``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-band-eco-2-signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -666,3 +666,43 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 9,110
      - :doc:`lane-fill-pads`
+   * - top-band-eco-1
+     - ``ntd_top``
+     - ECO on top-r4c with the views of lane-fill-pads-eco-3, M6 and M7 unreserved in the global route, clock network held in repair, hold repaired again on the global route; detailed route 49.4 min at 28.5 GB; flow's final report
+     - -67.5
+     - -269.2
+     - -1.6
+     - 0
+     - 0
+     - 
+     - :doc:`top-bands`
+   * - top-band-eco-2
+     - ``ntd_top``
+     - as top-band-eco-1 with the clock trunk at double spacing; detailed route 59.1 min at 28.5 GB; flow's final report
+     - -29.6
+     - -126.7
+     - +1.2
+     - 0
+     - 0
+     - 
+     - :doc:`top-bands`
+   * - top-band-eco-2-signoff
+     - ``ntd_top``
+     - sign-off of top-band-eco-2 with ``--record``, SIGNOFF FAIL on slack (FF hold at ``scan_in[17]`` without a pending row), electrical open
+     - -29.6
+     - -126.7
+     - -3.4
+     - 
+     - 0
+     - 5,244
+     - :doc:`top-bands`
+   * - top-band-eco-2-slack
+     - ``ntd_top``
+     - ``--only slack`` on top-band-eco-2 with the hold row added, slack open
+     - -29.6
+     - -126.7
+     - -3.4
+     - 
+     - 
+     - 
+     - :doc:`top-bands`

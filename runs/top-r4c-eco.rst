@@ -79,7 +79,7 @@ The fill bus now passes at sign-off, and the hold miss at ``scan_in[17]`` is rep
 
 Three results fell short of the ECO's own estimates:
 
-- The skew across levels did not move. The earliest registers of the routed top are ``g_result[2]``'s result stage at 457.7 to 470 ps, on ``clonenet_1_clktrunk_head1_clk``: the setup repair that runs after the delay buffers cloned one of the tree's buffers and hung those registers on the clone, whose net the window step had not seen.
+- The skew across levels did not move. The earliest registers of the routed top are ``g_result[2]``'s result stage at 457.7 to 470 ps, on ``clonenet_1_clktrunk_head1_clk``, the net of a clone of ``clktrunk_head1``, which the window step does not look at because its name is not that of a leaf net. The clone was first taken to come from this ECO's setup repair; it is already in the clock-tree database of ``top-r4c`` and absent from its placed one, so the repair after the flow's tree made it (:doc:`top-bands`).
 - The only hold miss is a scan path from ``g_bank[4]`` to ``g_bank[6]``, whose capture clock passes three of the new delay buffers behind ``clkbuf_1_1_0_clktrunk_head2_clk`` (15 loads, 57 fF). The hold repair met it with its 15 ps margin on the placement estimate of that net; the routed net came out later.
 - The result-bus hops: repair buffered 38 slew misses, and the new global route sent the buffered hops round ``u_lane0`` again, so 36 pins are over the limit, up to 692 ps at ``u_merge/wire34062/A``. Band 1 over ``u_lane0`` holds about 94 global-route tracks for 222 result wires; the hops need the band plan, not repair.
 

@@ -177,10 +177,11 @@ if {[info exists ::env(ECO_CLOCK_EARLIEST_PS)] && $::env(ECO_CLOCK_EARLIEST_PS) 
 }
 
 # clock network held while the data paths are repaired
-# The setup repair of top-r4c-eco cloned a buffer of the top's tree and hung the result
-# stage of g_result[2] on the clone, 120 ps before the latest sinks. Every clock net,
-# and every net and buffer from a register, SRAM or lane clock pin back to the clock
-# port, is made dont_touch for the repair and released after it.
+# The clock pins and the clock window above set the tree's arrivals, so the repair is
+# kept off the tree: every clock net, and every net and buffer from a register, SRAM
+# or lane clock pin back to the clock port, is made dont_touch for the repair and
+# released after it. The flow's repair after the top's tree, with the trunk already
+# dont_touch, still cloned clktrunk_head1 (clone_1_clktrunk_head1 in top-r4c).
 proc clock_network {block} {
   set nets {}
   set insts {}
