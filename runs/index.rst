@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-band-eco-2-signoff``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-band-eco-2-signoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -705,4 +705,14 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - 
+     - :doc:`top-bands`
+   * - top-band-eco-2-signoff-2
+     - ``ntd_top``
+     - sign-off of top-band-eco-2 again with the rows renewed and ``--record``, SIGNOFF OPEN on slack and electrical
+     - -29.6
+     - -126.7
+     - -3.4
+     - 
+     - 0
+     - 5,244
      - :doc:`top-bands`

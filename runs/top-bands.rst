@@ -64,7 +64,11 @@ The pending rows had been written from the flow's final report, which read hold 
     OPEN  slack        33 of 36 items passed, 116 s
     SIGNOFF PARTIAL ntd_top (not signed off): 0 passed; open: slack; not run: ...
 
-Every other group of the full run passed, among them bench, coverage, mutants, equiv, gatesim, grid, lvs, routing and levels, so the top stands open on slack and electrical alone.
+The full run was then repeated on the same database with the rows as they now stand and ``--record`` (``top-band-eco-2-signoff-2``), and read the same figures in every group and::
+
+    SIGNOFF OPEN ntd_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other group passed, among them bench, coverage, mutants, equiv, gatesim, grid, lvs, routing, drc and levels, so the top stands open on slack and electrical alone.
 
 .. list-table::
    :header-rows: 1

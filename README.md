@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top after its ECO stage (run `top-band-eco-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: the lane is signed off, the top is not, so the design is not signed off.** The lane's ECO stage now takes the 818 hold buffers of its flow off the fill inputs before its repair, and its sign-off run `lane-fill-pads-signoff-2` reads SIGNOFF PASS. The top's ECO stage ran on the routed `top-r4c` with that lane's views, a global route that keeps every M6 and M7 track and holds the clock trunk at double spacing, the clock network kept from the repair and a second hold repair on the new global route (run `top-band-eco-2`). Its sign-off run `top-band-eco-2-signoff` reads SIGNOFF FAIL on slack alone, because the pending rows, written from the flow's final report, had no row for a hold miss of 3.4 ps at FF; with that row, `signoff run --only slack` on the same database reads OPEN (run `top-band-eco-2-slack`). The top therefore stands open on slack (setup at SS -29.6 ps on `u_lane3`'s result path, and that hold miss) and electrical (2 pins over the slew limit), each listed in signoff/pending with its cause, and every other group passes. The own checks on these layouts fail on flat timing and on the top's clock spread. `make signoff` has not been run end to end: the runs were made stage by stage, the top's ECO on the placement, tree and route of `top-r4c`, which the flow made before its global route took the settings of `flow/ntd_top/fastroute.tcl`, so a rebuild with the committed files need not give the same databases, and release 1.0 has not been made. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/top-bands.rst](runs/top-bands.rst); the flow and constraints that made them are those of commit `aeae4c8`, except where the records say otherwise.
+**Status: the lane is signed off, the top is not, so the design is not signed off.** The lane's ECO stage now takes the 818 hold buffers of its flow off the fill inputs before its repair, and its sign-off run `lane-fill-pads-signoff-2` reads SIGNOFF PASS. The top's ECO stage ran on the routed `top-r4c` with that lane's views, a global route that keeps every M6 and M7 track and holds the clock trunk at double spacing, the clock network kept from the repair and a second hold repair on the new global route (run `top-band-eco-2`). Its first sign-off run `top-band-eco-2-signoff` read SIGNOFF FAIL on slack alone, because the pending rows, written from the flow's final report, had no row for a hold miss of 3.4 ps at FF. With that row, the second run on the same database, `top-band-eco-2-signoff-2`, reads SIGNOFF OPEN: open on slack (setup at SS -29.6 ps on `u_lane3`'s result path, and that hold miss) and electrical (2 pins over the slew limit), each listed in signoff/pending with its cause, and the other 27 groups pass. The own checks on these layouts fail on flat timing and on the top's clock spread. `make signoff` has not been run end to end: the runs were made stage by stage, the top's ECO on the placement, tree and route of `top-r4c`, which the flow made before its global route took the settings of `flow/ntd_top/fastroute.tcl`, so a rebuild with the committed files need not give the same databases, and release 1.0 has not been made. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/top-bands.rst](runs/top-bands.rst); the flow and constraints that made them are those of commit `aeae4c8`, except where the records say otherwise.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ The top after its ECO stage (run `top-band-eco-2`): the four lanes along the sou
 | lane utilization, final layout | 54% (52 to 56 in the own check) | 54.2% | own check on `lane-fill-pads-eco-3` |
 | lane static IR drop at the virus power | 0.8% | 0.31% VDD, 0.42% VSS | `lane-fill-pads-signoff-2` |
 | lane static IR drop at 1.25 times the virus power | 1.0% | 0.35% VDD, 0.48% VSS | own check on `lane-fill-pads-eco-3` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL for want of one pending row; with it, open on slack and electrical | `top-band-eco-2-signoff` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN on slack and electrical | `top-band-eco-2-signoff-2` |
 | top setup, func | 0 | SS -29.6 ps (7 of 10,494 endpoints, TNS -0.13 ns) on `u_lane3`'s result stage to `u_merge`, TT +121.6 ps, FF +175.3 ps; SS -28.3 ps in `top-r4c-eco-signoff` | `top-band-eco-2-signoff` |
 | top output ports, func | 0 | met, SS +95.8 ps | `top-band-eco-2-signoff` |
 | top setup, shift | 0 | SS +4,359 ps | `top-band-eco-2-signoff` |
