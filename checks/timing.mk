@@ -18,6 +18,10 @@ CLOCK_LANE_INSERTION_PS ?= 230
 CLOCK_LANE_SKEW_PS ?= 80
 CLOCK_LEVELS_SKEW_PS ?= 100
 CLOCK_PORT_OFFSET_PS ?= 40
+# In shift scan_en reaches every register, and sign-off's limit is 5% of the 10 ns
+# period there; the own check keeps the same 7 ps below it as in func.
+CLOCK_PORT_OFFSET_SHIFT_PS ?= 493
+port_offset = $(if $(filter shift,$(1)),$(CLOCK_PORT_OFFSET_SHIFT_PS),$(CLOCK_PORT_OFFSET_PS))
 
 # floorplan and cell targets, utilization within two points of the 54% that
 # the specification sizes the lane for
@@ -85,12 +89,12 @@ check-clocks:
 	@failed=""; \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES), \
 	  $(call check_session,$(corner),$(mode),constraints/ntd_lane_$(mode).sdc) $(clock_limits) \
-	  CLOCK_SCOPE=lane CLOCK_LANE_ODB=$(CHECK_LANE_ODB) CLOCK_LANE_SPEF=$(subst %,$(call check_spef_corner,$(corner)),$(CHECK_LANE_SPEF)) \
+	  CLOCK_PORT_OFFSET_PS=$(call port_offset,$(mode)) CLOCK_SCOPE=lane CLOCK_LANE_ODB=$(CHECK_LANE_ODB) CLOCK_LANE_SPEF=$(subst %,$(call check_spef_corner,$(corner)),$(CHECK_LANE_SPEF)) \
 	  CHECK_REPORT=$(CHECKS_TIMING)/clock_targets_lane_$(mode)_$(corner).txt \
 	  $(check_run) $(check_openroad) checks/clock_targets.tcl || failed="$$failed lane/$(mode)/$(corner)";)) \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES), \
 	  $(call check_session,$(corner),$(mode),constraints/ntd_top_$(mode).sdc) $(call flat_inputs,$(corner)) \
-	  $(clock_limits) CLOCK_SCOPE=flat CHECK_REPORT=$(CHECKS_TIMING)/clock_targets_flat_$(mode)_$(corner).txt \
+	  $(clock_limits) CLOCK_PORT_OFFSET_PS=$(call port_offset,$(mode)) CLOCK_SCOPE=flat CHECK_REPORT=$(CHECKS_TIMING)/clock_targets_flat_$(mode)_$(corner).txt \
 	  $(check_run) $(check_sta) checks/clock_targets.tcl || failed="$$failed flat/$(mode)/$(corner)";)) \
 	if [ -n "$$failed" ]; then echo "FAIL check-clocks:$$failed"; exit 1; fi; \
 	echo "PASS check-clocks"

@@ -60,8 +60,8 @@ The plan was reviewed twice before design work, against the requirements, by rea
    * - R10
      - Registers on port paths must lie within 5% of the period (47 ps) of their level's mean clock arrival, while the plan allowed 80 ps inside a lane and 100 ps in the top.
      - medium
-     - Port registers lie within 40 ps of their level's mean arrival at every corner.
-     - the ``clocks`` check of the full sign-off run, not yet run
+     - Port registers lie within 40 ps of their level's mean arrival at every corner in ``func``. In ``shift``, where ``scan_en`` reaches every register, the period is 10 ns and the limit 493 ps.
+     - the ``clocks`` check of every full sign-off run at both levels; the own clock check
    * - S1
      - A request is accepted for a slot whose new image is only partly written. Its count then holds off the rest of the load, and the texel is decoded with 10 words of the new image and 22 of the old.
      - high

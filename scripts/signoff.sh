@@ -39,6 +39,7 @@ step lane-views make lane-abstract LANE_VARIANT=eco LANE_THREADS="$threads" LANE
 step lane-signoff signoff_level signoff/ntd_lane.toml
 step top-flow make top-final LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
 step top-eco make top-eco LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
+step top-eco2 make top-eco2 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
 step top-signoff signoff_level signoff/ntd_top.toml
 
 # own checks

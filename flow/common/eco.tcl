@@ -171,10 +171,31 @@ if {[info exists ::env(ECO_CLOCK_EARLIEST_PS)] && $::env(ECO_CLOCK_EARLIEST_PS) 
   set ::clock_window_spef $spef
   source [file join [file dirname [info script]] clock_window.tcl]
   clock_window_repair $block $::env(ECO_CLOCK_WINDOW_CLOCK) $::env(ECO_CLOCK_EARLIEST_PS) \
-    $::env(ECO_CLOCK_DELAY_CELL) $::env(ECO_CLOCK_WINDOW_ROUNDS)
+    $::env(ECO_CLOCK_DELAY_CELL) $::env(ECO_CLOCK_WINDOW_ROUNDS) $::env(ECO_CLOCK_WINDOW_SKIP) \
+    $::env(ECO_SKEW_LAUNCH_PS)
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# launch clocks of failing setup paths taken from earlier nets nearby, then their
+# capture clocks delayed (clock_window.tcl)
+proc eco_clock_skew {before after} {
+  if {[info exists ::env(ECO_PULL_GAIN_PS)] && $::env(ECO_PULL_GAIN_PS) ne ""} {
+    clock_pull_repair $::block $::env(ECO_CLOCK_WINDOW_CLOCK) $::env(ECO_SKEW_SETUP_PS) \
+      $::env(ECO_PULL_GAIN_PS) $::env(ECO_PULL_DISTANCE_UM) $::env(ECO_SKEW_LAUNCH_PS) \
+      $::env(ECO_CLOCK_EARLIEST_PS) $::env(ECO_CLOCK_WINDOW_SKIP) $before $after
+  }
+  if {[info exists ::env(ECO_SKEW_ROUNDS)] && $::env(ECO_SKEW_ROUNDS) ne ""} {
+    clock_skew_repair $::block $::env(ECO_CLOCK_WINDOW_CLOCK) $::env(ECO_SKEW_SETUP_PS) \
+      $::env(ECO_SKEW_LAUNCH_PS) $::env(ECO_SKEW_STEP_PS) $::env(ECO_SKEW_PORT_PS) \
+      $::env(ECO_CLOCK_DELAY_CELL) $::env(ECO_SKEW_ROUNDS) $::env(ECO_CLOCK_WINDOW_SKIP) $before $after
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+set ::clock_window_spef $spef
+source [file join [file dirname [info script]] clock_window.tcl]
+eco_clock_skew "" ""
 
 # clock network held while the data paths are repaired
 # The clock pins and the clock window above set the tree's arrivals, so the repair is
@@ -306,22 +327,51 @@ if {$::env(ECO_ROUTE) eq "global"} {
   }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layer_assignment {*}$congestion
 
-  # hold repaired again on the new global routes
+  # repair again on the new global routes
   # The clock nets that the ECO changed were timed on the placement estimate, and on the
   # top one of them, with three delay buffers behind it, was routed later than estimated:
   # a bank scan path missed hold by 30 ps at sign-off while the repair had met it with
-  # its margin. The global routes give both the clock and the data nets their layers.
+  # its margin. The global routes give both the clock and the data nets their layers,
+  # and the routed top has agreed with them within a few ps of setup (-25.6 ps on the
+  # global routes of top-band-eco-2, -29.6 ps at its sign-off). With the clock network
+  # held, setup and hold are repaired on them with the routes kept up to date. The
+  # clock arrivals are not changed again at that point: insert_buffer on the global
+  # router's estimate stopped with EST-0104 (inconsistent parasitics state), and so
+  # would the clock pins' moves before the repair's own buffers. The hold margin there
+  # is ECO_GLOBAL_ROUTE_HOLD_MARGIN, since the routed scan input path of that run came
+  # out 18 ps faster than its global route. repair_design is not run there, because on
+  # that estimate it took two minutes for each thousand nets of the top.
   if {[info exists ::env(ECO_GLOBAL_ROUTE_HOLD)] && $::env(ECO_GLOBAL_ROUTE_HOLD)} {
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min
+    report_checks -path_delay max -format full_clock_expanded -digits 1
+    report_check_types -max_slew -max_capacitance -violators
     global_route -start_incremental
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    lassign [clock_network $block] clock_nets clock_insts
+    set held {}
+    foreach object [concat $clock_nets $clock_insts] {
+      if {![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend held $object
+      }
+    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    set margin $::env(HOLD_SLACK_MARGIN)
+    if {[info exists ::env(ECO_GLOBAL_ROUTE_HOLD_MARGIN)] && $::env(ECO_GLOBAL_ROUTE_HOLD_MARGIN) ne ""} {
+      set margin $::env(ECO_GLOBAL_ROUTE_HOLD_MARGIN)
+    }
+    repair_timing -hold -hold_margin $margin -verbose
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
     detailed_placement
     global_route -end_incremental {*}$layer_assignment {*}$congestion
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min
+    report_checks -path_delay max -format full_clock_expanded -digits 1
+    report_check_types -max_slew -max_capacitance -violators
   }
 } else {
   global_route -end_incremental -allow_congestion {*}$layer_assignment

@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-views top-report top-bumps pictures pictures-routed top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-views top-report top-bumps pictures pictures-routed top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -47,9 +47,12 @@ top-final: top-lane-views
 # The copy keeps the routed database as 5_2_route_routed.odb and leaves out what the
 # ECO and finish write, so the stage can be run again.
 TOP_ECO_SOURCE ?= $(CURDIR)/build/ntd_top
-TOP_ECO_WORK ?= $(abspath $(or $(TOP_FINAL_WORK),build/ntd_top_eco))
+TOP_ECO_WORK ?= $(CURDIR)/build/ntd_top_eco
 TOP_ECO_SETUP_MARGIN ?= 20
-TOP_ECO_SLEW_MARGIN ?= 10
+# The new global route of top-band-eco-2 lengthened two repeater hops in the bus strip
+# until they read 409 and 333 ps against the 320 ps limit, so the repair before it
+# keeps 20% of the limit in hand.
+TOP_ECO_SLEW_MARGIN ?= 20
 # An incremental route of the repaired top counted 588,908 markers a third of the way
 # through its first pass (runs, top grid, trunk and repair), and a route from the old
 # guides left the repaired hops on their detours round the M6 bands, so the top is
@@ -62,19 +65,37 @@ TOP_ECO_CAPACITANCE_SCALE ?= 1.8
 # at TT (top-r4c), where sign-off allows 60. With the limit at 62 ps, five pins left
 # on that leaf rose to 62.2 ps at TT once routed (top-r4c-eco).
 TOP_ECO_CLOCK_SLEW_PS ?= 58
-# Nets of clk whose registers or SRAM clock pins the tree clocks before 487 ps at SS
-# get delay buffers in front of their driver, so that the top's earliest sinks lie
-# within 100 ps of its latest (about 580 ps in top-r4c, where the earliest were at
-# 459 ps). A trial on top-r4c placed 121 such buffers on 61 nets in four rounds.
-TOP_ECO_CLOCK_EARLIEST_PS ?= 487
+# Nets of clk whose registers or SRAM clock pins the tree clocks before 460 ps at SS
+# get delay buffers, so that both levels' clock pins lie within 100 ps: the top's
+# latest read 538.8 ps and the lanes' earliest 449.5 ps at sign-off of top-band-eco-2,
+# and the earliest of the top 427.2 ps. The 11 ps over 438.8 ps cover the new routes;
+# a higher mark delayed the fill registers, whose bus to u_lane3 has little slack.
+TOP_ECO_CLOCK_EARLIEST_PS ?= 450
 TOP_ECO_CLOCK_WINDOW_CLOCK ?= clk
-TOP_ECO_CLOCK_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+TOP_ECO_CLOCK_DELAY_CELL ?= BUFx6f_ASAP7_75t_R
 TOP_ECO_CLOCK_WINDOW_ROUNDS ?= 5
+# the lanes' clock pins belong to the lanes' own window
+TOP_ECO_CLOCK_WINDOW_SKIP ?= ntd_lane
+# Capture clock nets of setup paths under 15 ps get delay buffers while the paths from
+# their registers keep 45 ps, one buffer of about 25 ps and the setup margin
+# (clock_window.tcl). Off in the first ECO, whose new global route moves the trunk.
+TOP_ECO_SKEW_ROUNDS ?=
+TOP_ECO_SKEW_SETUP_PS ?= 15
+TOP_ECO_SKEW_LAUNCH_PS ?= 45
+TOP_ECO_SKEW_STEP_PS ?= 25
+# sign-off's 5% of the period at SS, less the own check's margin and a buffer's error
+TOP_ECO_SKEW_PORT_PS ?= 35
+# Launch registers of those paths move to a clock net 20 ps earlier whose driver lies
+# within 30 um, about the reach of a leaf net whose pins stay under the clock slew
+# limit (46 um gave 65.1 ps on the lane). Off in the first ECO, as the skew.
+TOP_ECO_PULL_GAIN_PS ?=
+TOP_ECO_PULL_DISTANCE_UM ?= 30
 # The new global route of top-r4-eco ended with 32 overflows (M5 3, M6 4, M7 25) and
 # stopped; the detailed router is left to clear that many.
 TOP_ECO_ALLOW_CONGESTION ?= 1
 # hold repaired once more on the new global routes (flow/common/eco.tcl)
 TOP_ECO_GLOBAL_ROUTE_HOLD ?= 1
+TOP_ECO_GLOBAL_ROUTE_HOLD_MARGIN ?= 25
 top_eco_products = results/5_2_route.odb results/5_2_route_routed.odb results/5_2_route_eco.spef \
   results/5_3_* results/5_route.* results/6_* results/maze_eco.log results/ntd_top.lef results/ntd_top_*.lib \
   logs/5_3_* logs/6_* reports/5_route_eco_drc.rpt reports/6_* objects/ntd_top_*
@@ -91,12 +112,27 @@ top-eco: top-lane-views
 	  ECO_ALLOW_CONGESTION=$(TOP_ECO_ALLOW_CONGESTION) ECO_CLOCK_EARLIEST_PS=$(TOP_ECO_CLOCK_EARLIEST_PS) \
 	  ECO_CLOCK_WINDOW_CLOCK=$(TOP_ECO_CLOCK_WINDOW_CLOCK) ECO_CLOCK_DELAY_CELL=$(TOP_ECO_CLOCK_DELAY_CELL) \
 	  ECO_CLOCK_WINDOW_ROUNDS=$(TOP_ECO_CLOCK_WINDOW_ROUNDS) ECO_GLOBAL_ROUTE_HOLD=$(TOP_ECO_GLOBAL_ROUTE_HOLD) \
+	  ECO_CLOCK_WINDOW_SKIP='$(TOP_ECO_CLOCK_WINDOW_SKIP)' ECO_SKEW_ROUNDS=$(TOP_ECO_SKEW_ROUNDS) \
+	  ECO_SKEW_SETUP_PS=$(TOP_ECO_SKEW_SETUP_PS) ECO_SKEW_LAUNCH_PS=$(TOP_ECO_SKEW_LAUNCH_PS) \
+	  ECO_SKEW_STEP_PS=$(TOP_ECO_SKEW_STEP_PS) \
+	  ECO_GLOBAL_ROUTE_HOLD_MARGIN=$(TOP_ECO_GLOBAL_ROUTE_HOLD_MARGIN) ECO_SKEW_PORT_PS=$(TOP_ECO_SKEW_PORT_PS) \
+	  ECO_PULL_GAIN_PS=$(TOP_ECO_PULL_GAIN_PS) ECO_PULL_DISTANCE_UM=$(TOP_ECO_PULL_DISTANCE_UM) \
 	  RUN_LOG_NAME_STEM=5_3_eco
 	test -f $(TOP_RESULTS)/5_2_route.odb
 	$(top_flow) do-5_3_fillcell
 	$(top_flow) do-5_route do-5_route.sdc
 	$(top_flow) do-finish
 	$(top_flow) do-gds
+
+# second ECO on the routed result of the first
+# The first ECO's new global route gave the clock trunk its double spacing and moved
+# its taps by up to 42 ps (clktrunk_head2 331.1 to 288.7 ps at SS, top-band-eco-2),
+# after its clock window had set the early nets, so the window, the capture clocks of
+# the failing setup paths and the repair are taken again on that routed trunk.
+TOP_ECO2_WORK ?= $(CURDIR)/build/ntd_top_eco2
+top-eco2:
+	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO_WORK) TOP_ECO_WORK=$(TOP_ECO2_WORK) \
+	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20
 
 # the top's own abstract and timing views, one openroad session a corner
 top-views:
