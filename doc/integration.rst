@@ -57,7 +57,8 @@ part of it from the ``clk`` pin to a lane's clock pin, SS          at most 365 p
 part of it inside a lane, SS                                       at most 230 ps
 spread of the registers inside a lane                              at most 80 ps
 top registers and SRAM clock pins against the lanes' registers     within 100 ps
-registers on port paths against their level's mean arrival         within 40 ps at every corner
+registers on port paths against their level's mean arrival, func   within 40 ps at every corner
+the same in shift, where ``scan_en`` reaches every register         within 493 ps at every corner
 ================================================================= ==========================
 
 Port budgets

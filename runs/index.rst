@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-band-eco-2-signoff-2``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-eco2-6-signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -716,3 +716,93 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 5,244
      - :doc:`top-bands`
+   * - top-eco2-1
+     - ``ntd_top``
+     - second ECO on top-band-eco-2, window at 487 ps in front of drivers; stopped in the skew step (STA-0116, a script error)
+     - -4.1
+     - 
+     - -7.3
+     - 
+     - 
+     - 
+     - :doc:`top-eco2`
+   * - top-eco2-2
+     - ``ntd_top``
+     - window at 460 ps on the clock pins, capture skew; repair +13.1 / +15.0 ps; global route -21.8 ps; stopped in the slew step (a script error)
+     - -21.8
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`top-eco2`
+   * - top-eco2-3
+     - ``ntd_top``
+     - with the launch step; stopped by hand (the step read the clock pin's own slack)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-eco2`
+   * - top-eco2-4
+     - ``ntd_top``
+     - launch and capture steps, +13.1 / +15.0 ps before the global route, -36.8 ps on it (fill bus); stopped with EST-0104 at insert_buffer on the global routes
+     - -36.8
+     - 
+     - +9.0
+     - 0
+     - 
+     - 
+     - :doc:`top-eco2`
+   * - top-eco2-5
+     - ``ntd_top``
+     - window at 450 ps with the launch check; stopped with EST-0104 after a pin move
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-eco2`
+   * - top-eco2-6
+     - ``ntd_top``
+     - second ECO complete; +12.5 / +15.0 ps before and +2.8 / +21.7 ps after the repair on the global route; detailed route 56.4 min at 29.3 GB; flow's final report
+     - -8.0
+     - -9.1
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`top-eco2`
+   * - top-eco2-6-quick
+     - ``ntd_top``
+     - ``--only slack,electrical,clocks`` on top-eco2-6, slack and electrical open, clocks pass
+     - -8.0
+     - -9.1
+     - -0.7
+     - 
+     - 
+     - 
+     - :doc:`top-eco2`
+   * - top-eco2-6-signoff
+     - ``ntd_top``
+     - sign-off of top-eco2-6 (nets renamed) with ``--record``, SIGNOFF FAIL on clocks (13 clock pins at 65.2 ps at TT, row added after the start), slack and electrical open
+     - -8.0
+     - -9.1
+     - -0.7
+     - 
+     - 0
+     - 5,395
+     - :doc:`top-eco2`
+   * - top-eco2-6-clocks
+     - ``ntd_top``
+     - ``--only clocks`` on top-eco2-6 with the clocks row
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-eco2`

@@ -88,7 +88,7 @@ proc clock_window_delay {block name pins cell sinks earliest} {
     dict set own [sta::sta_to_db_pin $pin] 1
   }
   if {![clock_window_mixed $net $own]} {
-    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkdelay -net_name clkdelay
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkdelay -net_name clkdelay_net
     utl::info FLW 793 "$name: delay buffer on its [llength $pins] clock pins"
     return [list $name]
   }

@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-views top-report top-bumps pictures pictures-routed top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-views top-report top-bumps pictures pictures-routed top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -119,6 +119,12 @@ top-eco: top-lane-views
 	  ECO_PULL_GAIN_PS=$(TOP_ECO_PULL_GAIN_PS) ECO_PULL_DISTANCE_UM=$(TOP_ECO_PULL_DISTANCE_UM) \
 	  RUN_LOG_NAME_STEM=5_3_eco
 	test -f $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory top-eco-finish TOP_ECO_WORK=$(TOP_ECO_WORK)
+
+# the steps after the ECO's route, from its routed database
+top-eco-finish: override TOP_WORK = $(TOP_ECO_WORK)
+top-eco-finish:
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/net_names.tcl RUN_LOG_NAME_STEM=5_3_net_names
 	$(top_flow) do-5_3_fillcell
 	$(top_flow) do-5_route do-5_route.sdc
 	$(top_flow) do-finish
