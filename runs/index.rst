@@ -806,3 +806,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`top-eco2`
+   * - top-eco3-1
+     - ``ntd_top``
+     - third ECO on top-eco2-6; stopped with STA-0116 (a cell name matched one library cell a corner)
+     - -8.0
+     - 
+     - -0.7
+     - 
+     - 
+     - 
+     - :doc:`top-eco2`
+   * - top-eco3-2
+     - ``ntd_top``
+     - three window buffers made BUFx12f, 4 launch registers moved; stopped by hand when its window put a BUFx6f on 33 pins again
+     - -8.0
+     - 
+     - -0.7
+     - 
+     - 
+     - 
+     - :doc:`top-eco2`

@@ -119,6 +119,11 @@ On the final database of ``top-eco2-6`` and the sign-off run's extraction, with 
 - flat timing fails: func setup at SS -8.5 ps (TNS -10.1 ps), the path of the setup row, and hold at FF -6.5 ps (TNS -13.0 ps) in both modes, whose path the check's report does not name and which was not traced; TT and the shift setup pass;
 - the clock check fails on the skew across levels, 106.4 ps at SS against 100 ps (the top's registers from 448.3 to 554.6 ps, the lanes' from 448.5 to 499.3 ps; 115.5 ps on ``top-band-eco-2``), and on the top's port registers in ``func`` at SS, 42.9 ps from their mean against 40 ps (the merge unit's texel registers, delayed by the skew step); insertion 554.6 ps, the lane clock pins at 292.0 to 302.2 ps and the ``shift`` port registers (74.0 ps against 493 ps) pass.
 
+Third ECO
+---------
+
+``make top-eco3`` runs the ECO once more on ``top-eco2-6``, with the window's buffers that drive clock pins over 58 ps at SS changed to ``BUFx12f_ASAP7_75t_R``, the skew step's target at 40 ps, and an incremental route of the changed nets only. ``top-eco3-1`` stopped at once with STA-0116, because the cell's name matched one library cell for each corner. ``top-eco3-2`` changed the three buffers behind the 47 pins over 58 ps at SS (up to 83.5 ps: the 33 of ``g_result[2]``'s stage, and bank registers and one SRAM clock pin of ``g_bank[6]`` and ``g_bank[7]``), moved 4 more launch registers of ``u_lane3``'s result stage and began to delay ``clknet_leaf_39_clktrunk_headwest_clk``, but its window then put a new ``BUFx6f_ASAP7_75t_R`` on the 33 pins of ``g_result[2]``'s stage, now early at 447.7 ps, which would have given them the same slew again. It was stopped by hand before its repair. The window now takes ``ECO_CLOCK_STRONG_CELL`` for a net of more than 16 pins where that cell is set, as ``make top-eco3`` sets it; the stage has not been run with that change.
+
 Left open
 ---------
 

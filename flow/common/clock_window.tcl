@@ -88,6 +88,11 @@ proc clock_window_delay {block name pins cell sinks earliest} {
     dict set own [sta::sta_to_db_pin $pin] 1
   }
   if {![clock_window_mixed $net $own]} {
+    # One BUFx6f_ASAP7_75t_R for 33 pins of g_result[2]'s stage gave 65.2 ps of slew at
+    # TT in top-eco2-6, so a net of more than 16 pins takes ECO_CLOCK_STRONG_CELL.
+    if {[llength $pins] > 16 && [info exists ::env(ECO_CLOCK_STRONG_CELL)] && $::env(ECO_CLOCK_STRONG_CELL) ne ""} {
+      set cell $::env(ECO_CLOCK_STRONG_CELL)
+    }
     insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clkdelay -net_name clkdelay_net
     utl::info FLW 793 "$name: delay buffer on its [llength $pins] clock pins"
     return [list $name]

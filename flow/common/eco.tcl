@@ -166,6 +166,38 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
   }
 }
 
+# delay buffers of an earlier window too weak for their clock pins
+# In top-eco2-6 one BUFx6f_ASAP7_75t_R drove the 33 registers of g_result[2]'s stage
+# over a routed net that gave 13 of them 65.2 ps of slew at TT against 60 ps. A
+# delay buffer of the window (named clkdelay) that drives a clock pin over
+# ECO_CLOCK_SLEW_PS takes ECO_CLOCK_STRONG_CELL instead.
+if {[info exists ::env(ECO_CLOCK_STRONG_CELL)] && $::env(ECO_CLOCK_STRONG_CELL) ne ""} {
+  set strong [lindex [get_lib_cells */$::env(ECO_CLOCK_STRONG_CELL)] 0]
+  set resized {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![string match clkdelay* [$driver getName]]} continue
+    if {[[$driver getMaster] getName] eq $::env(ECO_CLOCK_STRONG_CELL)} continue
+    dict set resized [$driver getName] [$iterm getNet]
+  }
+  dict for {name net} $resized {
+    replace_cell [get_cells $name] $strong
+    destroy_wire $net
+    utl::info FLW 759 "$name, driving [$net getName], now $::env(ECO_CLOCK_STRONG_CELL)"
+  }
+  if {[dict size $resized]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+
 # early clock nets of one clock delayed into the window of the other level
 if {[info exists ::env(ECO_CLOCK_EARLIEST_PS)] && $::env(ECO_CLOCK_EARLIEST_PS) ne ""} {
   set ::clock_window_spef $spef

@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-views top-report top-bumps pictures pictures-routed top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-views top-report top-bumps pictures pictures-routed top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -90,6 +90,7 @@ TOP_ECO_SKEW_PORT_PS ?= 35
 # limit (46 um gave 65.1 ps on the lane). Off in the first ECO, as the skew.
 TOP_ECO_PULL_GAIN_PS ?=
 TOP_ECO_PULL_DISTANCE_UM ?= 30
+TOP_ECO_CLOCK_STRONG_CELL ?=
 # The new global route of top-r4-eco ended with 32 overflows (M5 3, M6 4, M7 25) and
 # stopped; the detailed router is left to clear that many.
 TOP_ECO_ALLOW_CONGESTION ?= 1
@@ -117,6 +118,7 @@ top-eco: top-lane-views
 	  ECO_SKEW_STEP_PS=$(TOP_ECO_SKEW_STEP_PS) \
 	  ECO_GLOBAL_ROUTE_HOLD_MARGIN=$(TOP_ECO_GLOBAL_ROUTE_HOLD_MARGIN) ECO_SKEW_PORT_PS=$(TOP_ECO_SKEW_PORT_PS) \
 	  ECO_PULL_GAIN_PS=$(TOP_ECO_PULL_GAIN_PS) ECO_PULL_DISTANCE_UM=$(TOP_ECO_PULL_DISTANCE_UM) \
+	  ECO_CLOCK_STRONG_CELL=$(TOP_ECO_CLOCK_STRONG_CELL) \
 	  RUN_LOG_NAME_STEM=5_3_eco
 	test -f $(TOP_RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory top-eco-finish TOP_ECO_WORK=$(TOP_ECO_WORK)
@@ -136,6 +138,19 @@ top-eco-finish:
 # after its clock window had set the early nets, so the window, the capture clocks of
 # the failing setup paths and the repair are taken again on that routed trunk.
 TOP_ECO2_WORK ?= $(CURDIR)/build/ntd_top_eco2
+
+# third ECO on the second one's routed result, routed incrementally
+# In top-eco2-6 the window's buffer on g_result[2]'s stage was too weak for its 33
+# registers, and the merge unit's capture leaf clknet_leaf_39 was not delayed because
+# its paths had 15 ps before the new global route and lost about 25 ps on it. This
+# stage gives the window's buffers over such pins, and its new buffers for more than
+# 16 pins, the stronger cell, delays capture leaves under 40 ps, and routes only the
+# nets that it changed, so that the rest keep their extracted routes.
+TOP_ECO3_WORK ?= $(CURDIR)/build/ntd_top_eco3
+top-eco3:
+	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO2_WORK) TOP_ECO_WORK=$(TOP_ECO3_WORK) \
+	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 TOP_ECO_ROUTE=incremental \
+	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R
 top-eco2:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO_WORK) TOP_ECO_WORK=$(TOP_ECO2_WORK) \
 	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20
