@@ -75,7 +75,7 @@ A first ``--only slack,electrical,clocks`` run on the database before the renami
     PASS  drc          3 of 3 items passed, 2721 s
     SIGNOFF FAIL ntd_top (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The clocks row was added to signoff/pending while the run was under way, after the probe below, and the run had read the rows at its start. ``signoff run --only clocks`` with the row in place (``top-eco2-6-clocks``) reads the group as open. The worst of the 13 pins lies on ``clkdelay38273_net``, the net that the window made for the 33 registers of ``g_result[2]``'s stage that the clone of ``clktrunk_head1`` drove at 430 ps: one ``BUFx6f_ASAP7_75t_R`` now drives all 33, and its routed net is too long for that drive. The other 12 pins were not listed one by one.
+The clocks row was added to signoff/pending while the run was under way, once a probe of the renamed database with the run's extraction at TT had read 65.2 ps at that pin, and the run judged the group without it. ``signoff run --only clocks`` with the row in place (``top-eco2-6-clocks``) reads the group as open. The worst of the 13 pins lies on ``clkdelay38273_net``, the net that the window made for the 33 registers of ``g_result[2]``'s stage that the clone of ``clktrunk_head1`` drove at 430 ps: one ``BUFx6f_ASAP7_75t_R`` now drives all 33, and its routed net is too long for that drive. The other 12 pins were not listed one by one.
 
 .. list-table::
    :header-rows: 1
