@@ -826,3 +826,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`top-eco2`
+   * - top-eco3-3
+     - ``ntd_top``
+     - third ECO with the stronger window buffers; +21.8 / +15.1 ps after its repair on the estimate; incremental detailed route stopped at 322,877 markers a tenth of the way through its first pass
+     - +21.8
+     - 
+     - +15.1
+     - 
+     - 322,877
+     - 
+     - :doc:`top-eco2`

@@ -64,7 +64,7 @@ Closed: the specification, interface document, integration notes and design revi
 
 Open (the design is not signed off):
 - top setup at SS, -8.0 ps on 2 endpoints: `u_lane3`'s result stage to the merge unit's texel registers. The second ECO's skew step delayed the capture leaves whose paths were under 15 ps before its new global route; `clknet_leaf_39_clktrunk_headwest_clk`, then above that, lost about 25 ps on the new routes, and the step cannot run on the global route, where `insert_buffer` stops with EST-0104 ([runs/top-eco2.rst](runs/top-eco2.rst));
-- top clock slew at TT, 65.2 ps on 13 pins against 60 ps: the window's one `BUFx6f_ASAP7_75t_R` for the 33 registers of `g_result[2]`'s stage, whose routed net is too long for it. A third ECO stage (`make top-eco3`: stronger window buffers, skew target 40 ps, incremental route) was stopped before its repair, and its fix for new buffers on more than 16 pins has not been run;
+- top clock slew at TT, 65.2 ps on 13 pins against 60 ps: the window's one `BUFx6f_ASAP7_75t_R` for the 33 registers of `g_result[2]`'s stage, whose routed net is too long for it. A third ECO stage (`make top-eco3`: stronger window buffers, skew target 40 ps, incremental route) read +21.8 ps of setup and +15.1 ps of hold before routing, but its incremental detailed route counted 322,877 markers a tenth of the way through and was stopped, so it needs the full route from a new global route;
 - top hold at FF, -0.7 ps on `u_lane1/result_data[47]` into its stage, and one slew pin at 330 ps, both met by the repair on the global routes and moved by routing;
 - the top's clock spread in the own check: skew across levels 106.4 ps at SS against 100 ps, and the merge unit's texel registers 42.9 ps from the top's mean in func against 40 ps;
 - flat timing: the setup path above at -8.5 ps, and hold at FF -6.5 ps on a path that has not been traced;
