@@ -144,12 +144,13 @@ TOP_ECO2_WORK ?= $(CURDIR)/build/ntd_top_eco2
 # registers, and the merge unit's capture leaf clknet_leaf_39 was not delayed because
 # its paths had 15 ps before the new global route and lost about 25 ps on it. This
 # stage gives the window's buffers over such pins, and its new buffers for more than
-# 16 pins, the stronger cell, delays capture leaves under 40 ps, and routes only the
-# nets that it changed, so that the rest keep their extracted routes.
+# 16 pins, the stronger cell, and delays capture leaves under 40 ps. Its incremental
+# route counted 322,877 markers a tenth of the way through (top-eco3-3), so it routes
+# the whole top from a new global route, as the first two stages do.
 TOP_ECO3_WORK ?= $(CURDIR)/build/ntd_top_eco3
 top-eco3:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO2_WORK) TOP_ECO_WORK=$(TOP_ECO3_WORK) \
-	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 TOP_ECO_ROUTE=incremental \
+	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 \
 	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R
 top-eco2:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO_WORK) TOP_ECO_WORK=$(TOP_ECO2_WORK) \
