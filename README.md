@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top after its second ECO stage (run `top-eco2-6`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: the lane is signed off, the top is not, so the design is not signed off.** The lane's sign-off run `lane-fill-pads-signoff-2` reads SIGNOFF PASS. The top now has a second ECO stage (`make top-eco2`, run `top-eco2-6`) on the first one's routed result, whose new global route had moved the clock trunk: it delays early clock nets of every kind into the window across levels, moves launch registers of failing setup paths to earlier clock nets nearby, delays their capture clocks within the port-register limit, and repairs setup and hold again on its new global route. Setup at SS went from -29.6 ps to -8.0 ps, hold at FF from -3.4 ps to -0.7 ps and the slew misses from 2 pins to 1, but the window's buffer on the 33 registers of `g_result[2]`'s stage gave 13 clock pins 65.2 ps of slew at TT against 60 ps. The sign-off run `top-eco2-6-signoff` read SIGNOFF FAIL on clocks, because that row was added to signoff/pending after the run had started; with the row, `top-eco2-6-clocks` reads the group as open, so the top stands open on slack, electrical and clocks, each listed with its cause, and the other 26 groups pass. The own checks fail on flat timing and on the clock spread (106.4 ps across levels at SS). `make signoff` has not been run end to end and release 1.0 has not been made: the top's stages were run one by one, its first ECO on the placement, tree and route of `top-r4c`, which the flow made before its global route took the settings of `flow/ntd_top/fastroute.tcl`, so a rebuild with the committed files need not give the same databases. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) for the lane and [runs/top-eco2.rst](runs/top-eco2.rst) for the top; the flow and constraints that made the top's second ECO are those of commit `ea1f842` with the net renaming of the commit that lands this README.
+**Status: the lane is signed off, the top is not, so the design is not signed off.** The lane's sign-off run `lane-fill-pads-signoff-2` reads SIGNOFF PASS. The top now has a second ECO stage (`make top-eco2`, run `top-eco2-6`) on the first one's routed result, whose new global route had moved the clock trunk: it delays early clock nets of every kind into the window across levels, moves launch registers of failing setup paths to earlier clock nets nearby, delays their capture clocks within the port-register limit, and repairs setup and hold again on its new global route. Setup at SS went from -29.6 ps to -8.0 ps, hold at FF from -3.4 ps to -0.7 ps and the slew misses from 2 pins to 1, but the window's buffer on the 33 registers of `g_result[2]`'s stage gave 13 clock pins 65.2 ps of slew at TT against 60 ps. The sign-off run `top-eco2-6-signoff` read SIGNOFF FAIL on clocks, because that row was added to signoff/pending after the run had started; with the row, `top-eco2-6-clocks` reads the group as open, so the top stands open on slack, electrical and clocks, each listed with its cause, and the other 26 groups pass. The own checks fail on flat timing and on the clock spread (106.4 ps across levels at SS). `make signoff` has not been run end to end and release 1.0 has not been made: the top's stages were run one by one, its first ECO on the placement, tree and route of `top-r4c`, which the flow made before its global route took the settings of `flow/ntd_top/fastroute.tcl`, so a rebuild with the committed files need not give the same databases. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) for the lane and [runs/top-eco2.rst](runs/top-eco2.rst) for the top; the flow and constraints that made the top's second ECO are those of commit `ea1f842`, and its net renaming and last steps those of commit `ba47f24`; later commits changed only the third ECO stage, which has not given a routed database.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Closed: the specification, interface document, integration notes and design revi
 
 Open (the design is not signed off):
 - top setup at SS, -8.0 ps on 2 endpoints: `u_lane3`'s result stage to the merge unit's texel registers. The second ECO's skew step delayed the capture leaves whose paths were under 15 ps before its new global route; `clknet_leaf_39_clktrunk_headwest_clk`, then above that, lost about 25 ps on the new routes, and the step cannot run on the global route, where `insert_buffer` stops with EST-0104 ([runs/top-eco2.rst](runs/top-eco2.rst));
-- top clock slew at TT, 65.2 ps on 13 pins against 60 ps: the window's one `BUFx6f_ASAP7_75t_R` for the 33 registers of `g_result[2]`'s stage, whose routed net is too long for it. A third ECO stage (`make top-eco3`: stronger window buffers, skew target 40 ps, incremental route) read +21.8 ps of setup and +15.1 ps of hold before routing, but its incremental detailed route counted 322,877 markers a tenth of the way through and was stopped, so it needs the full route from a new global route;
+- top clock slew at TT, 65.2 ps on 13 pins against 60 ps: the window's one `BUFx6f_ASAP7_75t_R` for the 33 registers of `g_result[2]`'s stage, whose routed net is too long for it. A third ECO stage (`make top-eco3`: stronger window buffers, skew target 40 ps, incremental route) read +21.8 ps of setup and +15.1 ps of hold before routing, but its incremental detailed route counted 322,877 markers a tenth of the way through and was stopped; `make top-eco3` now routes from a new global route and has not been run so;
 - top hold at FF, -0.7 ps on `u_lane1/result_data[47]` into its stage, and one slew pin at 330 ps, both met by the repair on the global routes and moved by routing;
 - the top's clock spread in the own check: skew across levels 106.4 ps at SS against 100 ps, and the merge unit's texel registers 42.9 ps from the top's mean in func against 40 ps;
 - flat timing: the setup path above at -8.5 ps, and hold at FF -6.5 ps on a path that has not been traced;
