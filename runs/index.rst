@@ -836,3 +836,113 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 322,877
      - 
      - :doc:`top-eco2`
+   * - top-eco3-4
+     - ``ntd_top``
+     - third ECO routed from a new global route; +20.2 / +25.0 ps after the repair on the global route; detailed route 62.8 min at 29.9 GB; flow's final report
+     - -8.1
+     - -8.1
+     - 
+     - 0
+     - 0
+     - 
+     - :doc:`top-eco4`
+   * - top-eco3-4-quick
+     - ``ntd_top``
+     - ``--only slack,electrical,clocks`` on top-eco3-4; setup SS -8.1 ps on 1 endpoint, hold, slew and clock slew met; FAIL on three pending rows under which nothing failed
+     - -8.1
+     - -8.1
+     - +13.1
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco4-1
+     - ``ntd_top``
+     - threshold swaps on top-eco3-4; segmentation fault reading a path's pins
+     - -8.1
+     - 
+     - +10.8
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco4-2
+     - ``ntd_top``
+     - threshold swaps; capture register only, the launch clock's delay buffers not found; stopped by hand
+     - -2.1
+     - 
+     - +10.8
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco4-3
+     - ``ntd_top``
+     - as top-eco4-2 with a second lookup of the clock pin; same result; stopped by hand
+     - -2.1
+     - 
+     - +10.8
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco4-4
+     - ``ntd_top``
+     - as top-eco4-3 with each candidate logged; same result; stopped by hand
+     - -2.1
+     - 
+     - +10.8
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco4-5
+     - ``ntd_top``
+     - launch clock walked back by net drivers; ranked by setup alone, 2 swaps; stopped by hand for the hold rule
+     - +10.9
+     - 
+     - +6.2
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco4-6
+     - ``ntd_top``
+     - 2 swaps (``clkdelay_5336804``, ``u_merge/tex_data[25]``), finish steps and GDS; flow's figures on its extraction
+     - +10.2
+     - 
+     - +9.4
+     - 
+     - 0
+     - 
+     - :doc:`top-eco4`
+   * - top-eco4-quick
+     - ``ntd_top``
+     - ``--only slack,electrical,clocks`` on top-eco4; setup and hold met, FAIL on pending rows under which nothing failed
+     - +10.2
+     - 
+     - +9.35
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco4-electrical
+     - ``ntd_top``
+     - ``--only electrical`` on top-eco4 with the lane views that give each input 320 ps; 127 lane input pins over at SS, worst 1,081 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco5-1
+     - ``ntd_top``
+     - fifth ECO with the lane views' library default only; stopped during its extraction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`

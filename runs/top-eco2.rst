@@ -122,7 +122,7 @@ On the final database of ``top-eco2-6`` and the sign-off run's extraction, with 
 Third ECO
 ---------
 
-``make top-eco3`` runs the ECO once more on ``top-eco2-6``, with the window's buffers that drive clock pins over 58 ps at SS changed to ``BUFx12f_ASAP7_75t_R``, the skew step's target at 40 ps, and an incremental route of the changed nets only. ``top-eco3-1`` stopped at once with STA-0116, because the cell's name matched one library cell for each corner. ``top-eco3-2`` changed the three buffers behind the 47 pins over 58 ps at SS (up to 83.5 ps: the 33 of ``g_result[2]``'s stage, and bank registers and one SRAM clock pin of ``g_bank[6]`` and ``g_bank[7]``), moved 4 more launch registers of ``u_lane3``'s result stage and began to delay ``clknet_leaf_39_clktrunk_headwest_clk``, but its window then put a new ``BUFx6f_ASAP7_75t_R`` on the 33 pins of ``g_result[2]``'s stage, now early at 447.7 ps, which would have given them the same slew again. It was stopped by hand before its repair. The window now takes ``ECO_CLOCK_STRONG_CELL`` for a net of more than 16 pins where that cell is set, as ``make top-eco3`` sets it. ``top-eco3-3`` ran with that change on 7 threads: it made the same three buffers stronger, moved 4 launch registers, put 19 delay buffers on capture nets and read +21.8 ps of setup and +15.1 ps of hold on the estimate after its repair, with 1,332 nets to route again. Its incremental detailed route counted 322,877 markers a tenth of the way through its first pass, as the incremental route of ``top-r2``'s first ECO had (588,908 a third of the way), and was stopped. ``make top-eco3`` now routes the whole top from a new global route, as the first two stages do, and has not been run so; the skew step cannot follow that route's changes to the clock nets (EST-0104).
+``make top-eco3`` runs the ECO once more on ``top-eco2-6``, with the window's buffers that drive clock pins over 58 ps at SS changed to ``BUFx12f_ASAP7_75t_R``, the skew step's target at 40 ps, and an incremental route of the changed nets only. ``top-eco3-1`` stopped at once with STA-0116, because the cell's name matched one library cell for each corner. ``top-eco3-2`` changed the three buffers behind the 47 pins over 58 ps at SS (up to 83.5 ps: the 33 of ``g_result[2]``'s stage, and bank registers and one SRAM clock pin of ``g_bank[6]`` and ``g_bank[7]``), moved 4 more launch registers of ``u_lane3``'s result stage and began to delay ``clknet_leaf_39_clktrunk_headwest_clk``, but its window then put a new ``BUFx6f_ASAP7_75t_R`` on the 33 pins of ``g_result[2]``'s stage, now early at 447.7 ps, which would have given them the same slew again. It was stopped by hand before its repair. The window now takes ``ECO_CLOCK_STRONG_CELL`` for a net of more than 16 pins where that cell is set, as ``make top-eco3`` sets it. ``top-eco3-3`` ran with that change on 7 threads: it made the same three buffers stronger, moved 4 launch registers, put 19 delay buffers on capture nets and read +21.8 ps of setup and +15.1 ps of hold on the estimate after its repair, with 1,332 nets to route again. Its incremental detailed route counted 322,877 markers a tenth of the way through its first pass, as the incremental route of ``top-r2``'s first ECO had (588,908 a third of the way), and was stopped. ``make top-eco3`` now routes the whole top from a new global route, as the first two stages do, and ``top-eco3-4`` ran in that form, with its result in :doc:`top-eco4`; the skew step cannot follow that route's changes to the clock nets (EST-0104).
 
 Left open
 ---------

@@ -40,6 +40,8 @@ step lane-signoff signoff_level signoff/ntd_lane.toml
 step top-flow make top-final LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
 step top-eco make top-eco LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
 step top-eco2 make top-eco2 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
+step top-eco3 make top-eco3 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
+step top-eco4 make top-eco4 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
 step top-signoff signoff_level signoff/ntd_top.toml
 
 # own checks

@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-views top-report top-bumps pictures pictures-routed top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-vt top-views top-report top-bumps pictures pictures-routed top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -155,6 +155,45 @@ top-eco3:
 top-eco2:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO_WORK) TOP_ECO_WORK=$(TOP_ECO2_WORK) \
 	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20
+
+# fourth ECO, threshold swaps on the third one's routed result
+# Each new global route of the second and third stages moved the result paths by
+# about 25 ps after their repair (top-eco3-4 read +20.2 ps on its global routes and
+# -8.1 ps once routed), so the last picoseconds are taken without routing again. The
+# cells of the worst path and the delay buffers on its launch clock go to SLVT, one at
+# a time, where hold keeps 5 ps (flow/common/vt_swap.tcl).
+TOP_ECO4_WORK ?= $(CURDIR)/build/ntd_top_eco4
+TOP_ECO_VT_SETUP_PS ?= 5
+TOP_ECO_VT_HOLD_PS ?= 5
+TOP_ECO_VT_SWAPS ?= 40
+top-vt: override TOP_WORK = $(TOP_VT_WORK)
+top-vt: top-lane-views
+	test "$(TOP_VT_WORK)" != "$(TOP_VT_SOURCE)"
+	test -f $(TOP_VT_SOURCE)/results/6_final.odb
+	mkdir -p $(TOP_VT_WORK)
+	rsync -a --delete --delete-excluded $(addprefix --exclude=/,$(top_eco_products)) $(TOP_VT_SOURCE)/ $(TOP_VT_WORK)/
+	cp -p $(TOP_VT_SOURCE)/results/5_2_route.odb $(TOP_RESULTS)/5_2_route_routed.odb
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl ECO_VT_SETUP_PS=$(TOP_ECO_VT_SETUP_PS) \
+	  ECO_VT_HOLD_PS=$(TOP_ECO_VT_HOLD_PS) ECO_VT_SWAPS=$(TOP_ECO_VT_SWAPS) RUN_LOG_NAME_STEM=5_3_vt_swap
+	test -f $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory top-eco-finish TOP_ECO_WORK=$(TOP_VT_WORK)
+top-eco4:
+	$(MAKE) --no-print-directory top-vt TOP_VT_SOURCE=$(TOP_ECO3_WORK) TOP_VT_WORK=$(TOP_ECO4_WORK)
+
+# fifth and sixth ECO, slew at the lane pins
+# The lane's views had no input slew limit until its timing views took the kit's
+# default (flow/common/timing_view.tcl), so the repairs before never saw the nets into
+# the lanes, and 417 lane input pins read over 200 ps on top-eco4, up to 1,081 ps at
+# u_lane0/entry_tag[13]. The ECO is run once more on the fourth one's result with
+# those views, and the threshold swaps follow on its route.
+TOP_ECO5_WORK ?= $(CURDIR)/build/ntd_top_eco5
+TOP_ECO6_WORK ?= $(CURDIR)/build/ntd_top_eco6
+top-eco5:
+	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO4_WORK) TOP_ECO_WORK=$(TOP_ECO5_WORK) \
+	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 \
+	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R
+top-eco6:
+	$(MAKE) --no-print-directory top-vt TOP_VT_SOURCE=$(TOP_ECO5_WORK) TOP_VT_WORK=$(TOP_ECO6_WORK)
 
 # the top's own abstract and timing views, one openroad session a corner
 top-views:
