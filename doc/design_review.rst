@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. A third review, of the grown lane and die, the removal of clock gates, the clock trunk, the top power grid and the result stage of the result path, had only the requirements and the specification, and gave cases V1 to V3. Its failing case for V1 was then run as a bench run, which confirmed it. A fourth review, with the same two documents, covered the dispatcher's copy for each lane, the lane's fill register without enables, the plan of the reserved M6 bands, the clock heads of the channel stages and the scan chains' new ends, and gave cases W1 to W5. Case W6 was found in the flow. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
+The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. A third review, of the grown lane and die, the removal of clock gates, the clock trunk, the top power grid and the result stage of the result path, had only the requirements and the specification, and gave cases V1 to V3. Its failing case for V1 was then run as a bench run, which confirmed it. A fourth review, with the same two documents, covered the dispatcher's copy for each lane, the lane's fill register without enables, the plan of the reserved M6 bands, the clock heads of the channel stages and the scan chains' new ends, and gave cases W1 to W5. Cases W6 and W7 were found in the flow. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ The plan was reviewed twice before design work, against the requirements, by rea
      - high
      - The result stages are back at band 1 in regions that span the channel, as in run ``top-r3c``.
      - runs ``top-r4a``, ``top-r4b`` and ``top-r4c``
+   * - W7
+     - Found in the flow, not by the review: the lane's timing views gave its inputs no slew limit, so no repair at the top saw the nets into the lanes, and 127 lane input pins read over 320 ps at SS, up to 1,081 ps at ``u_lane0/entry_tag[13]``. The views' setup constraints there are single values taken with an ideal slew, and the flat timing read -7.4 ps at ``u_lane3/u_fetch/bank_port[1].odd_entry[11]`` where the top alone read +104.2 ps.
+     - high
+     - Each input pin of a level's timing view carries ``max_transition`` at the kit's 320 ps, and the top's ECO repairs those nets with the new views.
+     - sign-off's ``electrical`` check of the top; the own flat timing check; run ``top-eco4-electrical``

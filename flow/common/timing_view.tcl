@@ -41,3 +41,35 @@ if {[string match {[45]_*} $stage] || $stage eq "6_final"} {
   set_clock_latency -source 0 [all_clocks]
 }
 write_timing_model $results/${name}_${corner}.lib
+
+# input slew limit
+# write_timing_model gives the ports no max_transition, so the top's repair and its
+# sign-off left the lane pins unchecked, and routed nets reached them at over 1 ns.
+# Each input takes the kit's default limit of the corner, in the same time unit, since
+# the timer applies a library's default_max_transition to output pins only. The view's
+# setup and hold arcs are scalars timed with an ideal input slew, so the limit also
+# bounds what they leave out.
+set limit ""
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  if {[string match *fakeram* $lib]} continue
+  set text [exec gzip -dcf $lib]
+  if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} {
+    regexp {time_unit\s*:\s*"([^"]+)"} $text -> kit_unit
+    break
+  }
+}
+if {$limit eq ""} {
+  utl::error FLW 850 "no default_max_transition in the $corner liberty files"
+}
+set stream [open $results/${name}_${corner}.lib]
+set view [read $stream]
+close $stream
+if {![regexp {time_unit\s*:\s*"([^"]+)"} $view -> view_unit] || $view_unit ne $kit_unit} {
+  utl::error FLW 852 "the $corner view's time unit differs from the kit's $kit_unit"
+}
+if {![regsub -all {(\n(\s*)direction : input;)} $view "\\1\n\\2max_transition : $limit;" view]} {
+  utl::error FLW 851 "no input pin in the $corner view"
+}
+set stream [open $results/${name}_${corner}.lib w]
+puts -nonewline $stream $view
+close $stream
