@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-eco2-6-signoff``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-eco5-2-signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -945,4 +945,54 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - 
+     - :doc:`top-eco4`
+   * - top-eco4-signoff
+     - ``ntd_top``
+     - full sign-off of top-eco4 with ``--record``, stopped by hand after the grid group to leave memory to the detailed route of top-eco5-2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco5-2
+     - ``ntd_top``
+     - fifth ECO with the lane views' input limit: 425 slew buffers on 235 nets; +20.1 / +25.0 ps after the repair on the global route; detailed route 58.0 min at 28.6 GB; flow's final report
+     - +12.7
+     - 
+     - +6.9
+     - 0
+     - 0
+     - 
+     - :doc:`top-eco4`
+   * - top-eco5-2-quick
+     - ``ntd_top``
+     - ``--only slack,electrical,clocks`` on top-eco5-2; slack and clocks pass, 3 lane input pins over the slew limit (worst 417.3 ps)
+     - +12.7
+     - 
+     - +10.6
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco6-1
+     - ``ntd_top``
+     - sixth ECO, 3 buffers on the far branches of the entry bus, incremental route; killed by the kernel for memory at its detailed route's first iteration (27.6 GB) beside a sign-off run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-eco4`
+   * - top-eco5-2-signoff
+     - ``ntd_top``
+     - sign-off of top-eco5-2 with ``--record``, SIGNOFF OPEN on electrical (3 lane input pins over the slew limit), 28 groups pass
+     - +12.7
+     - 
+     - +10.6
+     - 
+     - 0
+     - 5,587
      - :doc:`top-eco4`

@@ -56,4 +56,67 @@ All 127 are ``entry_data`` and ``entry_tag`` pins of the four lanes, 83 of them 
 Fifth ECO: repair with the new views
 ------------------------------------
 
-``make top-eco5`` runs the ECO once more on ``top-eco4`` with the new views, with the third stage's settings. ``top-eco5-1`` was stopped during its extraction, once the output-pin rule above was found, since its views carried only the library default.
+``make top-eco5`` runs the ECO once more on ``top-eco4`` with the new views and the third stage's settings. ``top-eco5-1`` was stopped during its extraction, once the output-pin rule above was found, since its views carried only the library default.
+
+``top-eco5-2`` ran on 8 threads. On the extraction of ``top-eco4`` the ECO read the 127 lane pins over the limit, put 2 delay buffers on early clock nets, moved 4 launch registers of ``u_lane3``'s result stage to earlier nets and delayed 2 capture nets. Its repair then added 425 buffers on 235 nets for slew, which took setup at SS to -75.6 ps at ``u_merge/tex_data[5]``, and its setup repair reached -23.1 ps with 5 buffers and 7 resized cells. The new global route ended with no overflow (9.2% of the tracks used, M7 1.7%). On its parasitics setup read -13.1 ps on the fill bus to ``u_lane3`` (``wfill_data``), which the repair took to +20.1 ps with 18 buffers and 142 resized cells (116 to a faster threshold), and 71 hold buffers gave +25.0 ps of hold, for +3.4 ps and +18.7 ps on the final global routes. Detailed routing took 58 minutes at a peak of 28.6 GB, alone, and ended with no marker. The flow's final report read +12.7 ps of setup and +6.9 ps of hold.
+
+``top-eco5-2-quick`` read::
+
+    PASS  slack        36 of 36 items passed
+    fail slew/func/SS: 3 pins over; worst u_lane3/entry_data[16] 0.4173 ns (at most 0.32),
+         u_lane3/entry_data[62] 0.3883 ns (at most 0.32)
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=0.943 setup_slack_ns=0.012727 hold_slack_ns=0.010622
+
+The third pin is ``u_lane0/entry_data[73]`` at 367.2 ps. Each of the three nets feeds the same entry bit to two lanes from one repeater beside the nearer lane (``place30651``, ``BUFx6f_ASAP7_75t_L``, 11 um from ``u_lane2``'s pin and 166 um from ``u_lane3``'s, 38.4 fF of wire), and the far branch has no repeater. A swap of each driver to SLVT gained only 7 to 9 ps of slew.
+
+Sign-off of the fifth ECO
+-------------------------
+
+``top-eco5-2-signoff`` is the full run with ``--record`` on ``top-eco5-2``, with the pending row of the three slew pins.::
+
+    OPEN  electrical   7 of 13 items passed
+    SIGNOFF OPEN ntd_top (not signed off): 28 passed; open: electrical; not applicable: frozen,
+        antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-eco2-6-signoff``
+     - ``top-eco5-2-signoff``
+   * - setup WNS, func, SS / TT / FF (ps)
+     - -8.0 / +148.2 / +192.9
+     - +12.7 / +142.9 / +188.1
+   * - hold WNS, SS / TT / FF (ps)
+     - +42.6 / +14.1 / -0.7
+     - +45.2 / +29.1 / +10.6
+   * - pins over the slew limit, SS
+     - 1, 330 ps (lane pins unchecked)
+     - 3 lane input pins, worst 417.3 ps
+   * - clock slew at TT (ps)
+     - 65.2
+     - 54.3
+   * - port registers from the mean, SS (ps)
+     - 39.5
+     - 27.8
+   * - static drop, VDD / VSS
+     - 0.90% / 0.89%
+     - 0.86% / 0.82%
+   * - cell area (um2)
+     - 5,395
+     - 5,587
+
+Own checks
+----------
+
+On the final database of ``top-eco5-2`` with the extraction of ``top-eco5-2-quick`` and the lane of ``lane-fill-pads-eco-3``:
+
+- scan shift of the top's chains, the floorplan targets of both levels (top SLVT 11.5%), the four-state simulation and the clock targets pass: insertion 538.2 ps, lane clock pins 296.2 to 304.8 ps from the port, skew across levels 87.0 ps at SS, 71.9 ps at TT and 63.7 ps at FF, the top's port registers 30.5 ps from their mean in ``func`` and 58.1 ps in ``shift`` at SS;
+- the drop at 1.25 times the virus power passes with 1.05% on VDD and 1.01% on VSS against 2.0%, worst at ``place30027`` (221.7, 149.0 um), a repeater of the bus strip above ``u_lane1``; the four lanes carry 51.1 mW each at their supply pins;
+- flat timing fails in ``func`` at SS only, -6.3 ps (TNS -10.5 ps) on 2 paths from ``g_bank[7].u_bank/entry_data[28]`` to ``u_lane0/u_fetch/bank_port[7].even_entry[28]`` and ``odd_entry[28]``. The bit crosses the die from the east bank to the west lane over eight repeaters, and the lane's first hold buffer takes 102.5 ps with the wire before it. The top alone reads that path at +43.3 ps, since the lane view's input constraint is a single value taken at an ideal slew. Hold passes at every corner (FF +10.6 ps) in both modes. On ``top-eco4`` the same check read -7.4 ps on the path of the slew section above, and on ``top-eco3-4`` -8.7 ps and -7.4 ps.
+
+Sixth ECO: a buffer on each far branch
+--------------------------------------
+
+``make top-eco6`` (``flow/common/slew_eco.tcl``) puts one ``BUFx6f_ASAP7_75t_R`` on the driver's row halfway to each load pin over the limit, legalizes it (1.2 um of displacement at most), updates the global route incrementally and routes again with the other wires kept. ``top-eco6-1`` placed the three buffers at 415.6, 428.9 and 131.1 um, and its detailed router loaded the whole top (27.6 GB at its first iteration) beside the sign-off run of ``top-eco5-2`` and two own checks, and was killed by the kernel for memory. It has not been run again, alone, in this series.

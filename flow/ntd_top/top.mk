@@ -180,20 +180,32 @@ top-vt: top-lane-views
 top-eco4:
 	$(MAKE) --no-print-directory top-vt TOP_VT_SOURCE=$(TOP_ECO3_WORK) TOP_VT_WORK=$(TOP_ECO4_WORK)
 
-# fifth and sixth ECO, slew at the lane pins
+# fifth ECO, slew at the lane pins
 # The lane's views had no input slew limit until its timing views took the kit's
-# default (flow/common/timing_view.tcl), so the repairs before never saw the nets into
-# the lanes, and 417 lane input pins read over 200 ps on top-eco4, up to 1,081 ps at
+# (flow/common/timing_view.tcl), so the repairs before never saw the nets into the
+# lanes, and 127 lane input pins read over 320 ps at SS on top-eco4, up to 1,081 ps at
 # u_lane0/entry_tag[13]. The ECO is run once more on the fourth one's result with
-# those views, and the threshold swaps follow on its route.
+# those views and the third stage's settings.
 TOP_ECO5_WORK ?= $(CURDIR)/build/ntd_top_eco5
-TOP_ECO6_WORK ?= $(CURDIR)/build/ntd_top_eco6
 top-eco5:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO4_WORK) TOP_ECO_WORK=$(TOP_ECO5_WORK) \
 	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 \
 	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R
-top-eco6:
-	$(MAKE) --no-print-directory top-vt TOP_VT_SOURCE=$(TOP_ECO5_WORK) TOP_VT_WORK=$(TOP_ECO6_WORK)
+
+# sixth ECO, a buffer on each far branch still over the slew limit, routed
+# incrementally (flow/common/slew_eco.tcl)
+TOP_ECO6_WORK ?= $(CURDIR)/build/ntd_top_eco6
+TOP_ECO_SLEW_BUFFER_CELL ?= BUFx6f_ASAP7_75t_R
+top-eco6: override TOP_WORK = $(TOP_ECO6_WORK)
+top-eco6: top-lane-views
+	test -f $(TOP_ECO5_WORK)/results/6_final.odb
+	mkdir -p $(TOP_ECO6_WORK)
+	rsync -a --delete --delete-excluded $(addprefix --exclude=/,$(top_eco_products)) $(TOP_ECO5_WORK)/ $(TOP_ECO6_WORK)/
+	cp -p $(TOP_ECO5_WORK)/results/5_2_route.odb $(TOP_RESULTS)/5_2_route_routed.odb
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/slew_eco.tcl ECO_SLEW_BUFFER_CELL=$(TOP_ECO_SLEW_BUFFER_CELL) \
+	  RUN_LOG_NAME_STEM=5_3_slew_eco
+	test -f $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory top-eco-finish TOP_ECO_WORK=$(TOP_ECO6_WORK)
 
 # the top's own abstract and timing views, one openroad session a corner
 top-views:
