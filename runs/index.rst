@@ -996,3 +996,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 5,587
      - :doc:`top-eco4`
+   * - top-eco6-2
+     - ``ntd_top``
+     - sixth ECO alone on 12 threads; incremental detailed route at 342,619 markers a tenth of the way and 751,492 at three tenths of its first pass, stopped
+     - 
+     - 
+     - 
+     - 
+     - 751,492
+     - 
+     - :doc:`top-eco4`

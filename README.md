@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top after its fifth ECO stage (run `top-eco5-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: the lane is signed off, the top is not, so the design is not signed off.** The lane's sign-off run `lane-fill-pads-signoff-2` reads SIGNOFF PASS. The top's final database is now that of its fifth ECO stage (`make top-eco5`, run `top-eco5-2`), and its sign-off run `top-eco5-2-signoff` reads SIGNOFF OPEN: every group passes except `electrical`, where 3 lane input pins on the bank crossbar's entry bus are over the 320 ps slew limit (worst 417.3 ps at SS), listed in signoff/pending with their cause. Setup and hold are met in both modes at every corner (setup SS +12.7 ps, hold FF +10.6 ps). The slew pins came to light in this series, once the lane's timing views gave each input the kit's slew limit: before that no repair and no check saw the nets into the lanes, and 127 of their pins were over the limit, up to 1,081 ps (design review W7). The fourth stage closed the last 8 ps of setup of the third one by threshold swaps alone, with no new route, and the fifth repaired the lane pins with the new views. The own checks pass except flat timing, which misses setup at SS by 6.3 ps on 2 paths from `g_bank[7]` into `u_lane0`, where the lane's view, whose input constraints are taken at an ideal slew, leaves the top 43.3 ps. `make signoff` has not been run end to end and release 1.0 has not been made: the top's stages were run one by one, its first ECO on the placement, tree and route of `top-r4c`, which the flow made before its global route took the settings of `flow/ntd_top/fastroute.tcl`, so a rebuild with the committed files need not give the same databases. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) for the top; the flow that made the top's fourth and fifth ECO stages and the lane's views is that of commit `304904a`, and later commits changed only the sixth stage, which has not given a routed database.
+**Status: the lane is signed off, the top is not, so the design is not signed off.** The lane's sign-off run `lane-fill-pads-signoff-2` reads SIGNOFF PASS. The top's final database is now that of its fifth ECO stage (`make top-eco5`, run `top-eco5-2`), and its sign-off run `top-eco5-2-signoff` reads SIGNOFF OPEN: every group passes except `electrical`, where 3 lane input pins on the bank crossbar's entry bus are over the 320 ps slew limit (worst 417.3 ps at SS), listed in signoff/pending with their cause. Setup and hold are met in both modes at every corner (setup SS +12.7 ps, hold FF +10.6 ps). The slew pins came to light in this series, once the lane's timing views gave each input the kit's slew limit: before that no repair and no check saw the nets into the lanes, and 127 of their pins were over the limit, up to 1,081 ps (design review W7). The fourth stage closed the last 8 ps of setup of the third one by threshold swaps alone, with no new route, and the fifth repaired the lane pins with the new views. The own checks pass except flat timing, which misses setup at SS by 6.3 ps on 2 paths from `g_bank[7]` into `u_lane0`, where the lane's view, whose input constraints are taken at an ideal slew, leaves the top 43.3 ps. `make signoff` has not been run end to end and release 1.0 has not been made: the top's stages were run one by one, its first ECO on the placement, tree and route of `top-r4c`, which the flow made before its global route took the settings of `flow/ntd_top/fastroute.tcl`, so a rebuild with the committed files need not give the same databases. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) for the top; the flow that made the top's fourth and fifth ECO stages and the lane's views is that of commit `304904a`, and the sixth stage has not given a routed database.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, the lane's sign-off (SIGNOFF PASS in `lane-fill-pads-signoff-2`), the lane's outline, the lane's router markers, the top's setup and hold in both modes at every corner, its clock slew, port registers, texel and scan outputs, capacitance and bump pins, static drop at both levels, and the own checks that pass on these layouts: scan shift at both levels, four-state, floorplan targets, the clock targets (insertion, lane pins, skew in a lane and across levels, port registers) and the drop at 1.25 times the virus power; each own check was seen to fail on its bad input.
 
 Open (the design is not signed off):
-- top slew at 3 lane input pins, `u_lane3/entry_data[16]` at 417.3 ps at SS, `u_lane3/entry_data[62]` and `u_lane0/entry_data[73]`: each of these entry bits feeds two lanes from one repeater beside the nearer, and the far branch of 155 to 166 um has no repeater. The sixth ECO stage (`make top-eco6`) puts a buffer halfway along each such branch and routes incrementally; its one run was killed for memory beside the sign-off run and has not been run again alone ([runs/top-eco4.rst](runs/top-eco4.rst));
+- top slew at 3 lane input pins, `u_lane3/entry_data[16]` at 417.3 ps at SS, `u_lane3/entry_data[62]` and `u_lane0/entry_data[73]`: each of these entry bits feeds two lanes from one repeater beside the nearer, and the far branch of 155 to 166 um has no repeater. The sixth ECO stage (`make top-eco6`) puts a buffer halfway along each such branch and routes incrementally, but its incremental detailed route counted 751,492 markers three tenths of the way through its first pass and was stopped, as that of the third stage had; the buffers need a new global route with the repair on it, which has not been run ([runs/top-eco4.rst](runs/top-eco4.rst));
 - flat timing at SS, -6.3 ps on 2 paths from `g_bank[7]` into `u_lane0`'s fetch registers, which the top reads at +43.3 ps through the lane's view. The view's input constraints are single values taken at an ideal slew (design review W7); a view taken at the input slew limit would hold the top to the flat figure, and has not been tried;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; the clone stays, and the window now delays its registers;
 - two mutants survive, each argued in its record and listed: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
