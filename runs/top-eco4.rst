@@ -31,7 +31,7 @@ The kit's LVT, RVT and SLVT cells of one size have the same outline, pins and ob
    * - ``top-eco4-1``
      - stopped with a segmentation fault in ``Path::vertex``: a path object's ``pins`` method is not usable in this OpenSTA, and the path points are now read through ``get_property``
    * - ``top-eco4-2`` to ``top-eco4-4``
-     - swapped only the capture register (-8.1 to -2.1 ps), since the launch clock's delay buffers were never found: the register's clock pin was looked up by a name holding brackets, and then ``get_fanin`` from a clock pin returned the register alone. The finish steps of ``-2`` and ``-3`` were stopped by hand.
+     - swapped only the capture register (-8.1 to -2.1 ps), since the launch clock's delay buffers were never found: the register's clock pin was looked up by a name holding brackets, and then ``get_fanin`` from a clock pin returned the register alone. Each was stopped by hand in its finish steps.
    * - ``top-eco4-5``
      - walks the clock net's drivers back from the register and found the three delay buffers; ranking by setup alone kept ``clkdelay_5336804`` and ``clkdelay40147``, +10.9 ps of setup but hold down from 10.8 to 6.2 ps, where the capture register alone gave the same setup with no loss of hold. Stopped by hand for the selection rule above.
    * - ``top-eco4-6``
@@ -73,7 +73,7 @@ The third pin is ``u_lane0/entry_data[73]`` at 367.2 ps. Each of the three nets 
 Sign-off of the fifth ECO
 -------------------------
 
-``top-eco5-2-signoff`` is the full run with ``--record`` on ``top-eco5-2``, with the pending row of the three slew pins.::
+``top-eco5-2-signoff`` is the full run with ``--record`` on ``top-eco5-2``, with the pending row of the three slew pins::
 
     OPEN  electrical   7 of 13 items passed
     SIGNOFF OPEN ntd_top (not signed off): 28 passed; open: electrical; not applicable: frozen,
@@ -114,7 +114,7 @@ On the final database of ``top-eco5-2`` with the extraction of ``top-eco5-2-quic
 
 - scan shift of the top's chains, the floorplan targets of both levels (top SLVT 11.5%), the four-state simulation and the clock targets pass: insertion 538.2 ps, lane clock pins 296.2 to 304.8 ps from the port, skew across levels 87.0 ps at SS, 71.9 ps at TT and 63.7 ps at FF, the top's port registers 30.5 ps from their mean in ``func`` and 58.1 ps in ``shift`` at SS;
 - the drop at 1.25 times the virus power passes with 1.05% on VDD and 1.01% on VSS against 2.0%, worst at ``place30027`` (221.7, 149.0 um), a repeater of the bus strip above ``u_lane1``; the four lanes carry 51.1 mW each at their supply pins;
-- flat timing fails in ``func`` at SS only, -6.3 ps (TNS -10.5 ps) on 2 paths from ``g_bank[7].u_bank/entry_data[28]`` to ``u_lane0/u_fetch/bank_port[7].even_entry[28]`` and ``odd_entry[28]``. The bit crosses the die from the east bank to the west lane over eight repeaters, and the lane's first hold buffer takes 102.5 ps with the wire before it. The top alone reads that path at +43.3 ps, since the lane view's input constraint is a single value taken at an ideal slew. Hold passes at every corner (FF +10.6 ps) in both modes. On ``top-eco4`` the same check read -7.4 ps on the path of the slew section above, and on ``top-eco3-4`` -8.7 ps and -7.4 ps.
+- flat timing fails in ``func`` at SS only, -6.3 ps (TNS -10.5 ps) on 2 paths from ``g_bank[7].u_bank/entry_data[28]`` to ``u_lane0/u_fetch/bank_port[7].even_entry[28]`` and ``odd_entry[28]``. The bit crosses the die from the east bank to the west lane over eight repeaters, and the lane's first hold buffer takes 102.5 ps with the wire before it. The top alone reads that path at +43.3 ps through the lane's view, whose input constraint there is a single value (-11.2 ps fall, -13.2 ps rise from the lane's clock pin) taken at an ideal slew. The lane's own wire from that pin to its first buffer holds 0.33 fF, so the 49.6 ps between the two readings does not come from a load that the view leaves out, and it has not been broken down further. Hold passes at every corner (FF +10.6 ps) in both modes. On ``top-eco4`` the same check read -7.4 ps on the path of the slew section above, and on ``top-eco3-4`` -8.7 ps and -7.4 ps.
 
 Sixth ECO: a buffer on each far branch
 --------------------------------------
