@@ -114,7 +114,7 @@ On the final database of ``top-eco5-2`` with the extraction of ``top-eco5-2-quic
 
 - scan shift of the top's chains, the floorplan targets of both levels (top SLVT 11.5%), the four-state simulation and the clock targets pass: insertion 538.2 ps, lane clock pins 296.2 to 304.8 ps from the port, skew across levels 87.0 ps at SS, 71.9 ps at TT and 63.7 ps at FF, the top's port registers 30.5 ps from their mean in ``func`` and 58.1 ps in ``shift`` at SS;
 - the drop at 1.25 times the virus power passes with 1.05% on VDD and 1.01% on VSS against 2.0%, worst at ``place30027`` (221.7, 149.0 um), a repeater of the bus strip above ``u_lane1``; the four lanes carry 51.1 mW each at their supply pins;
-- flat timing fails in ``func`` at SS only, -6.3 ps (TNS -10.5 ps) on 2 paths from ``g_bank[7].u_bank/entry_data[28]`` to ``u_lane0/u_fetch/bank_port[7].even_entry[28]`` and ``odd_entry[28]``. The bit crosses the die from the east bank to the west lane over eight repeaters, and the lane's first hold buffer takes 102.5 ps with the wire before it. The top alone reads that path at +43.3 ps through the lane's view, whose input constraint there is a single value (-11.2 ps fall, -13.2 ps rise from the lane's clock pin) taken at an ideal slew. The lane's own wire from that pin to its first buffer holds 0.33 fF, so the 49.6 ps between the two readings does not come from a load that the view leaves out, and it has not been broken down further. Hold passes at every corner (FF +10.6 ps) in both modes. On ``top-eco4`` the same check read -7.4 ps on the path of the slew section above, and on ``top-eco3-4`` -8.7 ps and -7.4 ps.
+- flat timing fails in ``func`` at SS only, -6.3 ps (TNS -10.5 ps) on 2 paths from ``g_bank[7].u_bank/entry_data[28]`` to ``u_lane0/u_fetch/bank_port[7].even_entry[28]`` and ``odd_entry[28]``. The bit crosses the die from the east bank to the west lane over eight repeaters, and the lane's first hold buffer takes 102.5 ps with the wire before it. The top alone reads that path at +43.3 ps through the lane's view, whose input constraint there is a single value (-11.2 ps fall, -13.2 ps rise from the lane's clock pin) taken at an ideal slew. The lane's own wire from that pin to its first buffer holds 0.33 fF, so the 49.6 ps between the two readings does not come from a load that the view leaves out. A probe of the lane alone (its final netlist, extraction and constraints without driving cells, as the view is written) read that pin's path to ``even_entry[28]`` at +134.7 ps with an ideal input slew, +103.5 ps at 100 ps, +86.1 ps at 200 ps and +70.4 ps at the 320 ps limit: the lane's first hold buffers take 31 to 64 ps more than the view allows once the slew is real, which covers the gap. Hold passes at every corner (FF +10.6 ps) in both modes. On ``top-eco4`` the same check read -7.4 ps on the path of the slew section above, and on ``top-eco3-4`` -8.7 ps and -7.4 ps.
 
 Sixth ECO: a buffer on each far branch
 --------------------------------------

@@ -64,7 +64,7 @@ Closed: the specification, interface document, integration notes and design revi
 
 Open (the design is not signed off):
 - top slew at 3 lane input pins, `u_lane3/entry_data[16]` at 417.3 ps at SS, `u_lane3/entry_data[62]` and `u_lane0/entry_data[73]`: each of these entry bits feeds two lanes from one repeater beside the nearer, and the far branch of 155 to 166 um has no repeater. The sixth ECO stage (`make top-eco6`) puts a buffer halfway along each such branch and routes incrementally, but its incremental detailed route counted 751,492 markers three tenths of the way through its first pass and was stopped, as that of the third stage had; the buffers need a new global route with the repair on it, which has not been run ([runs/top-eco4.rst](runs/top-eco4.rst));
-- flat timing at SS, -6.3 ps on 2 paths from `g_bank[7]` into `u_lane0`'s fetch registers, which the top reads at +43.3 ps through the lane's view. The view's input constraints are single values taken at an ideal slew (design review W7), and the 49.6 ps between the two readings has not been broken down; a view taken at the input slew limit is the next step and has not been tried;
+- flat timing at SS, -6.3 ps on 2 paths from `g_bank[7]` into `u_lane0`'s fetch registers, which the top reads at +43.3 ps through the lane's view. The view's input constraints are single values taken at an ideal slew (design review W7): alone, the lane's path from that pin loses 31 ps of slack at an input slew of 100 ps and 64 ps at the 320 ps limit. A view written at a real input slew, and a top repaired against it, have not been tried;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; the clone stays, and the window now delays its registers;
 - two mutants survive, each argued in its record and listed: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
 - `make signoff` has not been run end to end, so release 1.0 has not been made; a clean run would now take the top through five ECO stages after its flow. `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the layouts above, the top's from a layout that is not signed off;
