@@ -153,7 +153,7 @@ SDC          one for each mode, ``func`` and ``shift``, as timed by the sign-off
 IR report    summary of the sign-off static drop run on ``VDD`` and on ``VSS``
 ============ ===================================================================================
 
-The Liberty arcs were written without a driving cell on the inputs, and the delay of the chip's driver adds to them. Their setup and hold constraints at the inputs are single values, taken with an ideal input slew, so each input pin carries ``max_transition`` at the kit's 320 ps, which the driving net must meet.
+The Liberty arcs were written without a driving cell on the inputs, and the delay of the chip's driver adds to them. Their setup and hold constraints at the inputs are single values. Setup is taken with an input slew of 320 ps, the kit's limit, and hold with an ideal slew, so each input pin carries ``max_transition`` at 320 ps, which the driving net must meet, and within it the setup value is the worst case.
 
 Estimates and open items
 ------------------------

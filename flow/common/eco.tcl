@@ -359,6 +359,65 @@ if {$::env(ECO_ROUTE) eq "global"} {
   }
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layer_assignment {*}$congestion
 
+  # slew at the macro pins on the new global routes
+  # The global router can lay a long branch on M2, which has several times the
+  # resistance that the placement estimate assumes. In top-eco5-2 three entry bits ran
+  # 155 um on M2 from a repeater beside one lane to the next lane's pin and read 367 to
+  # 417 ps there at sign-off, against 320 ps, after the repair had met the limit with
+  # its margin. The pins of hard macros are therefore read again on the global routes,
+  # and each net with loads over ECO_ROUTE_SLEW_PS gets a buffer halfway from its
+  # driver to them. The insertion runs on the placement estimate, since insert_buffer
+  # stopped with EST-0104 on the global router's, and the new nets are routed
+  # incrementally before the next reading.
+  if {[info exists ::env(ECO_ROUTE_SLEW_PS)] && $::env(ECO_ROUTE_SLEW_PS) ne ""} {
+    set macro_pins {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        lappend macro_pins $pin
+      }
+    }
+    set micron [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $::env(ECO_ROUTE_SLEW_ROUNDS)} {incr round} {
+      estimate_parasitics -global_routing
+      set loads {}
+      foreach pin $macro_pins {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $::env(ECO_ROUTE_SLEW_PS)} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        dict lappend loads [get_full_name $net] $pin
+        utl::info FLW 865 "round $round: [get_full_name $pin] at [format %.1f $slew] ps on the global routes"
+      }
+      utl::info FLW 866 "round $round: [dict size $loads] nets with macro pins over $::env(ECO_ROUTE_SLEW_PS) ps"
+      if {![dict size $loads]} break
+      estimate_parasitics -placement
+      global_route -start_incremental
+      dict for {name pins} $loads {
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+          utl::warn FLW 867 "$name has no single cell driver, left alone"
+          continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        set load_x 0
+        set load_y 0
+        foreach pin $pins {
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+          set load_x [expr {$load_x + $x / double([llength $pins])}]
+          set load_y [expr {$load_y + $y / double([llength $pins])}]
+        }
+        set x [expr {($driver_x + $load_x) / 2.0 / $micron}]
+        set y [expr {($driver_y + $load_y) / 2.0 / $micron}]
+        insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER_CELL) -load_pins $pins -location [list $x $y] \
+          -buffer_name routeslew -net_name routeslew_net
+        utl::info FLW 868 "$name: buffer at ([format %.1f $x], [format %.1f $y]) um for [llength $pins] pins"
+      }
+      detailed_placement
+      global_route -end_incremental {*}$layer_assignment {*}$congestion
+    }
+  }
+
   # repair again on the new global routes
   # The clock nets that the ECO changed were timed on the placement estimate, and on the
   # top one of them, with three delay buffers behind it, was routed later than estimated:

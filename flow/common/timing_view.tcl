@@ -26,6 +26,29 @@ close $source
 close $stream
 read_sdc $sdc
 
+# input slew
+# write_timing_model gives each input a scalar setup and hold constraint, timed with
+# the slew set on the port. At an ideal slew the setup constraint left out what the
+# lane's first buffers take at a real one: on entry_data[252] the lane alone read
+# +134.7 ps with an ideal slew and +70.4 ps at 320 ps, and the flat check failed where
+# the top met setup through the view. Setup is therefore taken at the kit's slew limit,
+# which the view also gives each input below as max_transition, and hold at an ideal
+# slew, the fastest arrival.
+set limit ""
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  if {[string match *fakeram* $lib]} continue
+  set text [exec gzip -dcf $lib]
+  if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} {
+    regexp {time_unit\s*:\s*"([^"]+)"} $text -> kit_unit
+    break
+  }
+}
+if {$limit eq ""} {
+  utl::error FLW 850 "no default_max_transition in the $corner liberty files"
+}
+set_input_transition -max $limit [all_inputs -no_clocks]
+set_input_transition -min 0 [all_inputs -no_clocks]
+
 # parasitics and clocks
 # The routed lane is read with its extracted parasitics. Before routing the views are
 # estimates from placement parasitics, with ideal clocks before the tree is built.
@@ -46,21 +69,7 @@ write_timing_model $results/${name}_${corner}.lib
 # write_timing_model gives the ports no max_transition, so the top's repair and its
 # sign-off left the lane pins unchecked, and routed nets reached them at over 1 ns.
 # Each input takes the kit's default limit of the corner, in the same time unit, since
-# the timer applies a library's default_max_transition to output pins only. The view's
-# setup and hold arcs are scalars timed with an ideal input slew, so the limit also
-# bounds what they leave out.
-set limit ""
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  if {[string match *fakeram* $lib]} continue
-  set text [exec gzip -dcf $lib]
-  if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} {
-    regexp {time_unit\s*:\s*"([^"]+)"} $text -> kit_unit
-    break
-  }
-}
-if {$limit eq ""} {
-  utl::error FLW 850 "no default_max_transition in the $corner liberty files"
-}
+# the timer applies a library's default_max_transition to output pins only.
 set stream [open $results/${name}_${corner}.lib]
 set view [read $stream]
 close $stream

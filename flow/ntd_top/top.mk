@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-vt top-views top-report top-bumps pictures pictures-routed top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-eco4 top-eco5 top-eco7 top-vt top-views top-report top-bumps pictures pictures-routed top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -97,6 +97,11 @@ TOP_ECO_ALLOW_CONGESTION ?= 1
 # hold repaired once more on the new global routes (flow/common/eco.tcl)
 TOP_ECO_GLOBAL_ROUTE_HOLD ?= 1
 TOP_ECO_GLOBAL_ROUTE_HOLD_MARGIN ?= 25
+# Macro pins over this slew on the new global routes get a buffer halfway along their
+# branch. Off before the seventh stage.
+TOP_ECO_ROUTE_SLEW_PS ?=
+TOP_ECO_ROUTE_SLEW_ROUNDS ?= 3
+TOP_ECO_SLEW_BUFFER_CELL ?= BUFx6f_ASAP7_75t_R
 top_eco_products = results/5_2_route.odb results/5_2_route_routed.odb results/5_2_route_eco.spef \
   results/5_3_* results/5_route.* results/6_* results/maze_eco.log results/ntd_top.lef results/ntd_top_*.lib \
   logs/5_3_* logs/6_* reports/5_route_eco_drc.rpt reports/6_* objects/ntd_top_*
@@ -119,6 +124,8 @@ top-eco: top-lane-views
 	  ECO_GLOBAL_ROUTE_HOLD_MARGIN=$(TOP_ECO_GLOBAL_ROUTE_HOLD_MARGIN) ECO_SKEW_PORT_PS=$(TOP_ECO_SKEW_PORT_PS) \
 	  ECO_PULL_GAIN_PS=$(TOP_ECO_PULL_GAIN_PS) ECO_PULL_DISTANCE_UM=$(TOP_ECO_PULL_DISTANCE_UM) \
 	  ECO_CLOCK_STRONG_CELL=$(TOP_ECO_CLOCK_STRONG_CELL) \
+	  ECO_ROUTE_SLEW_PS=$(TOP_ECO_ROUTE_SLEW_PS) ECO_ROUTE_SLEW_ROUNDS=$(TOP_ECO_ROUTE_SLEW_ROUNDS) \
+	  ECO_SLEW_BUFFER_CELL=$(TOP_ECO_SLEW_BUFFER_CELL) \
 	  RUN_LOG_NAME_STEM=5_3_eco
 	test -f $(TOP_RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory top-eco-finish TOP_ECO_WORK=$(TOP_ECO_WORK)
@@ -192,20 +199,18 @@ top-eco5:
 	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 \
 	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R
 
-# sixth ECO, a buffer on each far branch still over the slew limit, routed
-# incrementally (flow/common/slew_eco.tcl)
-TOP_ECO6_WORK ?= $(CURDIR)/build/ntd_top_eco6
-TOP_ECO_SLEW_BUFFER_CELL ?= BUFx6f_ASAP7_75t_R
-top-eco6: override TOP_WORK = $(TOP_ECO6_WORK)
-top-eco6: top-lane-views
-	test -f $(TOP_ECO5_WORK)/results/6_final.odb
-	mkdir -p $(TOP_ECO6_WORK)
-	rsync -a --delete --delete-excluded $(addprefix --exclude=/,$(top_eco_products)) $(TOP_ECO5_WORK)/ $(TOP_ECO6_WORK)/
-	cp -p $(TOP_ECO5_WORK)/results/5_2_route.odb $(TOP_RESULTS)/5_2_route_routed.odb
-	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/slew_eco.tcl ECO_SLEW_BUFFER_CELL=$(TOP_ECO_SLEW_BUFFER_CELL) \
-	  RUN_LOG_NAME_STEM=5_3_slew_eco
-	test -f $(TOP_RESULTS)/5_2_route.odb
-	$(MAKE) --no-print-directory top-eco-finish TOP_ECO_WORK=$(TOP_ECO6_WORK)
+# seventh ECO, the lane pins on the global routes and the lanes' views at the slew limit
+# Three entry bits of top-eco5-2 reached their far lane over 155 um of M2 at up to
+# 417 ps, and the flat check failed by 6.3 ps where the lane's view, timed at an ideal
+# input slew, left the top 43.3 ps. The lanes' views now take setup at the 320 ps limit
+# (flow/common/timing_view.tcl), and the ECO reads the lane pins again on its new global
+# routes, with the fifth stage's settings otherwise. 20% under the limit, as the
+# repair's own margin.
+TOP_ECO7_WORK ?= $(CURDIR)/build/ntd_top_eco7
+top-eco7:
+	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO5_WORK) TOP_ECO_WORK=$(TOP_ECO7_WORK) \
+	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 \
+	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R TOP_ECO_ROUTE_SLEW_PS=256
 
 # the top's own abstract and timing views, one openroad session a corner
 top-views:
