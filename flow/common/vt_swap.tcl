@@ -85,13 +85,53 @@ lassign [timing_state] setup hold slews caps
 utl::info FLW 840 "before the swaps: setup [format %.1f [expr {$setup * 1e12}]] ps,\
   hold [format %.1f [expr {$hold * 1e12}]] ps, $slews slew and $caps capacitance violations"
 set hold_limit [expr {min($hold, $hold_floor * 1e-12)}]
+set swaps {}
+
+# drivers of pins over the slew limit
+# A faster threshold sharpens the driver's edge by a few ps without a new route. In
+# top-eco7-1 one branch of the entry bus reached u_lane0/entry_data[210] at 326.1 ps
+# against 320 ps, and the driver's SLVT twin had given 7 to 9 ps on such nets. A swap
+# stays only where it lowers the count of slew violations and keeps hold above the floor.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $pin] != 1 || [$pin is_top_level_port]} {
+    utl::warn FLW 845 "$name: no single cell drives it, left alone"
+    continue
+  }
+  set inst [db_inst $pin]
+  set cell [slvt_cell $inst]
+  if {$cell eq ""} {
+    utl::warn FLW 846 "$name: its driver [$inst getName] has no faster threshold"
+    continue
+  }
+  set old [[$inst getMaster] getName]
+  replace_cell [$inst getName] $cell
+  lassign [timing_state] trial_setup trial_hold trial_slews trial_caps
+  if {$trial_slews >= $slews || $trial_hold < $hold_limit || $trial_caps > $caps} {
+    replace_cell [$inst getName] $old
+    utl::warn FLW 847 "$name: [$inst getName] to $cell leaves $trial_slews slew violations,\
+      hold [format %.1f [expr {$trial_hold * 1e12}]] ps, undone"
+    continue
+  }
+  lassign [list $trial_setup $trial_hold $trial_slews $trial_caps] setup hold slews caps
+  lappend swaps [list [$inst getName] $old $cell]
+  utl::info FLW 848 "$name: [$inst getName] $old to $cell, $slews slew violations left,\
+    setup [format %.1f [expr {$setup * 1e12}]] ps, hold [format %.1f [expr {$hold * 1e12}]] ps"
+}
 
 # one swap at a time on the worst path
 # Each candidate is timed on the whole design at every corner and undone. Of those that
 # keep hold above the floor and add no electrical violation, the one that reaches the
 # setup target with the most hold is kept, or else the one that gains most setup, since
 # an earlier launch clock also takes hold from the register's other paths.
-set swaps {}
 while {[llength $swaps] < $limit && $setup < $target * 1e-12} {
   set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
   set best ""

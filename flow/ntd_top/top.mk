@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-eco4 top-eco5 top-eco7 top-vt top-views top-report top-bumps pictures pictures-routed top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-eco4 top-eco5 top-eco7 top-eco8 top-vt top-views top-report top-bumps pictures pictures-routed top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -211,6 +211,14 @@ top-eco7:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_ECO5_WORK) TOP_ECO_WORK=$(TOP_ECO7_WORK) \
 	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 \
 	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R TOP_ECO_ROUTE_SLEW_PS=256
+
+# eighth ECO, threshold swaps on the seventh one's routed result
+# top-eco7-1 read setup SS -1.5 ps on one result path into the merge unit and one lane
+# pin at 326.1 ps at SS, 6.1 ps over the limit, so the drivers of slew violations and
+# then the worst path's cells are swapped as in the fourth stage.
+TOP_ECO8_WORK ?= $(CURDIR)/build/ntd_top_eco8
+top-eco8:
+	$(MAKE) --no-print-directory top-vt TOP_VT_SOURCE=$(TOP_ECO7_WORK) TOP_VT_WORK=$(TOP_ECO8_WORK)
 
 # the top's own abstract and timing views, one openroad session a corner
 top-views:
