@@ -168,6 +168,10 @@ while {[llength $swaps] < $limit && $setup < $target * 1e-12} {
     hold [format %.1f [expr {$hold * 1e12}]] ps"
 }
 
+# The swaps are written out and made on a fresh copy of the routed database
+# (flow/common/vt_apply.tcl), because extraction orders every wire of this one into
+# new paths. In top-eco8-1 three of them ended in 3 nm stubs that turned back on
+# themselves, which the GDS streamed from their DEF lost, so sign-off's lvs failed.
 set stream [open $::env(REPORTS_DIR)/5_3_vt_swap.rpt w]
 foreach swap $swaps {
   puts $stream [join $swap "\t"]
@@ -181,5 +185,3 @@ report_worst_slack -min
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -digits 1
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

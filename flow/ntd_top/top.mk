@@ -182,6 +182,7 @@ top-vt: top-lane-views
 	cp -p $(TOP_VT_SOURCE)/results/5_2_route.odb $(TOP_RESULTS)/5_2_route_routed.odb
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl ECO_VT_SETUP_PS=$(TOP_ECO_VT_SETUP_PS) \
 	  ECO_VT_HOLD_PS=$(TOP_ECO_VT_HOLD_PS) ECO_VT_SWAPS=$(TOP_ECO_VT_SWAPS) RUN_LOG_NAME_STEM=5_3_vt_swap
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_3_vt_apply
 	test -f $(TOP_RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory top-eco-finish TOP_ECO_WORK=$(TOP_VT_WORK)
 top-eco4:
