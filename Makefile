@@ -14,7 +14,7 @@ all: ci
 
 # the final database of each level, the result of its ECO stage
 LANE_FINAL ?= build/ntd_lane/eco
-TOP_FINAL_WORK ?= build/ntd_top_eco5
+TOP_FINAL_WORK ?= build/ntd_top_eco8
 TOP_FINAL ?= $(TOP_FINAL_WORK)/results
 
 -include flow/ntd_lane/lane.mk

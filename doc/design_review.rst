@@ -140,5 +140,5 @@ The plan was reviewed twice before design work, against the requirements, by rea
    * - W7
      - Found in the flow, not by the review: the lane's timing views gave its inputs no slew limit, so no repair at the top saw the nets into the lanes, and 127 lane input pins read over 320 ps at SS, up to 1,081 ps at ``u_lane0/entry_tag[13]``. The views' setup constraints there are single values taken with an ideal slew, and the flat timing read -7.4 ps at ``u_lane3/u_fetch/bank_port[1].odd_entry[11]`` where the top alone read +104.2 ps.
      - high
-     - Each input pin of a level's timing view carries ``max_transition`` at the kit's 320 ps, and the top's ECO repairs those nets with the new views. The input constraints are still taken at an ideal slew, which the lane alone shows to be worth 31 ps of a path's slack at 100 ps and 64 ps at 320 ps; that part is open.
-     - sign-off's ``electrical`` check of the top; the own flat timing check; run ``top-eco4-electrical``
+     - Each input pin of a level's timing view carries ``max_transition`` at the kit's 320 ps, and its setup constraint is taken at that input slew and its hold constraint at an ideal slew, so that both bound the lane's response within the limit (at an ideal slew the lane's first buffers behind a pin took up to 64 ps less). The top's ECO repairs against those views, and reads the lane pins again on its new global routes, because a branch that the global router laid on M2 reached 417 ps after a repair on the placement estimate had met the limit.
+     - sign-off's ``electrical`` and ``slack`` checks of the top; the own flat timing check; runs ``top-eco4-electrical``, ``top-eco7-1`` and ``top-eco8-2-signoff``

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-eco5-2-signoff``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-eco8-2-signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -1006,3 +1006,63 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 751,492
      - 
      - :doc:`top-eco4`
+   * - top-eco7-1
+     - ``ntd_top``
+     - seventh ECO on top-eco5-2, the lane views' setup at the slew limit: 63 slew buffers before the new global route, 7 branch buffers from the slew check on it, +20.1 / +25.0 ps after the repair on the global routes; detailed route 50.0 min at 30.1 GB on 12 threads; flow's final report
+     - -1.5
+     - -1.5
+     - +10.8
+     - 0
+     - 0
+     - 
+     - :doc:`top-eco7`
+   * - top-eco7-1-quick
+     - ``ntd_top``
+     - ``--only slack,electrical,clocks`` on top-eco7-1; setup misses on 1 endpoint, 1 lane pin at 326.1 ps, clocks pass
+     - -1.5
+     - -1.5
+     - +13.8
+     - 
+     - 
+     - 
+     - :doc:`top-eco7`
+   * - top-eco8-1
+     - ``ntd_top``
+     - eighth ECO, threshold swaps on top-eco7-1: the driver of the slew pin and the worst path's launch register to SLVT; its database written after extraction; flow's final report
+     - +6.4
+     - 
+     - +10.8
+     - 
+     - 
+     - 
+     - :doc:`top-eco7`
+   * - top-eco8-1-signoff
+     - ``ntd_top``
+     - sign-off of top-eco8-1 with ``--record``: slack and electrical pass; lvs fails on 3 line ends missing from the GDS, and routing on 18 rules, 4,135 markers in the 12 that the log prints (most of them corner spacing on M2 to M5), both from wires that extraction had rewritten and stripped of their patches; stopped during drc
+     - +6.4
+     - 
+     - +13.8
+     - 
+     - 
+     - 
+     - :doc:`top-eco7`
+   * - top-eco8-2
+     - ``ntd_top``
+     - eighth ECO again, the same 2 swaps made on a fresh copy of top-eco7-1 (``flow/common/vt_apply.tcl``); flow's final report
+     - +6.4
+     - 
+     - +10.8
+     - 
+     - 
+     - 
+     - :doc:`top-eco7`
+   * - top-eco8-2-signoff
+     - ``ntd_top``
+     - sign-off of top-eco8-2 with ``--record``, SIGNOFF PASS, 29 groups pass
+     - +6.4
+     - 
+     - +13.8
+     - 
+     - 0
+     - 5,642
+     - :doc:`top-eco7`

@@ -23,16 +23,16 @@ ntd_top,bench_texel_latency_cycles,73
 ntd_top,bench_texel_latency_sparse_cycles,64
 ntd_top,bench_virus_end_ns,9903.01
 ntd_top,bench_virus_start_ns,3037.97
-ntd_top,cell_area_um2,5586.66
+ntd_top,cell_area_um2,5641.51
 ntd_top,core_area_um2,200131
 ntd_top,die_area_um2,202668
 ntd_top,excepted_endpoints,6322
 ntd_top,exceptions,17
-ntd_top,hold_slack_ns,0.010622
+ntd_top,hold_slack_ns,0.013813
 ntd_top,max_delays_ns,18.943
 ntd_top,period_ns,0.943
-ntd_top,power_mw,321.354
-ntd_top,setup_slack_ns,0.012727
+ntd_top,power_mw,322.02
+ntd_top,setup_slack_ns,0.006428
 ntd_top,synth_cells,21839
 ntd_top,timed_endpoints,24027
-ntd_top,wire_length_um,907314
+ntd_top,wire_length_um,907648

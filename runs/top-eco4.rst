@@ -119,4 +119,4 @@ On the final database of ``top-eco5-2`` with the extraction of ``top-eco5-2-quic
 Sixth ECO: a buffer on each far branch
 --------------------------------------
 
-``make top-eco6`` (``flow/common/slew_eco.tcl``) puts one ``BUFx6f_ASAP7_75t_R`` on the driver's row halfway to each load pin over the limit, legalizes it (1.2 um of displacement at most), updates the global route incrementally and routes again with the other wires kept. ``top-eco6-1`` placed the three buffers at 415.6, 428.9 and 131.1 um, and its detailed router loaded the whole top (27.6 GB at its first iteration) beside the sign-off run of ``top-eco5-2`` and two own checks, and was killed by the kernel for memory. ``top-eco6-2`` ran alone on 12 threads with the same three buffers, and its detailed router counted 342,619 markers a tenth of the way through its first pass, 611,601 at a fifth and 751,492 at three tenths, as the incremental route of ``top-eco3-3`` had, so it was stopped. The incremental route does not converge on this top. The three branches need their buffers before a new global route, with the repair on the global routes that ``flow/common/eco.tcl`` makes, and that has not been run.
+``make top-eco6`` (``flow/common/slew_eco.tcl``) puts one ``BUFx6f_ASAP7_75t_R`` on the driver's row halfway to each load pin over the limit, legalizes it (1.2 um of displacement at most), updates the global route incrementally and routes again with the other wires kept. ``top-eco6-1`` placed the three buffers at 415.6, 428.9 and 131.1 um, and its detailed router loaded the whole top (27.6 GB at its first iteration) beside the sign-off run of ``top-eco5-2`` and two own checks, and was killed by the kernel for memory. ``top-eco6-2`` ran alone on 12 threads with the same three buffers, and its detailed router counted 342,619 markers a tenth of the way through its first pass, 611,601 at a fifth and 751,492 at three tenths, as the incremental route of ``top-eco3-3`` had, so it was stopped. The incremental route does not converge on this top. The three branches need their buffers before a new global route, with the repair on the global routes that ``flow/common/eco.tcl`` makes. The seventh stage does that (record "Top ECO on the global routes, and the lane's views at the slew limit"), and the sixth stage's script has been removed.

@@ -43,6 +43,8 @@ step top-eco2 make top-eco2 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads"
 step top-eco3 make top-eco3 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
 step top-eco4 make top-eco4 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
 step top-eco5 make top-eco5 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
+step top-eco7 make top-eco7 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
+step top-eco8 make top-eco8 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
 step top-signoff signoff_level signoff/ntd_top.toml
 
 # own checks

@@ -4,9 +4,9 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 ![ntd_top routed](doc/images/ntd_top_routed.png)
 
-The top after its fifth ECO stage (run `top-eco5-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
+The top after its eighth ECO stage (run `top-eco8-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: the lane is signed off, the top is not, so the design is not signed off.** The lane's sign-off run `lane-fill-pads-signoff-2` reads SIGNOFF PASS. The top's final database is now that of its fifth ECO stage (`make top-eco5`, run `top-eco5-2`), and its sign-off run `top-eco5-2-signoff` reads SIGNOFF OPEN: every group passes except `electrical`, where 3 lane input pins on the bank crossbar's entry bus are over the 320 ps slew limit (worst 417.3 ps at SS), listed in signoff/pending with their cause. Setup and hold are met in both modes at every corner (setup SS +12.7 ps, hold FF +10.6 ps). The slew pins came to light in this series, once the lane's timing views gave each input the kit's slew limit: before that no repair and no check saw the nets into the lanes, and 127 of their pins were over the limit, up to 1,081 ps (design review W7). The fourth stage closed the last 8 ps of setup of the third one by threshold swaps alone, with no new route, and the fifth repaired the lane pins with the new views. The own checks pass except flat timing, which misses setup at SS by 6.3 ps on 2 paths from `g_bank[7]` into `u_lane0`, where the lane's view, whose input constraints are taken at an ideal slew, leaves the top 43.3 ps. `make signoff` has not been run end to end and release 1.0 has not been made: the top's stages were run one by one, its first ECO on the placement, tree and route of `top-r4c`, which the flow made before its global route took the settings of `flow/ntd_top/fastroute.tcl`, so a rebuild with the committed files need not give the same databases. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) for the top; the flow that made the top's fourth and fifth ECO stages and the lane's views is that of commit `304904a`, and the sixth stage has not given a routed database.
+**Status: each level's final database reads SIGNOFF PASS and every own check passes on it, but the design is not yet signed off, because `make signoff` has not rebuilt both levels from a clean checkout in one run.** The lane's sign-off run `lane-fill-pads-signoff-2` reads SIGNOFF PASS. The top's final database is that of its eighth ECO stage (`make top-eco8`, run `top-eco8-2`), and its sign-off run `top-eco8-2-signoff` reads SIGNOFF PASS: setup SS +6.4 ps, hold FF +13.8 ps, no pin over the slew limit, DRC, LVS and routing clean. Two faults were closed in this series. The global router laid long branches of the entry bus on M2, which the repair had timed on the placement estimate, so 3 lane pins read up to 417.3 ps against 320 ps; the seventh stage reads the lane pins again on its new global routes and buffers each branch over 256 ps. The lane's timing views took their setup constraints at an ideal input slew, so the flat check missed by 6.3 ps where the top read +43.3 ps; the views now take setup at the 320 ps limit (design review W7). The stages were run one by one, the top's first ECO on the placement, tree and route of `top-r4c`, which the flow made before its global route took the settings of `flow/ntd_top/fastroute.tcl`, and the fifth stage with the lane's earlier views, so a clean rebuild with the committed files need not give the same databases, and release 1.0 has not been made. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top; the lane's views and the top's seventh stage come from the flow of commit `c394f22`, its eighth stage from that of commit `c17045e`.
 
 ## Targets and results
 
@@ -15,8 +15,8 @@ The top after its fifth ECO stage (run `top-eco5-2`): the four lanes along the s
 | texel interval, workload | at most 7.0 cycles | 7.000 | bench `test=workload` |
 | request-to-texel latency | at most 74 cycles | 73 in the workload, 64 at lower and irregular rates | bench `test=workload`, `test=sparse` |
 | every texel against the model | all | all runs pass | bench, all runs |
-| coverage of lines and branches | sign-off's bar | 100% lines and branches at both levels | `lane-fill-pads-signoff-2`, `top-eco5-2-signoff` |
-| mutants | sign-off's bar | pass at both levels (top 29 of 30 caught, 1 set aside); survivors: the lane array's stage-flag reset (top) and `u_fetch.first_beat` as the condition of the slot and tag load (lane), both listed in the records | `lane-fill-pads-signoff-2`, `top-eco5-2-signoff` |
+| coverage of lines and branches | sign-off's bar | 100% lines and branches at both levels | `lane-fill-pads-signoff-2`, `top-eco8-2-signoff` |
+| mutants | sign-off's bar | pass at both levels (top 29 of 30 caught, 1 set aside); survivors: the lane array's stage-flag reset (top) and `u_fetch.first_beat` as the condition of the slot and tag load (lane), both listed in the records | `lane-fill-pads-signoff-2`, `top-eco8-2-signoff` |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS | `lane-fill-pads-signoff-2` |
 | lane setup, func | 0 | SS +9.3 ps (+9.9 ps on register paths), TT +55.5 ps, FF +79.6 ps | `lane-fill-pads-signoff-2` |
 | lane setup, shift | 0 | SS +5,352 ps | `lane-fill-pads-signoff-2` |
@@ -27,47 +27,46 @@ The top after its fifth ECO stage (run `top-eco5-2`): the four lanes along the s
 | lane utilization, final layout | 54% (52 to 56 in the own check) | 54.2% | own check on `lane-fill-pads-eco-3` |
 | lane static IR drop at the virus power | 0.8% | 0.31% VDD, 0.42% VSS | `lane-fill-pads-signoff-2` |
 | lane static IR drop at 1.25 times the virus power | 1.0% | 0.35% VDD, 0.48% VSS | own check on `lane-fill-pads-eco-3` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: `electrical` open on 3 lane input pins over the slew limit, every other group passes | `top-eco5-2-signoff` |
-| top setup, func | 0 | SS +12.7 ps, TT +142.9 ps, FF +188.1 ps (SS -8.1 ps in `top-eco3-4-quick` before the threshold swaps) | `top-eco5-2-signoff` |
-| top output ports, func | 0 | met, SS +126.7 ps | `top-eco5-2-signoff` |
-| top setup, shift | 0 | SS +4,356 ps | `top-eco5-2-signoff` |
-| top hold, func and shift | 0 | SS +45.2 ps, TT +29.1 ps, FF +10.6 ps | `top-eco5-2-signoff` |
-| top slew and capacitance | 320 ps, the cells' and the lane views' limits | 3 lane input pins over at every corner, worst `u_lane3/entry_data[16]` at 417.3 ps at SS (127, up to 1,081 ps, in `top-eco4-electrical`); capacitance met | `top-eco5-2-signoff` |
-| top clock slew | 60 ps (sign-off's) | 54.3 ps at TT (65.2 ps in `top-eco2-6-signoff`) | `top-eco5-2-signoff` |
-| top port registers from the mean arrival | 47 ps | 27.8 ps at SS | `top-eco5-2-signoff` |
-| top routing and LVS | no marker, clean | 0 markers, clean | `top-eco5-2-signoff` |
-| top DRC | no class beyond a stock block's | passed | `top-eco5-2-signoff` |
-| top static IR drop at the virus power | 1.6% | 0.86% VDD, 0.82% VSS; 3.99% and 4.36% before the grid fix | `top-eco5-2-signoff`; before: `top-trunk-signoff` |
-| top static IR drop at 1.25 times the virus power | 2.0% | 1.05% VDD, 1.01% VSS, at a repeater of the bus strip above `u_lane1` | own check on `top-eco5-2` |
-| flat timing across both levels | 0 | func setup SS -6.3 ps (TNS -10.5 ps) on 2 paths from `g_bank[7]` into `u_lane0`'s fetch registers, TT and FF met; shift met; hold met, FF +10.6 ps | own check on `top-eco5-2` |
-| clock insertion, SS | 595 ps | 538.2 ps | own check on `top-eco5-2` |
-| port to lane clock pin, SS | 365 ps (340 ps in the plan) | 296.2 to 304.8 ps | own check on `top-eco5-2` |
-| inside a lane, SS | 230 ps | 221.3 ps alone, 194.7 to 196.9 ps in the top | own check on `lane-fill-pads-eco-3`, `top-eco5-2` |
-| skew inside a lane | 80 ps | 39.9 ps | own check on `top-eco5-2` |
-| skew across levels | 100 ps | 87.0 ps at SS, 71.9 ps at TT, 63.7 ps at FF (106.4 ps at SS on `top-eco2-6`) | own check on `top-eco5-2` |
-| port registers from their level's mean | 40 ps in func, 493 ps in shift | lanes 21.4 ps; top 30.5 ps in func and 58.1 ps in shift at SS | own check on `top-eco5-2` |
-| SLVT share | at most 25% a level | lane 2.5%, top 11.5% | own check on `lane-fill-pads-eco-3`, `top-eco5-2` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | `top-eco8-2-signoff` |
+| top setup, func | 0 | SS +6.4 ps, TT +139.8 ps, FF +182.8 ps (SS -1.5 ps in `top-eco7-1-quick` before the threshold swaps) | `top-eco8-2-signoff` |
+| top output ports, func | 0 | met, SS +127.7 ps | `top-eco8-2-signoff` |
+| top setup, shift | 0 | SS +4,264 ps | `top-eco8-2-signoff` |
+| top hold, func and shift | 0 | SS +44.4 ps, TT +29.9 ps, FF +13.8 ps | `top-eco8-2-signoff` |
+| top slew and capacitance | 320 ps, the cells' and the lane views' limits | met (3 lane pins up to 417.3 ps in `top-eco5-2-signoff`, 1 at 326.1 ps in `top-eco7-1-quick`) | `top-eco8-2-signoff` |
+| top clock slew | 60 ps (sign-off's) | 52.9 ps at TT (65.2 ps in `top-eco2-6-signoff`) | `top-eco8-2-signoff` |
+| top port registers from the mean arrival | 47 ps | 29.6 ps at SS | `top-eco8-2-signoff` |
+| top routing and LVS | no marker, clean | 0 markers, clean | `top-eco8-2-signoff` |
+| top DRC | no class beyond a stock block's | passed | `top-eco8-2-signoff` |
+| top static IR drop at the virus power | 1.6% | 0.82% VDD, 0.78% VSS; 3.99% and 4.36% before the grid fix | `top-eco8-2-signoff`; before: `top-trunk-signoff` |
+| top static IR drop at 1.25 times the virus power | 2.0% | 1.01% VDD, 0.96% VSS, at a repeater of the bus strip above `u_lane1` | own check on `top-eco8-2` |
+| flat timing across both levels | 0 | met: func setup SS +5.9 ps (-6.3 ps on `top-eco5-2`), TT +144.5 ps, FF +185.6 ps; shift setup SS +4,300 ps; hold SS +37.7 ps, TT +22.7 ps, FF +8.9 ps | own check on `top-eco8-2` |
+| clock insertion, SS | 595 ps | 541.2 ps | own check on `top-eco8-2` |
+| port to lane clock pin, SS | 365 ps (340 ps in the plan) | 295.9 to 304.7 ps | own check on `top-eco8-2` |
+| inside a lane, SS | 230 ps | 221.3 ps alone, 194.7 to 197.1 ps in the top | own check on `lane-fill-pads-eco-3`, `top-eco8-2` |
+| skew inside a lane | 80 ps | 39.9 ps | own check on `top-eco8-2` |
+| skew across levels | 100 ps | 90.1 ps at SS, 74.7 ps at TT, 66.6 ps at FF (106.4 ps at SS on `top-eco2-6`) | own check on `top-eco8-2` |
+| port registers from their level's mean | 40 ps in func, 493 ps in shift | lanes 21.4 ps; top 32.4 ps in func and 58.9 ps in shift at SS | own check on `top-eco8-2` |
+| SLVT share | at most 25% a level | lane 2.5%, top 12.4% | own check on `lane-fill-pads-eco-3`, `top-eco8-2` |
 | lane outline | square, at most 21,000 um2 | 144.72 x 144.72 um, 20,944 um2 | `lane-fill` |
 | die | 2:1, at most 203,000 um2 | 636.66 x 318.33 um, 202,668 um2 | `top-r4c` |
-| channels between lanes | at most 12 um | 9.94 to 10.08 um | own check on `top-eco5-2` |
+| channels between lanes | at most 12 um | 9.94 to 10.08 um | own check on `top-eco8-2` |
 | reserved M6 over each lane | one third | 33.4% in six bands | floorplan check (CI) |
 | lane cells at synthesis | 27,000 estimated, 81,000 allowed | 73,328 | `lane-fill-pads-signoff-2` |
-| both modes close at every level | sign-off | lane met; top met at every corner in both modes, open on 3 slew pins | `lane-fill-pads-signoff-2`, `top-eco5-2-signoff` |
+| both modes close at every level | sign-off | met at both levels, every corner and both modes | `lane-fill-pads-signoff-2`, `top-eco8-2-signoff` |
 
-IR maps at 1.25 times the virus power, from the own checks on `top-eco5-2` and `lane-fill-pads-eco-3`: the top's [VDD](doc/images/ntd_top_ir_VDD.png) and [VSS](doc/images/ntd_top_ir_VSS.png) and [VDD](doc/images/ntd_top_ir_VDD_before.png) and [VSS](doc/images/ntd_top_ir_VSS_before.png) before the grid fix, and the lane's [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png).
+IR maps at 1.25 times the virus power, from the own checks on `top-eco8-2` and `lane-fill-pads-eco-3`: the top's [VDD](doc/images/ntd_top_ir_VDD.png) and [VSS](doc/images/ntd_top_ir_VSS.png) and [VDD](doc/images/ntd_top_ir_VDD_before.png) and [VSS](doc/images/ntd_top_ir_VSS_before.png) before the grid fix, and the lane's [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png).
 
 Power: neither level has clock gates. Every enable is a multiplexer ahead of its flip-flop, so every flip-flop is clocked in every cycle (design review T2). Recovering that power is later work.
 
 ## What is closed and what is open
 
-Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, the lane's sign-off (SIGNOFF PASS in `lane-fill-pads-signoff-2`), the lane's outline, the lane's router markers, the top's setup and hold in both modes at every corner, its clock slew, port registers, texel and scan outputs, capacitance and bump pins, static drop at both levels, and the own checks that pass on these layouts: scan shift at both levels, four-state, floorplan targets, the clock targets (insertion, lane pins, skew in a lane and across levels, port registers) and the drop at 1.25 times the virus power; each own check was seen to fail on its bad input.
+Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, the lane's sign-off (SIGNOFF PASS in `lane-fill-pads-signoff-2`), the lane's outline and router markers, the top's sign-off on its final database (SIGNOFF PASS in `top-eco8-2-signoff`): setup and hold in both modes at every corner, slew and capacitance at the lane pins, clock slew, port registers, texel and scan outputs, bump pins, static drop, DRC, LVS and routing; and the own checks, all of which pass on these layouts: scan shift at both levels, four-state, floorplan targets, flat timing across the levels, the clock targets (insertion, lane pins, skew in a lane and across levels, port registers) and the drop at 1.25 times the virus power. Each own check was seen to fail on its bad input in this series.
 
 Open (the design is not signed off):
-- top slew at 3 lane input pins, `u_lane3/entry_data[16]` at 417.3 ps at SS, `u_lane3/entry_data[62]` and `u_lane0/entry_data[73]`: each of these entry bits feeds two lanes from one repeater beside the nearer, and the far branch of 155 to 166 um has no repeater. The sixth ECO stage (`make top-eco6`) puts a buffer halfway along each such branch and routes incrementally, but its incremental detailed route counted 751,492 markers three tenths of the way through its first pass and was stopped, as that of the third stage had; the buffers need a new global route with the repair on it, which has not been run ([runs/top-eco4.rst](runs/top-eco4.rst));
-- flat timing at SS, -6.3 ps on 2 paths from `g_bank[7]` into `u_lane0`'s fetch registers, which the top reads at +43.3 ps through the lane's view. The view's input constraints are single values taken at an ideal slew (design review W7): alone, the lane's path from that pin loses 31 ps of slack at an input slew of 100 ps and 64 ps at the 320 ps limit. A view written at a real input slew, and a top repaired against it, have not been tried;
+- `make signoff` has not been run end to end, so release 1.0 has not been made. A clean run would take the top through seven ECO stages after its flow, well over 8 hours in series, and need not reproduce these databases (see the status above). `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the layouts above;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; the clone stays, and the window now delays its registers;
 - two mutants survive, each argued in its record and listed: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
-- `make signoff` has not been run end to end, so release 1.0 has not been made; a clean run would now take the top through five ECO stages after its flow. `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the layouts above, the top's from a layout that is not signed off;
+- the lane's views take setup at the 320 ps limit for every input, which costs the top up to about 60 ps on inputs that arrive sharper; the top closes with it, and per-pin slews were not tried;
 - the locked limits give the scan ports no budget in `func`, so the top's configuration holds them to 380 ps there.
 
 ## Tools
@@ -83,7 +82,7 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 | `make signoff` | both levels from the sources to GDS with their ECO stages, `signoff run` at each, then every own check and its bad input |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF for each extraction corner, SDC for each mode and the IR summary of both levels in `build/handoff/` |
 | `make lane-final`, `make top-final`, `make top-grt` | the flows into `build/ntd_lane/base/` and `build/ntd_top/`, and the top through global routing alone |
-| `make lane-eco`, `make top-eco`, `make top-eco2` to `make top-eco6` | the ECO stage on a copy of the routed lane in `build/ntd_lane/eco/`, the lane's final database, and the top's ECO stages, each on a copy of the one before in `build/ntd_top_eco/`, `build/ntd_top_eco2/` and so on; the fourth swaps threshold voltages only, and `build/ntd_top_eco5/` holds the top's final database; `make lane-eco-finish` and `make top-eco-finish` repeat the steps after an ECO's route |
+| `make lane-eco`, `make top-eco`, `make top-eco2` to `make top-eco5`, `make top-eco7`, `make top-eco8` | the ECO stage on a copy of the routed lane in `build/ntd_lane/eco/`, the lane's final database, and the top's ECO stages, each on a copy of the one before in `build/ntd_top_eco/`, `build/ntd_top_eco2/` and so on; the fourth and eighth swap threshold voltages only, and `build/ntd_top_eco8/` holds the top's final database; `make lane-eco-finish` and `make top-eco-finish` repeat the steps after an ECO's route |
 | `make lane-abstract`, `make top-views`, `make pictures`, `make pictures-routed` | views written one corner a session, placed and routed layout pictures |
 | `make scan-lane`, `make scan-top`, `make scan-bad` | the scan shift simulation |
 | `make check-flat-timing`, `make check-clocks`, `make check-floorplan-targets` | flat timing across levels, clock targets, utilization, channels and SLVT, each with a `-bad` target |
