@@ -12,9 +12,10 @@ BENCH_THREADS ?= 4
 
 all: ci
 
-# the final database of each level, the result of its ECO stage
+# the final database of each level: the lane's ECO stage, and the top's threshold swaps
+# at the end of its rebuild chain (top-rebuild3)
 LANE_FINAL ?= build/ntd_lane/eco
-TOP_FINAL_WORK ?= build/ntd_top_eco8
+TOP_FINAL_WORK ?= build/ntd_top_final
 TOP_FINAL ?= $(TOP_FINAL_WORK)/results
 
 -include flow/ntd_lane/lane.mk

@@ -1,51 +1,96 @@
 #!/usr/bin/env bash
 # rebuilds both levels to GDS, runs the sign-off command on each and then the
 # project's own checks, reporting every step; fails unless all of them pass
+#
+# A run that is stopped can be taken up again: a step that passed is skipped when the
+# checkout's tree (git's hash of every committed file) is the one it passed on and the
+# work tree has no change, and every other step runs again. The log of each step is
+# build/release/NAME.log, its result NAME.status and the tree it ran on NAME.tree.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-threads=${SIGNOFF_THREADS:-8}
-cpus=${SIGNOFF_CPUS:-0-$((threads - 1))}
+# thread counts are pinned, since the detailed router repeats a result only at the same
+# count: the lane on 8, as its database of record was built, and the top on 10 beside
+# the lane's sign-off on 4
+lane_threads=${SIGNOFF_LANE_THREADS:-8}
+lane_cpus=${SIGNOFF_LANE_CPUS:-0-7}
+top_threads=${SIGNOFF_TOP_THREADS:-10}
+top_cpus=${SIGNOFF_TOP_CPUS:-0-9}
+check_threads=${SIGNOFF_CHECK_THREADS:-4}
+check_cpus=${SIGNOFF_CHECK_CPUS:-10-13}
+# the top's sign-off alone
+signoff_threads=${SIGNOFF_THREADS:-12}
+signoff_cpus=${SIGNOFF_CPUS:-0-11}
 mkdir -p build/release
-rm -f build/release/*.status
+
+tree=$(git rev-parse 'HEAD^{tree}' 2>/dev/null) || tree=
+if [[ -z $tree || -n $(git status --porcelain 2>/dev/null) ]]; then
+    echo "== the work tree differs from a commit or is no git checkout: every step runs"
+    tree=none-$$-$(date +%s)
+else
+    echo "== tree $tree (commit $(git rev-parse --short HEAD))"
+fi
+steps=()
+# the build step that failed, after which no build step runs
+broken=
 
 step() {
     local name=$1
     shift
     local log=build/release/$name.log
+    local status=build/release/$name.status
     local start=$SECONDS
-    echo "== start $name: $*"
-    if "$@" >"$log" 2>&1; then
-        echo "pass $((SECONDS - start))" >"build/release/$name.status"
-    else
-        echo "fail $((SECONDS - start))" >"build/release/$name.status"
+    steps+=("$name")
+    if [[ -f $status && -f build/release/$name.tree && $(<"build/release/$name.tree") == "$tree" &&
+        $(<"$status") == pass* ]]; then
+        echo "== skip $name: passed on this tree ($(<"$status") s)"
+        return
     fi
-    echo "== end $name: $(cat "build/release/$name.status")"
+    rm -f "$status" "build/release/$name.tree"
+    echo "== start $name $(date -u +%FT%TZ): $*"
+    if [[ -n $broken ]]; then
+        echo "not run: $broken failed, and this step builds on it" >"$log"
+        echo "fail 0" >"$status"
+    elif "$@" >"$log" 2>&1; then
+        echo "pass $((SECONDS - start))" >"$status"
+    else
+        echo "fail $((SECONDS - start))" >"$status"
+    fi
+    echo "$tree" >"build/release/$name.tree"
+    echo "== end $name $(date -u +%FT%TZ): $(cat "$status")"
+}
+
+# a step that the steps after it build on
+build_step() {
+    step "$@"
+    [[ $(<"build/release/$1.status") == pass* ]] || broken=${broken:-$1}
 }
 
 # a sign-off run passes here only with the verdict SIGNOFF PASS
 signoff_level() {
-    local config=$1
-    shift
-    signoff run "$config" -j "$threads" "$@" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
+    local config=$1 threads=$2 cpus=$3
+    shift 3
+    taskset -c "$cpus" signoff run "$config" -j "$threads" "$@" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
 }
 
-# lane, its ECO and its views, then the top and its ECO on them
-step lane-flow make lane-final LANE_VARIANT=base LANE_THREADS="$threads" LANE_CPUS="$cpus"
-step lane-eco make lane-eco LANE_ECO_SOURCE=base LANE_ECO_VARIANT=eco LANE_THREADS="$threads" LANE_CPUS="$cpus"
-step lane-views make lane-abstract LANE_VARIANT=eco LANE_THREADS="$threads" LANE_CPUS="$cpus"
-step lane-signoff signoff_level signoff/ntd_lane.toml
-step top-flow make top-final LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
-step top-eco make top-eco LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
-step top-eco2 make top-eco2 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
-step top-eco3 make top-eco3 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
-step top-eco4 make top-eco4 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
-step top-eco5 make top-eco5 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
-step top-eco7 make top-eco7 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
-step top-eco8 make top-eco8 LANE_VIEWS=build/ntd_lane/eco TOP_THREADS="$threads" TOP_CPUS="$cpus"
-step top-signoff signoff_level signoff/ntd_top.toml
+# lane, its ECO and its views, then the top and its ECO chain on them, with the lane's
+# sign-off beside the top's flow
+lane="LANE_THREADS=$lane_threads LANE_CPUS=$lane_cpus"
+top="LANE_VIEWS=build/ntd_lane/eco TOP_THREADS=$top_threads TOP_CPUS=$top_cpus"
+build_step lane-flow make lane-final LANE_VARIANT=base $lane
+build_step lane-eco make lane-eco LANE_ECO_SOURCE=base LANE_ECO_VARIANT=eco $lane
+build_step lane-views make lane-abstract LANE_VARIANT=eco $lane
+step lane-signoff signoff_level signoff/ntd_lane.toml "$check_threads" "$check_cpus" &
+lane_signoff=$!
+build_step top-flow make top-final $top
+wait $lane_signoff
+steps+=(lane-signoff)
+build_step top-rebuild1 make top-rebuild1 $top
+build_step top-rebuild2 make top-rebuild2 $top
+build_step top-rebuild3 make top-rebuild3 $top
+step top-signoff signoff_level signoff/ntd_top.toml "$signoff_threads" "$signoff_cpus"
 
 # own checks
 for check in scan-lane scan-top scan-bad check-flat-timing check-flat-timing-bad check-clocks \
@@ -56,9 +101,10 @@ done
 
 passed=0
 failed=0
-for status in build/release/*.status; do
-    name=$(basename "$status" .status)
-    read -r verdict seconds <"$status"
+for name in "${steps[@]}"; do
+    status=build/release/$name.status
+    verdict=missing seconds=0
+    [[ -f $status ]] && read -r verdict seconds <"$status"
     if [[ $verdict == pass ]]; then
         passed=$((passed + 1))
         echo "pass  $name ($seconds s)"

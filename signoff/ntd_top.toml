@@ -5,7 +5,7 @@ design = "designs/ntd_top.json"
 # it has just placed and at the top's netlist
 [vars]
 lane_views = "build/ntd_lane/eco"
-top_dir = "build/ntd_top_eco8/results"
+top_dir = "build/ntd_top_final/results"
 
 [files]
 synth = "$top_dir/1_2_yosys.v"

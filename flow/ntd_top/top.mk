@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-eco4 top-eco5 top-eco7 top-eco8 top-vt top-views top-report top-bumps pictures pictures-routed top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-eco4 top-eco5 top-eco7 top-eco8 top-rebuild1 top-rebuild2 top-rebuild3 top-vt top-views top-report top-bumps pictures pictures-routed top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -220,6 +220,29 @@ top-eco7:
 TOP_ECO8_WORK ?= $(CURDIR)/build/ntd_top_eco8
 top-eco8:
 	$(MAKE) --no-print-directory top-vt TOP_VT_SOURCE=$(TOP_ECO7_WORK) TOP_VT_WORK=$(TOP_ECO8_WORK)
+
+# the rebuild's chain: three stages on a fresh top
+# The eight stages above were each set on the routed result before them, and a clean
+# rebuild through all of them would take well over 8 hours in series. From the third
+# on, each ECO stage ended its detailed route within about 10 ps of setup of the one
+# before it (-8.1, +12.7 and -1.5 ps at SS), and the threshold swaps then took the last
+# picoseconds. make signoff therefore takes the flow's routed top through the first
+# stage with the route slew check and the stronger window buffer added, then through
+# the seventh stage's settings, whose clock window and skew see the trunk as the first
+# new global route left it, and then through the threshold swaps into TOP_FINAL_WORK.
+TOP_REBUILD1_WORK ?= $(CURDIR)/build/ntd_top_rebuild1
+TOP_REBUILD2_WORK ?= $(CURDIR)/build/ntd_top_rebuild2
+TOP_REBUILD_FINAL_WORK ?= $(abspath $(TOP_FINAL_WORK))
+top-rebuild1:
+	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_WORK) TOP_ECO_WORK=$(TOP_REBUILD1_WORK) \
+	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R TOP_ECO_ROUTE_SLEW_PS=256
+top-rebuild2:
+	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_REBUILD1_WORK) TOP_ECO_WORK=$(TOP_REBUILD2_WORK) \
+	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 \
+	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R TOP_ECO_ROUTE_SLEW_PS=256
+top-rebuild3:
+	test "$$(realpath -m $(TOP_REBUILD_FINAL_WORK))" != "$$(realpath -m $(TOP_ECO8_WORK))"
+	$(MAKE) --no-print-directory top-vt TOP_VT_SOURCE=$(TOP_REBUILD2_WORK) TOP_VT_WORK=$(TOP_REBUILD_FINAL_WORK)
 
 # the top's own abstract and timing views, one openroad session a corner
 top-views:
