@@ -12,9 +12,9 @@ BENCH_THREADS ?= 4
 
 all: ci
 
-# the final database of each level: the lane's ECO stage, and the top's threshold swaps
-# at the end of its rebuild chain (top-rebuild3)
-LANE_FINAL ?= build/ntd_lane/eco
+# the final database of each level: the threshold swaps after the lane's ECO stage
+# (lane-vt), and those at the end of the top's rebuild chain (top-rebuild3)
+LANE_FINAL ?= build/ntd_lane/vt
 TOP_FINAL_WORK ?= build/ntd_top_final
 TOP_FINAL ?= $(TOP_FINAL_WORK)/results
 

@@ -75,13 +75,14 @@ signoff_level() {
     taskset -c "$cpus" signoff run "$config" -j "$threads" "$@" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
 }
 
-# lane, its ECO and its views, then the top and its ECO chain on them, with the lane's
+# lane, its ECO, its threshold swaps and its views, then the top and its ECO chain on them, with the lane's
 # sign-off beside the top's flow
 lane="LANE_THREADS=$lane_threads LANE_CPUS=$lane_cpus"
-top="LANE_VIEWS=build/ntd_lane/eco TOP_THREADS=$top_threads TOP_CPUS=$top_cpus"
+top="LANE_VIEWS=build/ntd_lane/vt TOP_THREADS=$top_threads TOP_CPUS=$top_cpus"
 build_step lane-flow make lane-final LANE_VARIANT=base $lane
 build_step lane-eco make lane-eco LANE_ECO_SOURCE=base LANE_ECO_VARIANT=eco $lane
-build_step lane-views make lane-abstract LANE_VARIANT=eco $lane
+build_step lane-vt make lane-vt LANE_VT_SOURCE=eco LANE_VT_VARIANT=vt $lane
+build_step lane-views make lane-abstract LANE_VARIANT=vt $lane
 step lane-signoff signoff_level signoff/ntd_lane.toml "$check_threads" "$check_cpus" &
 lane_signoff=$!
 build_step top-flow make top-final $top

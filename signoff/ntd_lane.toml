@@ -3,7 +3,7 @@ design = "designs/ntd_lane.json"
 
 # the lane's final database, from its ECO stage on the routed lane
 [vars]
-lane_dir = "build/ntd_lane/eco"
+lane_dir = "build/ntd_lane/vt"
 
 [files]
 synth = "$lane_dir/1_2_yosys.v"

@@ -4,7 +4,7 @@ design = "designs/ntd_top.json"
 # the lane's views and the top's run folder after its ECO; CI points them at the lane
 # it has just placed and at the top's netlist
 [vars]
-lane_views = "build/ntd_lane/eco"
+lane_views = "build/ntd_lane/vt"
 top_dir = "build/ntd_top_final/results"
 
 [files]

@@ -14,7 +14,7 @@ lane_orfs = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
   RESULTS_DIR=$(lane_dir) LOG_DIR=$(lane_dir)/logs REPORTS_DIR=$(lane_dir)/reports \
   OBJECTS_DIR=$(lane_dir)/objects DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco-finish lane-report lane-abstract lane-ci lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-eco-finish lane-vt lane-report lane-abstract lane-ci lane-clean
 
 lane-synth:
 	$(lane_orfs) synth
@@ -59,7 +59,7 @@ ECO_INPUT_HOLD_PORTS ?= wfill_*
 eco_source_dir = $(LANE_WORK)/$(LANE_ECO_SOURCE)
 eco_products = /5_2_route.odb /5_2_route_routed.odb /5_3_* /5_route.* /6_* /maze_eco.log /5_2_route_eco.spef \
   /ntd_lane.lef /ntd_lane_*.lib /objects/ntd_lane_* /logs/5_3_* /logs/6_* \
-  /reports/5_route_eco_drc.rpt /reports/6_*
+  /reports/5_route_eco_drc.rpt /reports/5_3_* /reports/6_*
 lane-eco: override LANE_VARIANT = $(LANE_ECO_VARIANT)
 lane-eco:
 	test "$(LANE_ECO_VARIANT)" != "$(LANE_ECO_SOURCE)"
@@ -83,6 +83,30 @@ lane-eco-finish:
 	$(lane_orfs) do-5_route do-5_route.sdc
 	$(lane_orfs) do-finish
 	$(lane_orfs) do-gds
+
+# threshold swaps on the ECO's routed lane, as for the top (flow/common/vt_swap.tcl)
+# The lane of the rebuild read setup at SS -15.1 ps after its ECO, in sign-off as in the
+# flow's extraction, on u_threshold's bias and clamp, which its repair had taken to
+# +20 ps on the estimate before the reroute. Cells of the worst path go to SLVT one at a time,
+# keeping every route, until the path reaches 5 ps with hold above 5 ps.
+LANE_VT_SOURCE ?= eco
+LANE_VT_VARIANT ?= vt
+LANE_VT_SETUP_PS ?= 5
+LANE_VT_HOLD_PS ?= 5
+LANE_VT_SWAPS ?= 60
+lane-vt: override LANE_VARIANT = $(LANE_VT_VARIANT)
+lane-vt:
+	test "$$(realpath -m $(lane_dir))" != "$$(realpath -m $(LANE_WORK)/$(LANE_VT_SOURCE))"
+	test -f $(LANE_WORK)/$(LANE_VT_SOURCE)/5_2_route.odb
+	mkdir -p $(lane_dir)
+	rsync -a --delete --delete-excluded $(addprefix --exclude=,$(eco_products)) $(LANE_WORK)/$(LANE_VT_SOURCE)/ $(lane_dir)/
+	cp -p $(LANE_WORK)/$(LANE_VT_SOURCE)/5_2_route.odb $(lane_dir)/5_2_route_routed.odb
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl ECO_VT_SETUP_PS=$(LANE_VT_SETUP_PS) \
+	  ECO_VT_HOLD_PS=$(LANE_VT_HOLD_PS) ECO_VT_SWAPS=$(LANE_VT_SWAPS) CORNERS='$(ECO_CORNERS)' \
+	  RUN_LOG_NAME_STEM=5_3_vt_swap
+	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=5_3_vt_apply
+	test -f $(lane_dir)/5_2_route.odb
+	$(MAKE) --no-print-directory lane-eco-finish LANE_ECO_VARIANT=$(LANE_VT_VARIANT)
 
 lane-report:
 	$(lane_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ntd_lane/report.tcl RUN_LOG_NAME_STEM=3_lane_report
