@@ -267,7 +267,7 @@ Inside the lane the tree has a single level of sinks, because no register is beh
 
 The insertion delay at SS is at most 595 ps in all, of which at most 365 ps lies between the port and a lane's clock pin and at most 230 ps inside a lane. The plan split it as 340 and 230 ps and left 25 ps unassigned. The lane's own tree measures 223.3 ps alone at SS and 196.7 to 199.6 ps in the top (run ``lane-fill-eco`` and the own clock check on ``top-r4c``), so the lane keeps its 230 ps and the top's share is the remaining 365 ps. Registers inside a lane lie within 80 ps of each other, and the top's registers and SRAM clock pins within 100 ps of the lanes' registers. Registers on port paths lie within 40 ps of their own level's mean clock arrival at every corner in ``func``, 7 ps inside the 5% of the period that sign-off allows. In ``shift`` the free ``scan_en`` makes every register a port register, and the limit is 5% of the 10 ns period, so these are held within 493 ps.
 
-The ECO stage on each routed level adjusts the tree where the routed layout shows it off target. A register clock pin whose slew at SS exceeds 58 ps (sign-off allows 60 ps at TT, which reads about 0.92 times SS) is moved to the nearest leaf net of the same tree; one lane register 46 um from its leaf and 24 bank registers up to 94 um from theirs needed it. The top has seven ECO stages, numbered one to eight (a sixth, routed incrementally, never converged and was removed), each on the routed result of the one before. The first repairs the routed top and routes it again from a new global route, which gives the clock trunk its double spacing and makes the trunk up to 42 ps faster, so the second sets the clock arrivals on that trunk. The third, fifth and seventh repeat the repair and the new route as the lanes' views and the clock window were corrected, and the fourth and eighth only swap cells to a faster threshold of the same size, which keeps every route. A rebuild from the sources (``make signoff``) takes the flow's routed top through three stages instead: the first stage's settings with the stronger window buffer and the route slew check below, the seventh stage's settings on its result, and the threshold swaps. From the third stage on, each repair and new route ended within about 10 ps of setup of the one before, so repeating it gains nothing that the swaps do not take. After its new global route the seventh reads the slew at every lane pin on the global routes and puts a buffer halfway along each branch over 256 ps, because a branch laid on M2 has several times the resistance that the placement estimate assumes. Every net of ``clk`` whose registers or SRAM clock pins it clocks before 450 ps at SS on average gets a delay buffer between its driver and those pins, one more a round, unless the paths that its registers launch have less than 45 ps of setup slack. A repeater net that also feeds further clock buffers keeps its buffers and wires, and its register pins move to the nearest net at or after 450 ps instead. The top's latest pins stand at about 539 ps and the lanes' earliest at about 450 ps, so 450 ps keeps both levels within 100 ps with 11 ps in hand. A register that launches a setup path under 15 ps then moves its clock pin to a net at least 20 ps earlier whose driver lies within 30 um, where the paths into the register keep that gain and 45 ps, and the capture net of such a path gets delay buffers while the paths from its registers keep 45 ps, its latest pin stays 25 ps before the level's latest and no more than 35 ps after the level's mean arrival, because the merge unit's texel registers are port registers. The ECO's repair leaves the tree alone, and it repairs setup and hold a second time on the parasitics of its new global route, where the clock nets that it changed have their routes.
+The ECO stage on each routed level adjusts the tree where the routed layout shows it off target. A register clock pin whose slew at SS exceeds 58 ps (sign-off allows 60 ps at TT, which reads about 0.92 times SS) is moved to the nearest leaf net of the same tree; one lane register 46 um from its leaf and 24 bank registers up to 94 um from theirs needed it. The top has seven ECO stages, numbered one to eight (a sixth, routed incrementally, never converged and was removed), each on the routed result of the one before. The first repairs the routed top and routes it again from a new global route, which gives the clock trunk its double spacing and makes the trunk up to 42 ps faster, so the second sets the clock arrivals on that trunk. The third, fifth and seventh repeat the repair and the new route as the lanes' views and the clock window were corrected, and the fourth and eighth only swap cells to a faster threshold of the same size, which keeps every route. A rebuild from the sources (``make signoff``) takes the flow's routed top through three stages instead: the first stage's settings with the stronger window buffer and the route slew check below, the seventh stage's settings on its result, and the threshold swaps. From the third stage on, each repair and new route ended within about 10 ps of setup of the one before, so repeating it gains nothing that the swaps do not take. The lane's ECO is followed by the same threshold swaps (``make lane-vt``), since its repair on the estimate can lose setup in the reroute from the guides (15.1 ps on the threshold unit in the first rebuild). After its new global route the seventh reads the slew at every lane pin on the global routes and puts a buffer halfway along each branch over 256 ps, because a branch laid on M2 has several times the resistance that the placement estimate assumes. Every net of ``clk`` whose registers or SRAM clock pins it clocks before 450 ps at SS on average gets a delay buffer between its driver and those pins, one more a round, unless the paths that its registers launch have less than 45 ps of setup slack. A repeater net that also feeds further clock buffers keeps its buffers and wires, and its register pins move to the nearest net at or after 450 ps instead. The top's latest pins stand at about 539 ps and the lanes' earliest at about 450 ps, so 450 ps keeps both levels within 100 ps with 11 ps in hand. A register that launches a setup path under 15 ps then moves its clock pin to a net at least 20 ps earlier whose driver lies within 30 um, where the paths into the register keep that gain and 45 ps, and the capture net of such a path gets delay buffers while the paths from its registers keep 45 ps, its latest pin stays 25 ps before the level's latest and no more than 35 ps after the level's mean arrival, because the merge unit's texel registers are port registers. The ECO's repair leaves the tree alone, and it repairs setup and hold a second time on the parasitics of its new global route, where the clock nets that it changed have their routes.
 
 The lane's port budgets count from the mean arrival of ``clk`` at the lane's registers, as the top's do. Its job inputs (``job_valid``, ``job_data``, ``result_ready``) have 500 ps, its other inputs and its outputs 600 ps, and its bank requests 750 ps (bank access). The job bus comes from the dispatcher copy in the channel beside each lane, and reached the lanes at SS at most 233.0 ps after their mean clock edge on ``top-r4c``; the bank entries and the fill word cross the strip and reached ``u_lane3`` at 644.9 ps and 756.2 ps, beyond their 600 ps, so on those inputs the lane's own sign-off is optimistic and only the top's, through the lane's timing view, judges the whole path. The job, bank and fill inputs come from registers of the top and have a minimum delay of 40 ps in both modes, because the same registers drive them over the same wires in ``shift``. The reset and scan inputs and all outputs have 0. The lane is therefore not padded for hold on those inputs up to 40 ps after its mean clock edge, and the top meets what the lane's timing view asks beyond that at its own side. With a minimum of 0 the lane's ECO padded its fill and grant inputs, which cost the lane 14.7 ps of setup at SS behind ``bank_grant[5]`` and gave the lane's view 68 ps of setup at ``wfill_data``, which the top's fill bus then missed by 76.1 ps (run ``lane-fill-eco-signoff`` and ``top-r4c-signoff``). On ``top-r4c`` the earliest of these inputs reached the lane at FF 11.2 ps (``bank_grant``), 21.7 ps (``job_data``) and 51.6 ps (``wfill_data``) after its mean clock edge, measured at the first cell inside the lane (a flat probe of the routed top with the lane of ``lane-fill-eco``). The lane's ECO stage takes off the hold buffers that the lane's flow put on ``wfill_*`` before its repair (818 of them), because the flat path through them missed the fill bus to ``u_lane3`` by 41.7 ps at SS where the lane's view read it as met (run ``lane-fill-pads-eco-3``). The lane's timing view gives each input a setup and hold constraint of one value and a ``max_transition`` of 320 ps, the kit's limit, so that the top's repair and its sign-off keep the nets into the lanes within the slew that the lane's cells are characterized for. The setup constraint is taken with an input slew at that limit and the hold constraint with an ideal slew, so that each bounds the lane's response to any slew within the limit (design review W7). At an ideal slew the lane's first buffers behind ``entry_data[252]`` took 64 ps less than at 320 ps, which the top's own timing then left out.
 

@@ -1066,3 +1066,63 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 5,642
      - :doc:`top-eco7`
+   * - release-1 lane-flow
+     - ``ntd_lane``
+     - ``make signoff`` from a clean clone of ``256d175``, the lane's flow on 8 threads; flow's final report
+     - -33.1
+     - -443.5
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`rebuild`
+   * - release-1 lane-eco
+     - ``ntd_lane``
+     - the lane's ECO in the same run; flow's final report
+     - -15.2
+     - -52.4
+     - 
+     - 
+     - 0
+     - 
+     - :doc:`rebuild`
+   * - release-1 lane-signoff
+     - ``ntd_lane``
+     - sign-off of the ECO lane, failed on setup at SS (7 endpoints); run stopped in the top's clock tree step
+     - -15.1
+     - -52.4
+     - 
+     - 
+     - 
+     - 
+     - :doc:`rebuild`
+   * - lane-vt-trial
+     - ``ntd_lane``
+     - threshold swaps (``make lane-vt``) on a copy of release-1's ECO lane, 4 cells to SLVT
+     - +5.8
+     - 
+     - +1.9
+     - 
+     - 0
+     - 
+     - :doc:`rebuild`
+   * - lane-vt-trial-signoff
+     - ``ntd_lane``
+     - sign-off of lane-vt-trial, SIGNOFF PASS, 29 groups pass
+     - +5.8
+     - 
+     - +1.9
+     - 
+     - 0
+     - 9,004.9
+     - :doc:`rebuild`
+   * - top-trial-grt
+     - ``ntd_top``
+     - the top's flow through global routing on lane-vt-trial's views, 6 threads; flow's report after global routing
+     - -31.9
+     - -939.7
+     - 
+     - 0
+     - 
+     - 
+     - :doc:`rebuild`

@@ -1,0 +1,88 @@
+Rebuild from a clean checkout
+=============================
+
+``make signoff`` rebuilds both levels from the committed files in an empty ``build/`` and signs them off. Until this record it had never run end to end: the top's chain ran eight ECO stages after its flow, each set on the routed result of the one before, well over 8 hours in series, and the first of them had run on a top made before the global route took the settings of ``flow/ntd_top/fastroute.tcl``.
+
+Changes to the rebuild
+----------------------
+
+- The top's chain in ``make signoff`` is three stages (``make top-rebuild1`` to ``make top-rebuild3``, specification, clock tree): the first ECO stage's settings with the stronger window buffer and the route slew check of the seventh, the seventh stage's settings on its result, and the threshold swaps, into ``build/ntd_top_final/``. From the third stage on, each repair and new route had ended within about 10 ps of setup of the one before (-8.1, +12.7 and -1.5 ps at SS), so repeating them gained nothing that the swaps did not take.
+- The lane's sign-off runs beside the top's flow, on its own cores.
+- Thread counts are pinned in ``scripts/signoff.sh``: the lane's flow and ECO on 8 threads (CPUs 0 to 7), the top's flow and ECO stages on 10 (CPUs 0 to 9), the lane's sign-off on 4 (CPUs 10 to 13) and the top's on 12 (CPUs 0 to 11).
+- A stopped run can be taken up again. Each step writes the hash of the committed tree that it ran on beside its result, and on a new start a step that passed on the same tree, with no change in the work tree, is skipped. A step whose predecessor in the build failed is not run and counts as failed.
+
+First run, ``release-1``
+------------------------
+
+``release-1`` ran ``make signoff`` in a fresh clone of commit ``256d175`` from 07:45 UTC.
+
+- ``lane-flow`` passed in 80 minutes. The flow's final report on the routed lane reads setup at SS -33.1 ps (TNS -443.5 ps) on ``u_threshold/second_valid`` to ``u_threshold/threshold_lane[6].low[9]``, with no router marker; detailed routing took 41.4 minutes at a peak of 22.5 GB. The lane of record (``lane-fill``) was built before the lane's inputs took their 40 ps minimum delay, and its flow read -11.0 ps, so the two differ from the clock tree's hold repair on (1,934 hold buffers against 3,901).
+- ``lane-eco`` passed in 59 minutes. It took 257 hold buffers off ``wfill_*``, and its repair went from -33.1 ps to +20.0 ps of setup and from -1.1 ps to +15.0 ps of hold on the estimate. After the reroute from the guides (0 markers, 46.9 minutes at a peak of 25.0 GB) the flow read -15.2 ps (TNS -52.4 ps) on the same path.
+- ``lane-signoff`` failed on one item::
+
+      FAIL  slack        35 of 36 items passed, 1184 s
+              fail setup/func/SS: -0.015146 ns (at least 0), u_threshold/second_valid$_SDFF_PN0_/QN to u_threshold/threshold_lane[6].low[9]$_DFFE_PP_/D; 7 of 10980 endpoints miss, by 0.05241 ns in all
+
+  Every group read before it was stopped passed: design, size, structure, lvs, placement, equiv, crossings, grid, electrical, parasitics, corners, coverage and power.
+
+The run was stopped in the top's clock tree step, since a top built on that lane's views could not be released. Where the 35 ps between the repair's estimate and the routed lane went was not traced.
+
+Fix: the lane's threshold swaps
+-------------------------------
+
+``make lane-vt`` runs ``flow/common/vt_swap.tcl``, the top's threshold-swap stage, on a copy of the lane's ECO result, and the lane's final database is now ``build/ntd_lane/vt/``. A trial on a copy of ``release-1``'s ECO lane, on one thread, swapped 4 cells::
+
+    [INFO FLW-0840] before the swaps: setup -15.1 ps, hold 1.9 ps, 0 slew and 0 capacitance violations
+    [INFO FLW-0842] load_slew13985 BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_SL: setup -2.3 ps, hold 1.9 ps
+    [INFO FLW-0842] u_threshold/merge$_SDFF_PN0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL: setup 2.1 ps, hold 1.9 ps
+    [INFO FLW-0842] input284 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL: setup 3.6 ps, hold 1.9 ps
+    [INFO FLW-0842] u_threshold/second_valid$_SDFF_PN0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL: setup 5.8 ps, hold 1.9 ps
+    [INFO FLW-0843] 4 cells swapped to SLVT, setup 5.8 ps, hold 1.9 ps
+
+``signoff run`` on the trial (``lane-vt-trial``, with ``-D lane_dir`` at the copy) read::
+
+    PASS  slack        36 of 36 items passed, 886 s
+    SIGNOFF PASS ntd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lane-fill-pads-signoff-2`` (lane of record)
+     - ``lane-vt-trial``
+   * - setup WNS, func, SS / TT / FF (ps)
+     - +9.3 / +55.5 / +79.6
+     - +5.8 / +57.9 / +81.6
+   * - hold WNS, SS / TT / FF (ps)
+     - +36.9 / +23.7 / +11.3
+     - +13.3 / +15.6 / +1.9
+   * - setup WNS, shift, SS (ps)
+     - +5,352
+     - +5,324
+   * - clock slew at TT (ps)
+     - 26.0
+     - 30.6
+   * - static drop, worst rail
+     - 0.31%
+     - 0.39%
+   * - cell area (um2)
+     - 9,109.9
+     - 9,004.9
+   * - router markers, DRC
+     - 0, clean
+     - 0, clean
+
+Hold at FF is 9.4 ps thinner than the lane of record's; its path was not traced.
+
+Top flow on the new lane
+------------------------
+
+Beside the second run, ``top-trial-grt`` took the top's flow through global routing (``make top-grt``) on the trial lane's views, on 6 threads in a folder of its own, to read the top before the rebuild reaches it. Its global route ended with no overflow (9.1% of the tracks, M7 1.9%) and the flow's report read setup at SS -31.9 ps (TNS -939.7 ps), against -45.6 ps (TNS -1,536.1 ps) in the last top flow of record, which the first ECO stage then takes on.
+
+Second run, ``release-2``
+-------------------------
+
+``release-2`` runs ``make signoff`` in a fresh clone of commit ``f2e4677`` from 10:34 UTC, with the lane's threshold swaps.
+
+- ``lane-flow`` passed in 86 minutes, with the same routed lane as ``release-1`` (390,433 um of wire and 770,140 vias in both).
+- ``lane-eco`` started at 12:00 UTC.
