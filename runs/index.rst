@@ -1126,3 +1126,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`rebuild`
+   * - release-2 lane-vt
+     - ``ntd_lane``
+     - ``make signoff`` from a clean clone of ``f2e4677``: lane flow, ECO and the same 4 swaps as lane-vt-trial; views identical to its
+     - +5.8
+     - 
+     - +1.9
+     - 
+     - 0
+     - 
+     - :doc:`rebuild`

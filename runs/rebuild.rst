@@ -85,4 +85,9 @@ Second run, ``release-2``
 ``release-2`` runs ``make signoff`` in a fresh clone of commit ``f2e4677`` from 10:34 UTC, with the lane's threshold swaps.
 
 - ``lane-flow`` passed in 86 minutes, with the same routed lane as ``release-1`` (390,433 um of wire and 770,140 vias in both).
-- ``lane-eco`` started at 12:00 UTC.
+- ``lane-eco`` passed in 65 minutes, with the same routed lane as ``release-1``'s ECO (389,992 um and 770,579 vias).
+- ``lane-vt`` passed in 9 minutes with the trial's 4 swaps, from -15.1 to +5.8 ps of setup with hold at +1.9 ps.
+- ``lane-views`` passed in 2 minutes. Its LEF and its slow and fast views are byte for byte those of the trial, on which ``top-trial-grt`` ran.
+- ``lane-signoff`` and ``top-flow`` started at 13:16 UTC, the one beside the other.
+
+The session that started the run ended during those two steps, which end every run. Both are taken up again by ``make signoff`` in the same clone, which skips the five steps that passed on tree ``6491a13``; the flow's own make keeps the top's finished stages. The top's three-stage chain, its sign-off and the own checks have not run yet, so nothing in this run shows yet that the rebuild closes the top.

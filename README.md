@@ -4,9 +4,9 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 ![ntd_top routed](doc/images/ntd_top_routed.png)
 
-The top after its eighth ECO stage (run `top-eco8-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
+The top's database of record, after its eighth ECO stage (run `top-eco8-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: each level's final database reads SIGNOFF PASS and every own check passes on it, but the design is not yet signed off, because `make signoff` has not rebuilt both levels from a clean checkout in one run.** The lane's sign-off run `lane-fill-pads-signoff-2` reads SIGNOFF PASS. The top's final database is that of its eighth ECO stage (`make top-eco8`, run `top-eco8-2`), and its sign-off run `top-eco8-2-signoff` reads SIGNOFF PASS: setup SS +6.4 ps, hold FF +13.8 ps, no pin over the slew limit, DRC, LVS and routing clean. Two faults were closed in this series. The global router laid long branches of the entry bus on M2, which the repair had timed on the placement estimate, so 3 lane pins read up to 417.3 ps against 320 ps; the seventh stage reads the lane pins again on its new global routes and buffers each branch over 256 ps. The lane's timing views took their setup constraints at an ideal input slew, so the flat check missed by 6.3 ps where the top read +43.3 ps; the views now take setup at the 320 ps limit (design review W7). The stages were run one by one, the top's first ECO on the placement, tree and route of `top-r4c`, which the flow made before its global route took the settings of `flow/ntd_top/fastroute.tcl`, and the fifth stage with the lane's earlier views, so a clean rebuild with the committed files need not give the same databases, and release 1.0 has not been made. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top; the lane's views and the top's seventh stage come from the flow of commit `c394f22`, its eighth stage from that of commit `c17045e`.
+**Status: not signed off. Each level's database of record reads SIGNOFF PASS and every own check passes on it, but `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made.** The lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS (top setup SS +6.4 ps, hold FF +13.8 ps, no pin over the slew limit, DRC, LVS and routing clean). Those databases were made stage by stage: the top's first ECO ran on the placement, tree and route of `top-r4c`, made before the global route took the settings of `flow/ntd_top/fastroute.tcl`, and its fifth with the lane's earlier views, and the chain of eight top stages would take well over 8 hours in series. `make signoff` therefore now takes the top through three stages after its flow (two ECO stages and the threshold swaps) and can be taken up again on the same committed tree after a stop ([runs/rebuild.rst](runs/rebuild.rst)). Its first run, `release-1` (commit `256d175`), failed at the lane's sign-off: the rebuilt lane missed setup at SS by 15.1 ps on the threshold unit's bias and clamp after its ECO. The lane's ECO is now followed by threshold swaps (`make lane-vt`), which on a copy of that lane gave SIGNOFF PASS (`lane-vt-trial-signoff`: setup SS +5.8 ps, hold FF +1.9 ps). The second run, `release-2` (commit `f2e4677`), started at 10:34 UTC and passed the lane's flow, ECO, threshold swaps (the trial's 4) and views, whose LEF and views are byte for byte the trial's; the lane's sign-off and the top's flow were under way when this was written, and the run is taken up again on the same tree. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top; the lane's views and the top's seventh stage come from the flow of commit `c394f22`, its eighth stage from that of commit `c17045e`.
 
 ## Targets and results
 
@@ -63,7 +63,8 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, the lane's sign-off (SIGNOFF PASS in `lane-fill-pads-signoff-2`), the lane's outline and router markers, the top's sign-off on its final database (SIGNOFF PASS in `top-eco8-2-signoff`): setup and hold in both modes at every corner, slew and capacitance at the lane pins, clock slew, port registers, texel and scan outputs, bump pins, static drop, DRC, LVS and routing; and the own checks, all of which pass on these layouts: scan shift at both levels, four-state, floorplan targets, flat timing across the levels, the clock targets (insertion, lane pins, skew in a lane and across levels, port registers) and the drop at 1.25 times the virus power. Each own check was seen to fail on its bad input in this series.
 
 Open (the design is not signed off):
-- `make signoff` has not been run end to end, so release 1.0 has not been made. A clean run would take the top through seven ECO stages after its flow, well over 8 hours in series, and need not reproduce these databases (see the status above). `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the layouts above;
+- `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made: `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), and `release-2` is to be taken up again on its tree ([runs/rebuild.rst](runs/rebuild.rst)). The rebuild's three-stage top chain has not yet run on a routed top, so whether it closes the top as the eight stages did is not known. `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the databases of record;
+- the rebuilt lane's hold at FF is +1.9 ps in `lane-vt-trial-signoff`, 9.4 ps thinner than in the lane of record; its path was not traced;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; the clone stays, and the window now delays its registers;
 - two mutants survive, each argued in its record and listed: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
 - the lane's views take setup at the 320 ps limit for every input, which costs the top up to about 60 ps on inputs that arrive sharper; the top closes with it, and per-pin slews were not tried;
