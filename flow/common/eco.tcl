@@ -110,15 +110,18 @@ proc nearest_leaf {block sink limit} {
       + abs([lindex $location 1] - [lindex $sink_location 1])}]
     if {$distance >= $best_distance} continue
     set clean 1
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
+      incr loads
       set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {$pin ne "" && [get_property $pin slew_max] > $limit} {
         set clean 0
         break
       }
     }
-    if {$clean} {
+    # a leaf that the moves have emptied is no candidate
+    if {$clean && $loads} {
       set best $net
       set best_distance $distance
     }
@@ -128,6 +131,7 @@ proc nearest_leaf {block sink limit} {
 if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
   set limit $::env(ECO_CLOCK_SLEW_PS)
   set moved 0
+  set left {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew <= $limit} continue
@@ -148,10 +152,44 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
     $iterm connect $net
     destroy_wire $old
     destroy_wire $net
+    if {[$old getName] ni $left} {
+      lappend left [$old getName]
+    }
     incr moved
     utl::info FLW 784 "[get_full_name $pin] at [format %.1f $slew] ps moved from [$old getName] to [$net getName]"
   }
   utl::info FLW 785 "$moved clock pins over $limit ps moved to a nearer leaf"
+  # leaf nets that the moves emptied
+  # In the top's first rebuild stage all 20 registers on one leaf net were over the
+  # limit and moved, which left its leaf buffer driving a net of one pin. The global
+  # router gives such a net no guide, and detailed routing stopped with DRT-0222 on the
+  # buffer's output. A leaf buffer left without loads is removed with its net, and the
+  # net that fed it loses its wire, to be routed again.
+  set removed 0
+  foreach name $left {
+    set old [$block findNet $name]
+    set loads [llength [$old getBTerms]]
+    foreach iterm [$old getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    set driver [net_driver $old]
+    if {$driver eq ""} {
+      utl::error FLW 870 "$name lost its loads and has no driver"
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        destroy_wire [$iterm getNet]
+      }
+    }
+    utl::info FLW 871 "[$driver getName] and $name removed, with no load left"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    incr removed
+  }
+  utl::info FLW 872 "$removed leaf buffers left without loads removed"
   # The two nets of each move lost their wires, so extraction leaves them to the
   # placement estimate, as it does for the nets that the repair changes.
   if {$moved} {
