@@ -1136,3 +1136,33 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 
      - :doc:`rebuild`
+   * - release-2 lane-signoff
+     - ``ntd_lane``
+     - sign-off of release-2's lane, SIGNOFF PASS, 28 groups pass; ``--release`` on it also SIGNOFF PASS
+     - +5.8
+     - 
+     - +1.9
+     - 
+     - 0
+     - 9,004.9
+     - :doc:`rebuild`
+   * - release-2 top-flow
+     - ``ntd_top``
+     - the top's flow to GDS on release-2's lane views, 10 threads; flow's final report
+     - -54.9
+     - -240.5
+     - -12.4
+     - 0
+     - 0
+     - 
+     - :doc:`rebuild`
+   * - release-2 top-rebuild1
+     - ``ntd_top``
+     - first rebuild stage, failed in detailed routing (DRT-0222 on a leaf buffer that the clock-pin moves had emptied); figures on the new global routes after its repair
+     - -2.2
+     - 
+     - +4.2
+     - 0
+     - 
+     - 
+     - :doc:`rebuild`

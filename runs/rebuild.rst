@@ -9,7 +9,8 @@ Changes to the rebuild
 - The top's chain in ``make signoff`` is three stages (``make top-rebuild1`` to ``make top-rebuild3``, specification, clock tree): the first ECO stage's settings with the stronger window buffer and the route slew check of the seventh, the seventh stage's settings on its result, and the threshold swaps, into ``build/ntd_top_final/``. From the third stage on, each repair and new route had ended within about 10 ps of setup of the one before (-8.1, +12.7 and -1.5 ps at SS), so repeating them gained nothing that the swaps did not take.
 - The lane's sign-off runs beside the top's flow, on its own cores.
 - Thread counts are pinned in ``scripts/signoff.sh``: the lane's flow and ECO on 8 threads (CPUs 0 to 7), the top's flow and ECO stages on 10 (CPUs 0 to 9), the lane's sign-off on 4 (CPUs 10 to 13) and the top's on 12 (CPUs 0 to 11).
-- A stopped run can be taken up again. Each step writes the hash of the committed tree that it ran on beside its result, and on a new start a step that passed on the same tree, with no change in the work tree, is skipped. A step whose predecessor in the build failed is not run and counts as failed.
+- A stopped run can be taken up again. Each step writes its key beside its result, and on a new start a step that passed with the same key, with no change in the work tree, is skipped. A step whose predecessor in the build failed is not run and counts as failed. The key of a sign-off step or an own check is the hash of the committed tree. No build step reads ``runs/``, ``doc/`` or ``README.md`` (``make pictures`` writes ``doc/images`` but is not in ``make signoff``), so the key of a build step is the hash of the committed files without them: a commit that changes only records and documents, such as the figures that ``signoff run --record`` writes to ``runs/signoff.csv``, keeps the databases and runs the sign-off steps and own checks again (from the commit after ``a80b0f8`` on; before, every step was keyed by the whole tree).
+- The top's sign-off waits for the lane's, whose result its ``levels`` group reads; the lane's sign-off runs beside the top's flow and its three stages.
 
 First run, ``release-1``
 ------------------------
@@ -88,6 +89,25 @@ Second run, ``release-2``
 - ``lane-eco`` passed in 65 minutes, with the same routed lane as ``release-1``'s ECO (389,992 um and 770,579 vias).
 - ``lane-vt`` passed in 9 minutes with the trial's 4 swaps, from -15.1 to +5.8 ps of setup with hold at +1.9 ps.
 - ``lane-views`` passed in 2 minutes. Its LEF and its slow and fast views are byte for byte those of the trial, on which ``top-trial-grt`` ran.
-- ``lane-signoff`` and ``top-flow`` started at 13:16 UTC, the one beside the other.
+- ``lane-signoff`` and ``top-flow`` started at 13:16 UTC, the one beside the other. The session that started the run ended during those two steps, which ends every run, and ``make signoff`` took them up again in the same clone at 13:35 UTC, skipping the four steps that had passed on tree ``6491a13``; the flow's own make kept the top's synthesis and floorplan.
+- ``lane-signoff`` passed in 43 minutes, on 4 threads beside the top's flow::
 
-The session that started the run ended during those two steps, which end every run. Both are taken up again by ``make signoff`` in the same clone, which skips the five steps that passed on tree ``6491a13``; the flow's own make keeps the top's finished stages. The top's three-stage chain, its sign-off and the own checks have not run yet, so nothing in this run shows yet that the rebuild closes the top.
+      figures: ... cell_area_um2=9004.9 wire_length_um=3.8999e+05 power_mw=52.469 period_ns=0.943 setup_slack_ns=0.005807 hold_slack_ns=0.001912 timed_endpoints=27566 ...
+      SIGNOFF PASS ntd_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  Its figures are the trial's (``lane-vt-trial``); ``lock`` has nothing to compare in a clone outside the project's folder.
+- ``top-flow`` passed in 100 minutes. Detailed routing took 56.7 minutes at a peak of 28.2 GB and ended with no marker and 893,487 um of wire. The flow's final report reads setup at SS -54.9 ps (TNS -240.5 ps) and hold at FF -12.4 ps, which the ECO stages take on.
+- ``signoff run --release`` on the lane, in a folder of its own (``build/signoff-release/ntd_lane``) on 4 threads beside the top's first ECO stage, read ``SIGNOFF PASS ntd_lane: 28 passed`` with the same figures.
+- ``top-rebuild1`` FAILED after 31 minutes, in its detailed route::
+
+      [INFO FLW-0785] 21 clock pins over 58 ps moved to a nearer leaf
+      ...
+      [ERROR DRT-0222] Pin clkbuf_4_13__f_clktrunk_head3_clk/Y is not visited by any guide
+      [ERROR FLW-0775] detailed routing after the repair failed: DRT-0222
+
+  Every one of the 20 registers of ``g_bank[7].u_bank/selected_data`` on ``clknet_4_13__leaf_clktrunk_head3_clk`` read 59.7 to 64.4 ps of clock slew, over the stage's 58 ps, and each was moved to ``clknet_4_8__leaf_clktrunk_head3_clk``. That left the leaf buffer driving a net of one pin, to which the global router gives no guide. Before the failure the stage's repair had reached setup -2.2 ps and hold +4.2 ps on the new global routes, from -54.9 ps and -14.1 ps.
+
+Fix: emptied leaf nets
+----------------------
+
+``flow/common/eco.tcl`` now removes a leaf buffer that the clock-pin moves leave without loads, with its net, and routes the net that fed it again; a leaf emptied by the moves is no longer a target for a later move (commit ``a80b0f8``). In the lane's ECO no move has emptied a leaf, so the lane's steps are unchanged by it. The fix changes the committed tree, so ``release-2`` cannot go on: its results stay in its clone as a trial of the steps that passed, and the next run starts again from an empty ``build/``.

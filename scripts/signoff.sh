@@ -2,10 +2,14 @@
 # rebuilds both levels to GDS, runs the sign-off command on each and then the
 # project's own checks, reporting every step; fails unless all of them pass
 #
-# A run that is stopped can be taken up again: a step that passed is skipped when the
-# checkout's tree (git's hash of every committed file) is the one it passed on and the
-# work tree has no change, and every other step runs again. The log of each step is
-# build/release/NAME.log, its result NAME.status and the tree it ran on NAME.tree.
+# A run that is stopped can be taken up again: a step that passed is skipped when its
+# key is the one it passed on and the work tree has no change, and every other step
+# runs again. The key of a sign-off step or an own check is the checkout's tree (git's
+# hash of every committed file). A build step reads no record or document, so its key
+# is the hash of the committed files without runs/, doc/ and README.md: a commit that
+# changes only those, such as the record of sign-off's figures in runs/signoff.csv,
+# keeps the databases and runs the sign-off steps and own checks again. The log of
+# each step is build/release/NAME.log, its result NAME.status and its key NAME.tree.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -29,23 +33,26 @@ tree=$(git rev-parse 'HEAD^{tree}' 2>/dev/null) || tree=
 if [[ -z $tree || -n $(git status --porcelain 2>/dev/null) ]]; then
     echo "== the work tree differs from a commit or is no git checkout: every step runs"
     tree=none-$$-$(date +%s)
+    build_tree=$tree
 else
-    echo "== tree $tree (commit $(git rev-parse --short HEAD))"
+    build_tree=$(git ls-tree -r HEAD | grep -v -P '\t(runs/|doc/|README\.md$)' | git hash-object --stdin)
+    echo "== tree $tree, build files $build_tree (commit $(git rev-parse --short HEAD))"
 fi
 steps=()
 # the build step that failed, after which no build step runs
 broken=
 
+# step KEY NAME COMMAND...
 step() {
-    local name=$1
-    shift
+    local key=$1 name=$2
+    shift 2
     local log=build/release/$name.log
     local status=build/release/$name.status
     local start=$SECONDS
     steps+=("$name")
-    if [[ -f $status && -f build/release/$name.tree && $(<"build/release/$name.tree") == "$tree" &&
+    if [[ -f $status && -f build/release/$name.tree && $(<"build/release/$name.tree") == "$key" &&
         $(<"$status") == pass* ]]; then
-        echo "== skip $name: passed on this tree ($(<"$status") s)"
+        echo "== skip $name: passed with this key ($(<"$status") s)"
         return
     fi
     rm -f "$status" "build/release/$name.tree"
@@ -58,13 +65,13 @@ step() {
     else
         echo "fail $((SECONDS - start))" >"$status"
     fi
-    echo "$tree" >"build/release/$name.tree"
+    echo "$key" >"build/release/$name.tree"
     echo "== end $name $(date -u +%FT%TZ): $(cat "$status")"
 }
 
 # a step that the steps after it build on
 build_step() {
-    step "$@"
+    step "$build_tree" "$@"
     [[ $(<"build/release/$1.status") == pass* ]] || broken=${broken:-$1}
 }
 
@@ -76,28 +83,29 @@ signoff_level() {
 }
 
 # lane, its ECO, its threshold swaps and its views, then the top and its ECO chain on them, with the lane's
-# sign-off beside the top's flow
+# sign-off beside the top's flow and chain
 lane="LANE_THREADS=$lane_threads LANE_CPUS=$lane_cpus"
 top="LANE_VIEWS=build/ntd_lane/vt TOP_THREADS=$top_threads TOP_CPUS=$top_cpus"
 build_step lane-flow make lane-final LANE_VARIANT=base $lane
 build_step lane-eco make lane-eco LANE_ECO_SOURCE=base LANE_ECO_VARIANT=eco $lane
 build_step lane-vt make lane-vt LANE_VT_SOURCE=eco LANE_VT_VARIANT=vt $lane
 build_step lane-views make lane-abstract LANE_VARIANT=vt $lane
-step lane-signoff signoff_level signoff/ntd_lane.toml "$check_threads" "$check_cpus" &
+step "$tree" lane-signoff signoff_level signoff/ntd_lane.toml "$check_threads" "$check_cpus" &
 lane_signoff=$!
 build_step top-flow make top-final $top
-wait $lane_signoff
-steps+=(lane-signoff)
 build_step top-rebuild1 make top-rebuild1 $top
 build_step top-rebuild2 make top-rebuild2 $top
 build_step top-rebuild3 make top-rebuild3 $top
-step top-signoff signoff_level signoff/ntd_top.toml "$signoff_threads" "$signoff_cpus"
+# the top's sign-off reads the lane's (levels) and so waits for it
+wait $lane_signoff
+steps+=(lane-signoff)
+step "$tree" top-signoff signoff_level signoff/ntd_top.toml "$signoff_threads" "$signoff_cpus"
 
 # own checks
 for check in scan-lane scan-top scan-bad check-flat-timing check-flat-timing-bad check-clocks \
     check-clocks-bad check-floorplan-targets check-floorplan-targets-bad check-four-state \
     check-four-state-bad check-ir-lane check-ir-top check-ir-bad; do
-    step "$check" make --no-print-directory "$check"
+    step "$tree" "$check" make --no-print-directory "$check"
 done
 
 passed=0

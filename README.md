@@ -80,7 +80,7 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 |---|---|
 | `bash .ci/run` | the test command: installs, then `make ci` |
 | `make ci` | `signoff --only lock,design,bench,mutants,coverage` at both levels beside the lane flow through detailed placement, the floorplan and chain check on the placed lane and on a bad input, `signoff --early` on the placed lane and on the top's netlist |
-| `make signoff` | both levels from the sources to GDS: the lane's flow, ECO, threshold swaps (`make lane-vt`, into `build/ntd_lane/vt/`) and views, its `signoff run` beside the top's flow, the top's rebuild chain (`make top-rebuild1` to `make top-rebuild3`, two ECO stages and the threshold swaps into `build/ntd_top_final/`), the top's `signoff run`, then every own check and its bad input; a stopped run taken up again skips each step that passed on the same committed tree |
+| `make signoff` | both levels from the sources to GDS: the lane's flow, ECO, threshold swaps (`make lane-vt`, into `build/ntd_lane/vt/`) and views, its `signoff run` beside the top's flow, the top's rebuild chain (`make top-rebuild1` to `make top-rebuild3`, two ECO stages and the threshold swaps into `build/ntd_top_final/`), the top's `signoff run`, then every own check and its bad input; a stopped run taken up again skips each build step that passed on the same committed files outside `runs/`, `doc/` and `README.md`, and each sign-off step and own check that passed on the same committed tree |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF for each extraction corner, SDC for each mode and the IR summary of both levels in `build/handoff/` |
 | `make lane-final`, `make top-final`, `make top-grt` | the flows into `build/ntd_lane/base/` and `build/ntd_top/`, and the top through global routing alone |
 | `make lane-eco`, `make lane-vt`, `make top-eco`, `make top-eco2` to `make top-eco5`, `make top-eco7`, `make top-eco8`, `make top-rebuild1` to `make top-rebuild3` | the ECO stage on a copy of the routed lane in `build/ntd_lane/eco/` and the threshold swaps on a copy of it in `build/ntd_lane/vt/`, the lane's final database; the top's eight ECO stages, each on a copy of the one before in `build/ntd_top_eco/`, `build/ntd_top_eco2/` and so on, of which the fourth and eighth swap threshold voltages only and `build/ntd_top_eco8/` holds the database of record; and the rebuild's three stages into `build/ntd_top_rebuild1/`, `build/ntd_top_rebuild2/` and `build/ntd_top_final/`, the top's final database in a rebuild; `make lane-eco-finish` and `make top-eco-finish` repeat the steps after an ECO's route |
