@@ -73,7 +73,7 @@ Fix: the lane's threshold swaps
      - 0, clean
      - 0, clean
 
-Hold at FF is 9.4 ps thinner than the lane of record's; its path was not traced.
+Hold at FF is 9.4 ps thinner than the lane of record's. Its path, read from the report of ``release-2``'s lane sign-off (``timing/func/FF/hold.rpt``, the same in ``shift``), runs from ``fill_word[106]`` through an inverter and one buffer to the weight SRAM's write data ``u_memory1/u_ram/wd_in[106]``: data arrives at 202.4 ps, against the SRAM's clock at 143.9 ps (28 ps after the register's, through ``clkbuf_sram_u_memory1_u_ram``), 10 ps of uncertainty, 3.4 ps of reconvergence pessimism and the SRAM's 50 ps hold. In the lane of record the worst FF hold was the same class, ``wd_in[29]`` at +11.3 ps, and the flat check of ``top-eco8`` read it at +11.25 ps in each of the four lanes, so flat timing of the same lane moved that class by no more than 0.1 ps; the rebuilt lane's path has not been read in flat timing yet.
 
 Top flow on the new lane
 ------------------------
@@ -110,4 +110,22 @@ Second run, ``release-2``
 Fix: emptied leaf nets
 ----------------------
 
-``flow/common/eco.tcl`` now removes a leaf buffer that the clock-pin moves leave without loads, with its net, and routes the net that fed it again; a leaf emptied by the moves is no longer a target for a later move (commit ``a80b0f8``). In the lane's ECO no move has emptied a leaf, so the lane's steps are unchanged by it. The fix changes the committed tree, so ``release-2`` cannot go on: its results stay in its clone as a trial of the steps that passed, and the next run starts again from an empty ``build/``.
+``flow/common/eco.tcl`` now removes a leaf buffer that the clock-pin moves leave without loads, with its net, and routes the net that fed it again; a leaf emptied by the moves is no longer a target for a later move (commit ``a80b0f8``). In the lane's ECO no move has emptied a leaf (its detailed route would have stopped the same way), so the fix leaves the lane's steps as they were. ``top-rebuild1`` with the fix ran again on ``release-2``'s routed top, on 7 threads in that clone, and was stopped once detailed routing had started, so as not to route beside the next run's lane::
+
+    [INFO FLW-0785] 21 clock pins over 58 ps moved to a nearer leaf
+    [INFO FLW-0871] clkbuf_4_13__f_clktrunk_head3_clk and clknet_4_13__leaf_clktrunk_head3_clk removed, with no load left
+    [INFO FLW-0872] 1 leaf buffers left without loads removed
+    ...
+    Total         17191322       1573230            9.15%             0 /  0 /  0
+    ...
+    worst slack max -1.96
+    worst slack min 4.29
+    [INFO DRT-0157] Number of guides:     408637
+    [INFO DRT-0194] Start detail routing.
+
+The new global route had no overflow, the repair on it reached setup -2.0 ps and hold +4.3 ps, and the router took the guides. The fix changes the committed tree, so ``release-2`` cannot go on: its results stay in its clone as a trial of the steps that passed, and the next run starts again from an empty ``build/``.
+
+Third run, ``release-3``
+------------------------
+
+``release-3`` runs ``make signoff`` in a fresh clone of commit ``cef8b64`` (tree ``fd068e5``, build files ``8011c0e``) from 15:55 UTC, with the fix above and the build steps' key without records and documents.

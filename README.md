@@ -64,7 +64,7 @@ Closed: the specification, interface document, integration notes and design revi
 
 Open (the design is not signed off):
 - `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made: `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), and `release-2` is to be taken up again on its tree ([runs/rebuild.rst](runs/rebuild.rst)). The rebuild's three-stage top chain has not yet run on a routed top, so whether it closes the top as the eight stages did is not known. `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the databases of record;
-- the rebuilt lane's hold at FF is +1.9 ps in `lane-vt-trial-signoff`, 9.4 ps thinner than in the lane of record; its path was not traced;
+- the rebuilt lane's hold at FF is +1.9 ps in `lane-vt-trial-signoff` and in `release-2`'s lane sign-off, 9.4 ps thinner than in the lane of record, on `fill_word[106]` to the weight SRAM's write data `u_memory1/u_ram/wd_in[106]` against the SRAM's 50 ps hold; the same class read +11.3 ps alone and +11.25 ps in flat timing on the databases of record, and the rebuilt lane has not been read in flat timing yet ([runs/rebuild.rst](runs/rebuild.rst));
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; the clone stays, and the window now delays its registers;
 - two mutants survive, each argued in its record and listed: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
 - the lane's views take setup at the 320 ps limit for every input, which costs the top up to about 60 ps on inputs that arrive sharper; the top closes with it, and per-pin slews were not tried;
