@@ -64,7 +64,7 @@ Closed: the specification, interface document, integration notes and design revi
 
 Open (the design is not signed off):
 - `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made: `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), and `release-2` failed in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` is under way ([runs/rebuild.rst](runs/rebuild.rst)). The rebuild's three-stage top chain has not yet run on a routed top, so whether it closes the top as the eight stages did is not known. `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the databases of record;
-- `runs/signoff.csv` holds the top's figures of `top-eco8-2-signoff`, and sign-off's `record` group wants the run's figures within 2% of them. The rebuilt top will likely miss on cell area: release-2's routed top flow has 5,236.3 um2 of the top's own cells against the 5,126.7 um2 of the flow of record, whose eight stages then added 515 um2 up to the recorded 5,641.5 um2 (allowed 5,528.7 to 5,754.3); the rebuild's two ECO stages had added about 270 um2 in the chain of record. Where the rebuilt top's first sign-off misses there, its figures are to be recorded with `signoff run --record` on the rebuilt top, committed, and the sign-off steps run again, which the build steps' key allows without a rebuild;
+- `runs/signoff.csv` holds the top's figures of `top-eco8-2-signoff`, and sign-off's `record` group wants the run's figures within 2% of them. The rebuilt top will likely miss on cell area: release-2's routed top flow has 5,236.3 um2 of the top's own cells against the 5,126.7 um2 of the flow of record, whose eight stages then added 515 um2 up to the recorded 5,641.5 um2 (allowed 5,528.7 to 5,754.3); the first and seventh stages, whose settings the rebuild's two ECO stages take, added 117.7 and 54.8 um2 in the chain of record (areas read from the databases with the same rule: cells other than macros, fill, decap and taps). Where the rebuilt top's first sign-off misses there, its figures are to be recorded with `signoff run --record` on the rebuilt top, committed, and the sign-off steps run again, which the build steps' key allows without a rebuild;
 - the rebuilt lane's hold at FF is +1.9 ps in `lane-vt-trial-signoff` and in `release-2`'s lane sign-off, 9.4 ps thinner than in the lane of record, on `fill_word[106]` to the weight SRAM's write data `u_memory1/u_ram/wd_in[106]` against the SRAM's 50 ps hold; the same class read +11.3 ps alone and +11.25 ps in flat timing on the databases of record, and the rebuilt lane has not been read in flat timing yet ([runs/rebuild.rst](runs/rebuild.rst));
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; the clone stays, and the window now delays its registers;
 - two mutants survive, each argued in its record and listed: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
