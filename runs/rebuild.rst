@@ -26,7 +26,9 @@ First run, ``release-1``
 
   Every group read before it was stopped passed: design, size, structure, lvs, placement, equiv, crossings, grid, electrical, parasitics, corners, coverage and power.
 
-The run was stopped in the top's clock tree step, since a top built on that lane's views could not be released. Where the 35 ps between the repair's estimate and the routed lane went was not traced.
+The run was stopped in the top's clock tree step, since a top built on that lane's views could not be released.
+
+Where the 35 ps between the repair's estimate and the routed lane went was read afterwards on ``release-2``'s lane, which routed the same (same wire length and via count): the path into ``threshold_lane[6].low[9]`` on the routed flow lane and on the routed ECO lane, each with its own extracted parasitics, the flow's SDC and the SS views, in openroad on one thread. On the flow lane the select buffer ``u_threshold/place9376`` drives 45 loads (61.0 fF), and its branch to ``clone13702`` reads 112.0 ps of wire delay and 334.6 ps of slew, over the 320 ps limit, so that ``clone13702`` takes 123.5 ps (slack -33.0 ps). The ECO's repair split that net with ``load_slew13985`` (BUFx16f, 39 loads, 44.8 fF); routed again, the branch to ``clone13702`` still reads 70.7 ps of wire delay and 213.1 ps of slew, and ``clone13702`` takes 102.5 ps (slack -15.1 ps). The rest of the path moved by at most 6 ps a stage (most on ``place10913``, which the repair took to SLVT). The repair's own figures for that branch were not printed, so the share of the 35 ps that it takes is inferred: it is the one stage on the path whose routed delay is far from a short net's, and the estimate that the repair used for a new net is the placement estimate, which does not see the branch's route. The lane's threshold swaps then took ``load_slew13985`` to SLVT first.
 
 Fix: the lane's threshold swaps
 -------------------------------
