@@ -131,3 +131,12 @@ Third run, ``release-3``
 ------------------------
 
 ``release-3`` runs ``make signoff`` in a fresh clone of commit ``cef8b64`` (tree ``fd068e5``, build files ``8011c0e``) from 15:55 UTC, with the fix above and the build steps' key without records and documents.
+
+- ``lane-flow`` passed in 63 minutes, with the same routed lane as both runs before (390,433 um of wire and 770,140 vias); detailed routing took 37.2 minutes at a peak of 22.9 GB.
+
+What the run needs to end
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make signoff`` in the run's clone takes it up again after a stop. Until it has passed, no commit changes a build file (anything outside ``runs/``, ``doc/`` and ``README.md``), or the build steps' key changes and the run starts again from the lane's flow.
+- Where the top's sign-off fails only in ``record`` (the cell area, above all), ``signoff run signoff/ntd_top.toml --record --only`` with the groups whose figures missed writes the rebuilt top's figures into ``runs/signoff.csv``. That file, committed alone, keeps the build steps and reruns the two sign-offs and the own checks.
+- Then ``make handoff`` and ``signoff run --release`` at both levels, each in a folder of its own, make release 1.0.
