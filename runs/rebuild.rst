@@ -133,6 +133,9 @@ Third run, ``release-3``
 ``release-3`` runs ``make signoff`` in a fresh clone of commit ``cef8b64`` (tree ``fd068e5``, build files ``8011c0e``) from 15:55 UTC, with the fix above and the build steps' key without records and documents.
 
 - ``lane-flow`` passed in 63 minutes, with the same routed lane as both runs before (390,433 um of wire and 770,140 vias); detailed routing took 37.2 minutes at a peak of 22.9 GB.
+- ``lane-eco`` passed in 42 minutes, again with 389,992 um of wire and 770,579 vias; its reroute took 32.2 minutes at a peak of 24.9 GB.
+- ``lane-vt`` passed in 7 minutes with the same 4 swaps (setup 5.8 ps, hold 1.9 ps), and ``lane-views`` in 2 minutes, with the LEF and the three views byte for byte those of ``release-2``.
+- ``lane-signoff`` and ``top-flow`` started at 17:50 UTC.
 
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
