@@ -136,6 +136,12 @@ Third run, ``release-3``
 - ``lane-eco`` passed in 42 minutes, again with 389,992 um of wire and 770,579 vias; its reroute took 32.2 minutes at a peak of 24.9 GB.
 - ``lane-vt`` passed in 7 minutes with the same 4 swaps (setup 5.8 ps, hold 1.9 ps), and ``lane-views`` in 2 minutes, with the LEF and the three views byte for byte those of ``release-2``.
 - ``lane-signoff`` and ``top-flow`` started at 17:50 UTC.
+- ``lane-signoff`` passed in 37 minutes with ``release-2``'s figures::
+
+      figures: ... cell_area_um2=9004.9 wire_length_um=3.8999e+05 power_mw=52.469 period_ns=0.943 setup_slack_ns=0.005807 hold_slack_ns=0.001912 timed_endpoints=27566 exceptions=1 excepted_endpoints=0
+      SIGNOFF PASS ntd_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- ``signoff run --release`` on that lane started at 18:28 UTC in ``build/signoff-release/ntd_lane``, on 4 threads beside the top's flow.
 
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
