@@ -1166,3 +1166,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`rebuild`
+   * - release-3 lane-signoff
+     - ``ntd_lane``
+     - ``make signoff`` from a clean clone of ``cef8b64``: lane flow, ECO, swaps and views identical to release-2's; sign-off SIGNOFF PASS, 28 groups; ``--release`` SIGNOFF PASS
+     - +5.8
+     - 
+     - +1.9
+     - 
+     - 0
+     - 9,004.9
+     - :doc:`rebuild`
+   * - release-3 top-flow
+     - ``ntd_top``
+     - the top's flow to GDS on release-3's lane views, 10 threads; same routed top as release-2's; flow's final report
+     - -54.9
+     - -240.5
+     - -12.4
+     - 0
+     - 0
+     - 
+     - :doc:`rebuild`

@@ -141,7 +141,9 @@ Third run, ``release-3``
       figures: ... cell_area_um2=9004.9 wire_length_um=3.8999e+05 power_mw=52.469 period_ns=0.943 setup_slack_ns=0.005807 hold_slack_ns=0.001912 timed_endpoints=27566 exceptions=1 excepted_endpoints=0
       SIGNOFF PASS ntd_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-- ``signoff run --release`` on that lane started at 18:28 UTC in ``build/signoff-release/ntd_lane``, on 4 threads beside the top's flow.
+- ``signoff run --release`` on that lane, in ``build/signoff-release/ntd_lane`` on 4 threads beside the top's flow from 18:28 UTC, read ``SIGNOFF PASS ntd_lane: 28 passed`` with the same figures. It ran on the run's commit before the top was done, since nothing after the lane's views writes the lane; should the release be made from a later commit (one that records the top's figures), it is run again there.
+- ``top-flow`` passed in 90 minutes, with the same routed top as ``release-2`` (893,487 um of wire; final report setup SS -54.9 ps, TNS -240.5 ps); detailed routing took 53.5 minutes at a peak of 27.96 GB.
+- ``top-rebuild1`` started at 19:21 UTC.
 
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
