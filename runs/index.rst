@@ -1186,3 +1186,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 
      - :doc:`rebuild`
+   * - release-3 top-rebuild1
+     - ``ntd_top``
+     - first rebuild stage with the emptied-leaf fix, 10 threads, 0 markers; flow's final report
+     - -7.9
+     - -15.8
+     - +2.4
+     - 0
+     - 0
+     - 
+     - :doc:`rebuild`

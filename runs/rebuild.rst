@@ -143,7 +143,8 @@ Third run, ``release-3``
 
 - ``signoff run --release`` on that lane, in ``build/signoff-release/ntd_lane`` on 4 threads beside the top's flow from 18:28 UTC, read ``SIGNOFF PASS ntd_lane: 28 passed`` with the same figures. It ran on the run's commit before the top was done, since nothing after the lane's views writes the lane; should the release be made from a later commit (one that records the top's figures), it is run again there.
 - ``top-flow`` passed in 90 minutes, with the same routed top as ``release-2`` (893,487 um of wire; final report setup SS -54.9 ps, TNS -240.5 ps); detailed routing took 53.5 minutes at a peak of 27.96 GB.
-- ``top-rebuild1`` started at 19:21 UTC.
+- ``top-rebuild1`` passed in 86 minutes with the fix: it removed the emptied leaf buffer, its repair reached setup -2.0 ps and hold +4.3 ps on the new global routes, and its detailed route ended with 0 markers after 49.3 minutes at a peak of 29.6 GB. The flow's final report on the result reads setup at SS -7.9 ps (TNS -15.8 ps) and hold +2.4 ps, which the second stage and the swaps take on.
+- ``top-rebuild2`` started at 20:47 UTC; the session that started the run ends during it, so it is run again when the run is taken up.
 
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~

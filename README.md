@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top's database of record, after its eighth ECO stage (run `top-eco8-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off. Each level's database of record reads SIGNOFF PASS and every own check passes on it, but `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made.** The lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS (top setup SS +6.4 ps, hold FF +13.8 ps, no pin over the slew limit, DRC, LVS and routing clean). Those databases were made stage by stage: the top's first ECO ran on the placement, tree and route of `top-r4c`, made before the global route took the settings of `flow/ntd_top/fastroute.tcl`, and its fifth with the lane's earlier views, and the chain of eight top stages would take well over 8 hours in series. `make signoff` therefore now takes the top through three stages after its flow (two ECO stages and the threshold swaps) and can be taken up again after a stop ([runs/rebuild.rst](runs/rebuild.rst)). Its first run, `release-1` (commit `256d175`), failed at the lane's sign-off: the rebuilt lane missed setup at SS by 15.1 ps on the threshold unit's bias and clamp after its ECO. The lane's ECO is now followed by threshold swaps (`make lane-vt`), which on a copy of that lane gave SIGNOFF PASS (`lane-vt-trial-signoff`: setup SS +5.8 ps, hold FF +1.9 ps). The second run, `release-2` (commit `f2e4677`), passed the lane's flow, ECO, threshold swaps, views and sign-off (SIGNOFF PASS, setup SS +5.8 ps, hold FF +1.9 ps; `signoff run --release` on that lane also read SIGNOFF PASS) and the top's flow (setup SS -54.9 ps in its final report), and failed in the top's first rebuild stage: its clock-pin moves emptied one leaf net, and detailed routing stopped on that leaf buffer (DRT-0222). `flow/common/eco.tcl` now removes such a buffer, and the stage with the fix reached the router with no overflow at setup -2.0 ps and hold +4.3 ps. The third run, `release-3` (commit `cef8b64`), started at 15:55 UTC on 2026-12-27 and has passed the lane's flow, ECO, swaps and views (identical to release-2's), the lane's sign-off and `signoff run --release` on the lane (both SIGNOFF PASS, setup SS +5.8 ps, hold FF +1.9 ps) and the top's flow; the top's three stages, its sign-off and the own checks are still to run. Its build steps are keyed without records and documents, so that recording the rebuilt top's sign-off figures in `runs/signoff.csv` reruns only the sign-off steps and own checks. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top; the lane's views and the top's seventh stage come from the flow of commit `c394f22`, its eighth stage from that of commit `c17045e`.
+**Status: not signed off. Each level's database of record reads SIGNOFF PASS and every own check passes on it, but `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made.** The lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS (top setup SS +6.4 ps, hold FF +13.8 ps, no pin over the slew limit, DRC, LVS and routing clean). Those databases were made stage by stage: the top's first ECO ran on the placement, tree and route of `top-r4c`, made before the global route took the settings of `flow/ntd_top/fastroute.tcl`, and its fifth with the lane's earlier views, and the chain of eight top stages would take well over 8 hours in series. `make signoff` therefore now takes the top through three stages after its flow (two ECO stages and the threshold swaps) and can be taken up again after a stop ([runs/rebuild.rst](runs/rebuild.rst)). Its first run, `release-1` (commit `256d175`), failed at the lane's sign-off: the rebuilt lane missed setup at SS by 15.1 ps on the threshold unit's bias and clamp after its ECO. The lane's ECO is now followed by threshold swaps (`make lane-vt`), which on a copy of that lane gave SIGNOFF PASS (`lane-vt-trial-signoff`: setup SS +5.8 ps, hold FF +1.9 ps). The second run, `release-2` (commit `f2e4677`), passed the lane's flow, ECO, threshold swaps, views and sign-off (SIGNOFF PASS, setup SS +5.8 ps, hold FF +1.9 ps; `signoff run --release` on that lane also read SIGNOFF PASS) and the top's flow (setup SS -54.9 ps in its final report), and failed in the top's first rebuild stage: its clock-pin moves emptied one leaf net, and detailed routing stopped on that leaf buffer (DRT-0222). `flow/common/eco.tcl` now removes such a buffer, and the stage with the fix reached the router with no overflow at setup -2.0 ps and hold +4.3 ps. The third run, `release-3` (commit `cef8b64`), started at 15:55 UTC on 2026-12-27 and has passed the lane's flow, ECO, swaps and views (identical to release-2's), the lane's sign-off and `signoff run --release` on the lane (both SIGNOFF PASS, setup SS +5.8 ps, hold FF +1.9 ps), the top's flow and the top's first rebuild stage (0 markers, setup SS -7.9 ps in the flow's report); the second stage, the swaps, the top's sign-off and the own checks are still to run. Its build steps are keyed without records and documents, so that recording the rebuilt top's sign-off figures in `runs/signoff.csv` reruns only the sign-off steps and own checks. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top; the lane's views and the top's seventh stage come from the flow of commit `c394f22`, its eighth stage from that of commit `c17045e`.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, the lane's sign-off (SIGNOFF PASS in `lane-fill-pads-signoff-2`), the lane's outline and router markers, the top's sign-off on its final database (SIGNOFF PASS in `top-eco8-2-signoff`): setup and hold in both modes at every corner, slew and capacitance at the lane pins, clock slew, port registers, texel and scan outputs, bump pins, static drop, DRC, LVS and routing; and the own checks, all of which pass on these layouts: scan shift at both levels, four-state, floorplan targets, flat timing across the levels, the clock targets (insertion, lane pins, skew in a lane and across levels, port registers) and the drop at 1.25 times the virus power. Each own check was seen to fail on its bad input in this series.
 
 Open (the design is not signed off):
-- `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made: `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), and `release-2` failed in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` is under way, with the lane signed off in it and the top in its first rebuild stage ([runs/rebuild.rst](runs/rebuild.rst)). The rebuild's three-stage top chain has not yet run on a routed top, so whether it closes the top as the eight stages did is not known. `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the databases of record;
+- `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made: `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), and `release-2` failed in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` is under way, with the lane signed off in it and the top through its first rebuild stage ([runs/rebuild.rst](runs/rebuild.rst)). The rebuild's three-stage top chain has not yet run on a routed top, so whether it closes the top as the eight stages did is not known. `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the databases of record;
 - `runs/signoff.csv` holds the top's figures of `top-eco8-2-signoff`, and sign-off's `record` group wants the run's figures within 2% of them. The rebuilt top will likely miss on cell area: release-2's routed top flow has 5,236.3 um2 of the top's own cells against the 5,126.7 um2 of the flow of record, whose eight stages then added 515 um2 up to the recorded 5,641.5 um2 (allowed 5,528.7 to 5,754.3); the first and seventh stages, whose settings the rebuild's two ECO stages take, added 117.7 and 54.8 um2 in the chain of record (areas read from the databases with the same rule: cells other than macros, fill, decap and taps). Where the rebuilt top's first sign-off misses there, its figures are to be recorded with `signoff run --record` on the rebuilt top, committed, and the sign-off steps run again, which the build steps' key allows without a rebuild;
 - the rebuilt lane's hold at FF is +1.9 ps in `lane-vt-trial-signoff` and in `release-2`'s lane sign-off, 9.4 ps thinner than in the lane of record, on `fill_word[106]` to the weight SRAM's write data `u_memory1/u_ram/wd_in[106]` against the SRAM's 50 ps hold; the same class read +11.3 ps alone and +11.25 ps in flat timing on the databases of record, and the rebuilt lane has not been read in flat timing yet ([runs/rebuild.rst](runs/rebuild.rst));
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; the clone stays, and the window now delays its registers;
