@@ -31,9 +31,11 @@ read_sdc [readable [setting CHECK_SDC]]
 set_propagated_clock [all_clocks]
 
 # The top's constraints derate only the bank SRAMs, so the weight SRAMs inside
-# the lanes get the 10% that the lane's own constraints give them.
+# the lanes get the derates that the lane's own constraints give them.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 
 # The SDC sets port loads after the first read, and OpenSTA times a load set
 # after the SPEF wrongly until the SPEF is read again.
