@@ -5,11 +5,13 @@
 # A run that is stopped can be taken up again: a step that passed is skipped when its
 # key is the one it passed on and the work tree has no change, and every other step
 # runs again. The key of a sign-off step or an own check is the checkout's tree (git's
-# hash of every committed file). A build step reads no record or document, so its key
-# is the hash of the committed files without runs/, doc/ and README.md: a commit that
-# changes only those, such as the record of sign-off's figures in runs/signoff.csv,
-# keeps the databases and runs the sign-off steps and own checks again. The log of
-# each step is build/release/NAME.log, its result NAME.status and its key NAME.tree.
+# hash of every committed file). A build step reads no record, document, testbench,
+# test input, model or sign-off configuration, so its key is the hash of the committed
+# files without runs/, doc/, README.md, tb/, tests/, model/, signoff/ and designs/: a
+# commit that changes only those, such as the record of sign-off's figures in
+# runs/signoff.csv or a new bench run, keeps the databases and runs the sign-off steps
+# and own checks again. The log of each step is build/release/NAME.log, its result
+# NAME.status and its key NAME.tree.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -35,7 +37,7 @@ if [[ -z $tree || -n $(git status --porcelain 2>/dev/null) ]]; then
     tree=none-$$-$(date +%s)
     build_tree=$tree
 else
-    build_tree=$(git ls-tree -r HEAD | grep -v -P '\t(runs/|doc/|README\.md$)' | git hash-object --stdin)
+    build_tree=$(git ls-tree -r HEAD | grep -v -P '\t(runs/|doc/|README\.md$|tb/|tests/|model/|signoff/|designs/)' | git hash-object --stdin)
     echo "== tree $tree, build files $build_tree (commit $(git rev-parse --short HEAD))"
 fi
 steps=()
