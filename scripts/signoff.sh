@@ -10,22 +10,25 @@
 # files without runs/, doc/, README.md, tb/, tests/, model/, signoff/ and designs/: a
 # commit that changes only those, such as the record of sign-off's figures in
 # runs/signoff.csv or a new bench run, keeps the databases and runs the sign-off steps
-# and own checks again. The log of each step is build/release/NAME.log, its result
-# NAME.status and its key NAME.tree.
+# and own checks again. The lane's build steps also leave out the top's own RTL, flow
+# settings and constraints, which they never read. The log of each step is
+# build/release/NAME.log, its result NAME.status and its key NAME.tree.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
-# thread counts are pinned, since the detailed router repeats a result only at the same
-# count: the lane on 8, as its database of record was built, and the top on 10 beside
-# the lane's sign-off on 4
-lane_threads=${SIGNOFF_LANE_THREADS:-8}
-lane_cpus=${SIGNOFF_LANE_CPUS:-0-7}
-top_threads=${SIGNOFF_TOP_THREADS:-10}
-top_cpus=${SIGNOFF_TOP_CPUS:-0-9}
+# Thread counts are pinned, since the detailed router repeats a result only at the
+# same count. The lane runs alone on 12, the top's flow on 11 beside the lane's
+# sign-off on 4, and the top's rebuild stages on 14 once that sign-off is over.
+lane_threads=${SIGNOFF_LANE_THREADS:-12}
+lane_cpus=${SIGNOFF_LANE_CPUS:-0-11}
+top_threads=${SIGNOFF_TOP_THREADS:-11}
+top_cpus=${SIGNOFF_TOP_CPUS:-0-10}
+rebuild_threads=${SIGNOFF_REBUILD_THREADS:-14}
+rebuild_cpus=${SIGNOFF_REBUILD_CPUS:-0-13}
 check_threads=${SIGNOFF_CHECK_THREADS:-4}
-check_cpus=${SIGNOFF_CHECK_CPUS:-10-13}
+check_cpus=${SIGNOFF_CHECK_CPUS:-11-14}
 # the top's sign-off alone
 signoff_threads=${SIGNOFF_THREADS:-12}
 signoff_cpus=${SIGNOFF_CPUS:-0-11}
@@ -36,9 +39,13 @@ if [[ -z $tree || -n $(git status --porcelain 2>/dev/null) ]]; then
     echo "== the work tree differs from a commit or is no git checkout: every step runs"
     tree=none-$$-$(date +%s)
     build_tree=$tree
+    lane_tree=$tree
 else
-    build_tree=$(git ls-tree -r HEAD | grep -v -P '\t(runs/|doc/|README\.md$|tb/|tests/|model/|signoff/|designs/)' | git hash-object --stdin)
-    echo "== tree $tree, build files $build_tree (commit $(git rev-parse --short HEAD))"
+    build_files=$(git ls-tree -r HEAD | grep -v -P '\t(runs/|doc/|README\.md$|tb/|tests/|model/|signoff/|designs/)')
+    build_tree=$(git hash-object --stdin <<<"$build_files")
+    lane_tree=$(grep -v -P '\t(flow/ntd_top/|constraints/ntd_top_|rtl/(?!ntd_lane|ntd_weight_memory\.v$))' <<<"$build_files" |
+        git hash-object --stdin)
+    echo "== tree $tree, build files $build_tree, lane's $lane_tree (commit $(git rev-parse --short HEAD))"
 fi
 steps=()
 # the build step that failed, after which no build step runs
@@ -72,9 +79,10 @@ step() {
 }
 
 # a step that the steps after it build on
+# build_step KEY NAME COMMAND...
 build_step() {
-    step "$build_tree" "$@"
-    [[ $(<"build/release/$1.status") == pass* ]] || broken=${broken:-$1}
+    step "$@"
+    [[ $(<"build/release/$2.status") == pass* ]] || broken=${broken:-$2}
 }
 
 # a sign-off run passes here only with the verdict SIGNOFF PASS
@@ -88,16 +96,17 @@ signoff_level() {
 # sign-off beside the top's flow and chain
 lane="LANE_THREADS=$lane_threads LANE_CPUS=$lane_cpus"
 top="LANE_VIEWS=build/ntd_lane/vt TOP_THREADS=$top_threads TOP_CPUS=$top_cpus"
-build_step lane-flow make lane-final LANE_VARIANT=base $lane
-build_step lane-eco make lane-eco LANE_ECO_SOURCE=base LANE_ECO_VARIANT=eco $lane
-build_step lane-vt make lane-vt LANE_VT_SOURCE=eco LANE_VT_VARIANT=vt $lane
-build_step lane-views make lane-abstract LANE_VARIANT=vt $lane
+rebuild="LANE_VIEWS=build/ntd_lane/vt TOP_THREADS=$rebuild_threads TOP_CPUS=$rebuild_cpus"
+build_step "$lane_tree" lane-flow make lane-final LANE_VARIANT=base $lane
+build_step "$lane_tree" lane-eco make lane-eco LANE_ECO_SOURCE=base LANE_ECO_VARIANT=eco $lane
+build_step "$lane_tree" lane-vt make lane-vt LANE_VT_SOURCE=eco LANE_VT_VARIANT=vt $lane
+build_step "$lane_tree" lane-views make lane-abstract LANE_VARIANT=vt $lane
 step "$tree" lane-signoff signoff_level signoff/ntd_lane.toml "$check_threads" "$check_cpus" &
 lane_signoff=$!
-build_step top-flow make top-final $top
-build_step top-rebuild1 make top-rebuild1 $top
-build_step top-rebuild2 make top-rebuild2 $top
-build_step top-rebuild3 make top-rebuild3 $top
+build_step "$build_tree" top-flow make top-final $top
+build_step "$build_tree" top-rebuild1 make top-rebuild1 $rebuild
+build_step "$build_tree" top-rebuild2 make top-rebuild2 $rebuild
+build_step "$build_tree" top-rebuild3 make top-rebuild3 $rebuild
 # the top's sign-off reads the lane's (levels) and so waits for it
 wait $lane_signoff
 steps+=(lane-signoff)
