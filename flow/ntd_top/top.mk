@@ -236,10 +236,21 @@ TOP_REBUILD_FINAL_WORK ?= $(abspath $(TOP_FINAL_WORK))
 top-rebuild1:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_WORK) TOP_ECO_WORK=$(TOP_REBUILD1_WORK) \
 	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R TOP_ECO_ROUTE_SLEW_PS=256
+# The second stage runs only where the first one's routed top needs more than the
+# swaps can give. The swaps took 18.3 ps of setup with two cells in the chain of
+# record (top-eco4-6, -8.1 to +10.2 ps), and release-3's first stage ended at -7.9 ps
+# in the flow's report. A first stage within 20 ps of setup, with hold, slew and
+# capacitance met, is therefore copied as it is, which saves the second stage's new
+# route of about 85 minutes.
+TOP_REBUILD2_SKIP_SETUP_PS ?= 20
 top-rebuild2:
-	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_REBUILD1_WORK) TOP_ECO_WORK=$(TOP_REBUILD2_WORK) \
-	  TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 \
-	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R TOP_ECO_ROUTE_SLEW_PS=256
+	if tclsh flow/ntd_top/rebuild_skip.tcl $(TOP_REBUILD1_WORK)/logs/6_report.json $(TOP_REBUILD2_SKIP_SETUP_PS); then \
+	  mkdir -p $(TOP_REBUILD2_WORK) && rsync -a --delete $(TOP_REBUILD1_WORK)/ $(TOP_REBUILD2_WORK)/; \
+	else \
+	  $(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_REBUILD1_WORK) TOP_ECO_WORK=$(TOP_REBUILD2_WORK) \
+	    TOP_ECO_SKEW_ROUNDS=3 TOP_ECO_PULL_GAIN_PS=20 TOP_ECO_SKEW_SETUP_PS=40 \
+	    TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R TOP_ECO_ROUTE_SLEW_PS=256; \
+	fi
 top-rebuild3:
 	test "$$(realpath -m $(TOP_REBUILD_FINAL_WORK))" != "$$(realpath -m $(TOP_ECO8_WORK))"
 	$(MAKE) --no-print-directory top-vt TOP_VT_SOURCE=$(TOP_REBUILD2_WORK) TOP_VT_WORK=$(TOP_REBUILD_FINAL_WORK)
