@@ -79,12 +79,16 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# resets are asserted and released asynchronously and go only to their own
-# two-stage synchronizer. Arriving within one period of their clock keeps the
-# third-edge reset timing at the ports, and hold does not apply.
+# Resets are asserted and released asynchronously, and each goes only to two-stage
+# synchronizers: its own reset synchronizer and, as a level, one in the other domain.
+# Arriving within one period of their clock keeps the third-edge reset timing at the
+# ports, and hold does not apply. cfg_rst_n reaches the core's synchronizer within
+# one core period, so that the core stops taking the register port before the port's
+# own reset edges.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 8000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay 8000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports cfg_rst_n]

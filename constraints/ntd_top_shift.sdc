@@ -62,9 +62,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# resets are asserted and released asynchronously and go only to their own
-# two-stage synchronizer, so they are bounded to one period and need no
-# hold check
+# resets are asserted and released asynchronously and go only to two-stage
+# synchronizers, so they are bounded to one period and need no hold check
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]

@@ -42,7 +42,7 @@ Reset           Domain        Minimum length
 ``cfg_rst_n``   ``cfg_clk``   8 ``cfg_clk`` cycles
 =============== ============= ======================
 
-Both resets are active low and may be asserted and released asynchronously. Each is synchronized by two stages in its own domain, in assertion as well as in release, and its clock must run while it is asserted. The two may be asserted together and released in either order. The behaviour of the ports during and after a reset is given in the interface document, section Resets.
+Both resets are active low and may be asserted and released asynchronously. Each is synchronized by two stages in its own domain, in assertion as well as in release, and its clock must run while it is asserted. Each is also sampled as a level by two stages in the other domain, so that the register port sees when the core is in reset and the core ignores the register port while it is in reset. At power-up both must be asserted together, and they may be released in either order. The behaviour of the ports during and after a reset is given in the interface document, section Resets.
 
 Clock insertion and skew
 ------------------------
@@ -77,7 +77,7 @@ Clock       Input    Output   Ports in the ``func`` mode
 ``cfg_clk`` 380 ps   380 ps   ``scan_in[18]`` in, ``scan_out[18]`` out
 =========== ======== ======== ==============================================================
 
-In ``func`` mode ``scan_en`` is held at 0. In ``shift`` mode each data input and output, the scan ports included, has 4 ns both ways against the clock of its domain, and ``scan_en`` has 4 ns against both clocks. The resets have no port budget in either mode. Inside the block each reaches its synchronizer within one period of its clock. Inputs were timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs with a load of 10 fF.
+In ``func`` mode ``scan_en`` is held at 0. In ``shift`` mode each data input and output, the scan ports included, has 4 ns both ways against the clock of its domain, and ``scan_en`` has 4 ns against both clocks. The resets have no port budget in either mode. Inside the block each reaches its synchronizers within one period of its clock, and in ``func`` ``cfg_rst_n`` reaches the one in the ``clk`` domain within one ``clk`` period. Inputs were timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs with a load of 10 fF.
 
 Layers
 ------

@@ -2,6 +2,7 @@ module ntd_register_port (
   input cfg_clk,
   input port_reset_n,
   input logic_reset_n,
+  input core_reset_n,
   input cfg_req,
   input cfg_we,
   input [3:0] cfg_addr,
@@ -16,7 +17,10 @@ module ntd_register_port (
   input [15:0] read_data
 );
   wire done_seen;
+  wire core_running;
   reg stale;
+  reg unconfirmed;
+  reg acknowledged;
 
   ntd_sync u_done_sync (
     .clk(cfg_clk),
@@ -24,9 +28,16 @@ module ntd_register_port (
     .q(done_seen)
   );
 
+  // core reset, with the delay of done
+  ntd_sync u_core_sync (
+    .clk(cfg_clk),
+    .d(core_reset_n),
+    .q(core_running)
+  );
+
   wire begin_access = cfg_req & ~request & ~cfg_ack & ~done_seen;
-  wire finish_access = request & ~cfg_ack & done_seen;
-  wire end_request = request & cfg_ack & ~cfg_req;
+  wire finish_access = request & ~cfg_ack & done_seen & core_running;
+  wire end_request = request & cfg_ack & ~cfg_req & ~unconfirmed & core_running;
   wire end_access = ~request & cfg_ack & ~done_seen;
 
   // request and acknowledge levels
@@ -53,12 +64,37 @@ module ntd_register_port (
     end
   end
 
-  // a request still high at the end of a reset was taken before it, so it is
-  // replayed as a read and a write is not repeated
+  // a core reset that begins up to two edges before cfg_ack rises, or on that
+  // edge, may undo the access, so the request stays up until the core is seen
+  // running one edge past it, and after a core reset until the core has done the
+  // access again
+  always @(posedge cfg_clk) begin
+    if (!port_reset_n) begin
+      acknowledged <= 1'b0;
+    end else begin
+      acknowledged <= cfg_ack;
+    end
+  end
+
   always @(posedge cfg_clk) begin
     if (!logic_reset_n) begin
-      stale <= cfg_req;
-    end else if (!cfg_req) begin
+      unconfirmed <= 1'b0;
+    end else if (begin_access | (request & ~core_running)) begin
+      unconfirmed <= 1'b1;
+    end else if (acknowledged & done_seen & core_running) begin
+      unconfirmed <= 1'b0;
+    end
+  end
+
+  // an access that the core has done and whose cfg_req outlasts a port reset
+  // is repeated as a read; it is marked on the port reset edge, before a new
+  // cfg_req can rise, and cleared on the next edge if done was not seen
+  always @(posedge cfg_clk) begin
+    if (!cfg_req) begin
+      stale <= 1'b0;
+    end else if (!port_reset_n & logic_reset_n) begin
+      stale <= request;
+    end else if (!logic_reset_n & request & ~done_seen) begin
       stale <= 1'b0;
     end
   end

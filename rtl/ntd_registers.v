@@ -1,6 +1,7 @@
 module ntd_registers (
   input clk,
   input logic_reset_n,
+  input config_reset_n,
   input request,
   input hold_write,
   input [3:0] hold_address,
@@ -12,6 +13,7 @@ module ntd_registers (
   output reg [7:0] slot_select
 );
   wire request_seen;
+  wire config_running;
 
   ntd_sync u_request_sync (
     .clk(clk),
@@ -19,16 +21,25 @@ module ntd_registers (
     .q(request_seen)
   );
 
+  // the port is ignored while its reset is in force, also at power-up
+  ntd_sync u_config_sync (
+    .clk(clk),
+    .d(config_reset_n),
+    .q(config_running)
+  );
+
   // the access runs once on the rising request, and again after a core reset
   // if the request is still up
-  wire access = request_seen & ~done;
+  wire access = request_seen & ~done & config_running;
   wire write = access & hold_write;
 
+  // done holds through a port reset, so that the port can tell the access
+  // was carried out
   always @(posedge clk) begin
     if (!logic_reset_n) begin
       done <= 1'b0;
     end else begin
-      done <= request_seen;
+      done <= request_seen & (config_running | done);
     end
   end
 
@@ -73,8 +84,9 @@ module ntd_registers (
     endcase
   end
 
+  // held through a core reset, as an acknowledge may still take it
   always @(posedge clk) begin
-    if (access) begin
+    if (access & logic_reset_n) begin
       read_data <= selected;
     end
   end

@@ -65,6 +65,7 @@ module ntd_top (
     .cfg_clk(cfg_clk),
     .port_reset_n(cfg_port_reset_n),
     .logic_reset_n(cfg_logic_reset_n),
+    .core_reset_n(rst_n),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
@@ -84,6 +85,7 @@ module ntd_top (
   ntd_registers u_registers (
     .clk(clk),
     .logic_reset_n(logic_reset_n),
+    .config_reset_n(cfg_rst_n),
     .request(cfg_request),
     .hold_write(hold_write),
     .hold_address(hold_address),

@@ -73,6 +73,18 @@ to = ["u_cfg_reset.u_stages.first_stage"]
 reason = "the register-port reset is synchronized in assertion and release"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_register_port.u_core_sync.first_stage"]
+reason = "the register port sees the core reset as a level, so that no acknowledge rises on an access that the core reset undoes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_rst_n"]
+to = ["u_registers.u_config_sync.first_stage"]
+reason = "the core sees the register-port reset as a level and ignores the port while it is in force, also at power-up"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_register_port.hold_data", "u_register_port.hold_write", "u_register_port.hold_address"]
 to = ["u_registers.scales", "u_registers.slot_select", "u_registers.read_data"]
