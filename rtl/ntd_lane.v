@@ -63,11 +63,14 @@ module ntd_lane #(
     wire [63:0] corner_data;
     wire [7:0] corner_fx;
     wire [7:0] corner_fy;
+    wire [15:0] corner_fxy;
     wire [1:0] corner_parity;
     wire feature_write;
     wire [2:0] feature_level;
     wire feature_half;
     wire [15:0] feature_data;
+    wire first_due;
+    wire [2:0] due_level;
     wire [255:0] features;
 
     ntd_lane_fetch u_fetch (
@@ -95,6 +98,7 @@ module ntd_lane #(
         .corner_data(corner_data),
         .corner_fx(corner_fx),
         .corner_fy(corner_fy),
+        .corner_fxy(corner_fxy),
         .corner_parity(corner_parity)
     );
 
@@ -107,11 +111,14 @@ module ntd_lane #(
         .corner_data(corner_data),
         .corner_fx(corner_fx),
         .corner_fy(corner_fy),
+        .corner_fxy(corner_fxy),
         .corner_parity(corner_parity),
         .feature_write(feature_write),
         .feature_level(feature_level),
         .feature_half(feature_half),
-        .feature_data(feature_data)
+        .feature_data(feature_data),
+        .first_due(first_due),
+        .due_level(due_level)
     );
 
     // network schedule
@@ -164,6 +171,8 @@ module ntd_lane #(
         .write_level(feature_level),
         .write_half(feature_half),
         .write_data(feature_data),
+        .due(first_due),
+        .due_level(due_level),
         .clear(load_valid & (load_layer == 2'd1) & load_word[0]),
         .clear_level(load_word[3:1]),
         .features(features),
@@ -218,6 +227,9 @@ module ntd_lane #(
         .read_data0(read_data0),
         .read_data1(read_data1),
         .features(features),
+        .feature_write(feature_write),
+        .feature_word({feature_level, feature_half}),
+        .feature_data(feature_data),
         .hidden1(hidden1),
         .hidden2(hidden2),
         .sums(sums),

@@ -12,6 +12,9 @@ module ntd_lane_array #(
     input [8 * COLUMNS - 1:0] read_data0,
     input [8 * COLUMNS - 1:0] read_data1,
     input [255:0] features,
+    input feature_write,
+    input [3:0] feature_word,
+    input [15:0] feature_data,
     input [127:0] hidden1,
     input [127:0] hidden2,
     output [32 * COLUMNS - 1:0] sums,
@@ -58,6 +61,9 @@ module ntd_lane_array #(
             weight_word <= load_memory ? read_data1 : read_data0;
     end
 
+    // a feature pair written in this cycle is taken from the interpolator
+    wire feature_pass = feature_write & (feature_word == load_word);
+
     // group inputs: x[2t + g[0]], h1[2t + g[0]] or h2[4t + g]
     genvar group;
     generate
@@ -67,7 +73,7 @@ module ntd_lane_array #(
             wire [4:0] feature_index = {load_word, POSITION[0]};
             wire [3:0] first_hidden_index = {load_word[2:0], POSITION[0]};
             wire [3:0] second_hidden_index = {load_word[1:0], POSITION[1:0]};
-            wire [7:0] feature = features[8 * feature_index +: 8];
+            wire [7:0] feature = feature_pass ? feature_data[8 * POSITION[0] +: 8] : features[8 * feature_index +: 8];
             wire [7:0] first_hidden = hidden1[8 * first_hidden_index +: 8];
             wire [7:0] second_hidden = hidden2[8 * second_hidden_index +: 8];
 

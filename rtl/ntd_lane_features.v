@@ -5,6 +5,8 @@ module ntd_lane_features (
     input [2:0] write_level,
     input write_half,
     input [15:0] write_data,
+    input due,
+    input [2:0] due_level,
     input clear,
     input [2:0] clear_level,
     output [255:0] features,
@@ -17,6 +19,7 @@ module ntd_lane_features (
     // same order one cycle apart
 
     wire [7:0] level_set = {7'd0, write & ~write_half} << write_level;
+    wire [7:0] level_due = {7'd0, due} << due_level;
     wire [7:0] level_clear = {7'd0, clear} << clear_level;
 
     always @(posedge clk) begin
@@ -26,7 +29,10 @@ module ntd_lane_features (
             level_full <= (level_full | level_set) & ~level_clear;
     end
 
-    assign level_ready = level_full | level_set;
+    // Layer 1 may read a level from the cycle before its first half is
+    // written, because the array takes a half that is being written straight
+    // from the interpolator.
+    assign level_ready = level_full | level_set | level_due;
 
     // feature register
     genvar part;

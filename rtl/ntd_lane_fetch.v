@@ -26,6 +26,7 @@ module ntd_lane_fetch (
     output [63:0] corner_data,
     output [7:0] corner_fx,
     output [7:0] corner_fy,
+    output [15:0] corner_fxy,
     output [1:0] corner_parity
 );
 
@@ -33,6 +34,10 @@ module ntd_lane_fetch (
     reg fetch_busy;
     reg [87:0] beat_hash [0:3];
     reg [35:0] beat_level [0:3];
+    reg [31:0] beat_area [0:3];
+    reg area_load;
+    reg [1:0] area_beat;
+    reg [31:0] area_fraction;
     reg [15:0] slot_busy;
     reg [15:0] slot_full;
     reg [2:0] position_level;
@@ -63,6 +68,30 @@ module ntd_lane_fetch (
             beat_hash[beats_stored[1:0]] <= job_data[87:0];
             beat_level[beats_stored[1:0]] <= job_data[123:88];
         end
+    end
+
+    // fx fy of both levels of a beat
+    // The products are formed in the cycle after the beat is stored, which
+    // keeps them off the corner path. The beat number and fractions are taken
+    // in every cycle, so that the job inputs drive no further enables.
+    always @(posedge clk) begin
+        if (!rst_n)
+            area_load <= 1'b0;
+        else
+            area_load <= transfer;
+    end
+
+    always @(posedge clk) begin
+        area_beat <= beats_stored[1:0];
+        area_fraction <= job_data[119:88];
+    end
+
+    wire [15:0] even_area = {8'd0, area_fraction[15:8]} * {8'd0, area_fraction[7:0]};
+    wire [15:0] odd_area = {8'd0, area_fraction[31:24]} * {8'd0, area_fraction[23:16]};
+
+    always @(posedge clk) begin
+        if (area_load)
+            beat_area[area_beat] <= {odd_area, even_area};
     end
 
     always @(posedge clk) begin
@@ -190,6 +219,7 @@ module ntd_lane_fetch (
     // corners of the level in bank order
     wire [127:0] level_entry = stored_entry[128 * group +: 128];
     wire [35:0] level_info = beat_level[position_level[2:1]];
+    wire [31:0] level_area = beat_area[position_level[2:1]];
 
     genvar corner;
     generate
@@ -205,6 +235,7 @@ module ntd_lane_fetch (
     assign corner_half = position_half;
     assign corner_fx = position_level[0] ? level_info[23:16] : level_info[7:0];
     assign corner_fy = position_level[0] ? level_info[31:24] : level_info[15:8];
+    assign corner_fxy = position_level[0] ? level_area[31:16] : level_area[15:0];
     assign corner_parity = position_level[0] ? level_info[35:34] : level_info[33:32];
 
 endmodule

@@ -7,37 +7,35 @@ module ntd_lane_interp (
     input [63:0] corner_data,
     input [7:0] corner_fx,
     input [7:0] corner_fy,
+    input [15:0] corner_fxy,
     input [1:0] corner_parity,
     output reg feature_write,
     output reg [2:0] feature_level,
     output reg feature_half,
-    output [15:0] feature_data
+    output [15:0] feature_data,
+    output first_due,
+    output [2:0] due_level
 );
 
-    // a0 = c00 256 + (c10 - c00) fx and e = a1 - a0 =
-    // (c01 - c00) 256 + (c11 - c10 - c01 + c00) fx give x = (a0 256 + e fy +
-    // 32768) >> 16 exactly, with one multiply in each stage
+    // x = (c00 65536 + (c10 - c00) fx 256 + (c01 - c00) fy 256 +
+    // (c11 - c10 - c01 + c00) fx fy + 32768) >> 16 exactly, with the
+    // products in one stage and their sum in the next
 
     reg delta_valid;
     reg [2:0] delta_level;
     reg delta_half;
     reg [7:0] delta_fx;
     reg [7:0] delta_fy;
-    reg edge_valid;
-    reg [2:0] edge_level;
-    reg edge_half;
-    reg [7:0] edge_fy;
+    reg [15:0] delta_fxy;
 
     // stage control
     always @(posedge clk) begin
         if (!rst_n) begin
             delta_valid <= 1'b0;
-            edge_valid <= 1'b0;
             feature_write <= 1'b0;
         end else begin
             delta_valid <= corner_valid;
-            edge_valid <= delta_valid;
-            feature_write <= edge_valid;
+            feature_write <= delta_valid;
         end
     end
 
@@ -46,12 +44,14 @@ module ntd_lane_interp (
         delta_half <= corner_half;
         delta_fx <= corner_fx;
         delta_fy <= corner_fy;
-        edge_level <= delta_level;
-        edge_half <= delta_half;
-        edge_fy <= delta_fy;
-        feature_level <= edge_level;
-        feature_half <= edge_half;
+        delta_fxy <= corner_fxy;
+        feature_level <= delta_level;
+        feature_half <= delta_half;
     end
+
+    // the first half of delta_level is written in the next cycle
+    assign first_due = delta_valid & ~delta_half;
+    assign due_level = delta_level;
 
     genvar feature;
     generate
@@ -61,10 +61,8 @@ module ntd_lane_interp (
             reg [8:0] delta_y;
             reg [9:0] delta_xy;
             reg [15:0] edge_top;
-            reg [17:0] edge_step;
-            reg [15:0] part_top;
-            reg [21:0] part_low;
-            reg [21:0] part_high;
+            reg [16:0] edge_y;
+            reg [25:0] edge_xy;
 
             // corner order
             wire [7:0] bank0 = corner_data[8 * feature +: 8];
@@ -93,34 +91,25 @@ module ntd_lane_interp (
                 delta_xy <= wide11 - wide10 - wide01 + wide00;
             end
 
-            // edges along x
+            // products
             wire [15:0] x_wide = {{7{delta_x[8]}}, delta_x};
             wire [15:0] fx_wide = {8'd0, delta_fx};
-            wire [17:0] y_shifted = {delta_y[8], delta_y, 8'd0};
-            wire [17:0] xy_wide = {{8{delta_xy[9]}}, delta_xy};
-            wire [17:0] fx_step = {10'd0, delta_fx};
+            wire [16:0] y_wide = {{8{delta_y[8]}}, delta_y};
+            wire [16:0] fy_wide = {9'd0, delta_fy};
+            wire [25:0] xy_wide = {{16{delta_xy[9]}}, delta_xy};
+            wire [25:0] fxy_wide = {10'd0, delta_fxy};
 
             always @(posedge clk) begin
                 edge_top <= {delta_base, 8'd0} + x_wide * fx_wide;
-                edge_step <= y_shifted + xy_wide * fx_step;
-            end
-
-            // blend along y, fy split in halves to shorten the product
-            wire [21:0] step_wide = {{4{edge_step[17]}}, edge_step};
-            wire [21:0] fy_low = {18'd0, edge_fy[3:0]};
-            wire [21:0] fy_high = {18'd0, edge_fy[7:4]};
-
-            always @(posedge clk) begin
-                part_top <= edge_top;
-                part_low <= step_wide * fy_low;
-                part_high <= step_wide * fy_high;
+                edge_y <= y_wide * fy_wide;
+                edge_xy <= xy_wide * fxy_wide;
             end
 
             // rounded feature
-            wire [25:0] top_shifted = {{2{part_top[15]}}, part_top, 8'd0};
-            wire [25:0] low_wide = {{4{part_low[21]}}, part_low};
+            wire [25:0] top_shifted = {{2{edge_top[15]}}, edge_top, 8'd0};
+            wire [25:0] y_shifted = {edge_y[16], edge_y, 8'd0};
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [25:0] blend = top_shifted + low_wide + {part_high, 4'd0} + 26'd32768;
+            wire [25:0] blend = top_shifted + y_shifted + edge_xy + 26'd32768;
             /* verilator lint_on UNUSEDSIGNAL */
 
             assign feature_data[8 * feature +: 8] = blend[23:16];

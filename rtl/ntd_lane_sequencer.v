@@ -26,8 +26,9 @@ module ntd_lane_sequencer (
 );
 
     // ask for the next job in period cycle 13, because its first beat comes
-    // five cycles after job_ready rises and its first features eight cycles
-    // later, one cycle ahead of cycle 0 of the next period
+    // five cycles after job_ready rises and layer 1 can read its first
+    // features six cycles later, three cycles ahead of cycle 0 of the next
+    // period
     localparam [4:0] DEMAND_CYCLE = 5'd13;
     localparam [4:0] LAST_CYCLE = 5'd27;
 
@@ -74,11 +75,11 @@ module ntd_lane_sequencer (
     wire skip = advance & short_period & (period == 5'd3);
     wire wrap = advance & ((period == LAST_CYCLE) | (short_period & (period == 5'd19)));
 
-    // At the end of a full period a texel is taken only if its first level is
-    // full or due within two cycles, eight cycles after its first beat. A longer
+    // At the end of a full period a texel is taken only if layer 1 can read its
+    // first level in the next cycle, six cycles after its first beat. A longer
     // wait in layer 1 would hold up layer 3 of the texel ahead of it, so such a
     // texel is left for the short period.
-    assign take = pending & ((wrap & (short_period | level_ready[0] | (pending_age[2:1] == 2'b11))) | ~active);
+    assign take = pending & ((wrap & (short_period | level_ready[0] | pending_age[2])) | ~active);
     assign demand_allowed = ~take & (~current_valid | (period >= DEMAND_CYCLE));
     assign result_tag = previous_tag;
 
