@@ -163,6 +163,7 @@ module four_state_tb;
 
   integer fill_words = 0;
   integer register_accesses = 0;
+  integer register_reads = 0;
 
   task fill_word;
     input [11:0] address;
@@ -211,6 +212,15 @@ module four_state_tb;
       while (cfg_ack !== 1'b1) begin
         @(negedge cfg_clk);
       end
+      if (!write) begin
+        register_reads = register_reads + 1;
+        if (^cfg_rdata === 1'bx) begin
+          unknown_samples = unknown_samples + 1;
+          if (unknown_samples <= 20) begin
+            $display("four-state: cfg_rdata = %h on a read of register %0d at %0t ps", cfg_rdata, address, $time);
+          end
+        end
+      end
       cfg_req = 1'b0;
       while (cfg_ack !== 1'b0) begin
         @(negedge cfg_clk);
@@ -219,7 +229,8 @@ module four_state_tb;
     end
   endtask
 
-  // resets at their minimum lengths: 16 clk and 8 cfg_clk cycles
+  // both resets from time 0 at their minimum lengths, 16 clk and 8 cfg_clk
+  // cycles, so that the core leaves its reset first
   initial begin
     wait (core_edges == 16);
     #100 rst_n = 1'b1;
@@ -231,14 +242,19 @@ module four_state_tb;
     #100 cfg_rst_n = 1'b1;
   end
 
-  // traffic: a register write and two reads, two table words, one weight
-  // word of slot 0 closed by its B3 word, and eight requests over all materials
+  // traffic: every register read once both resets are over, a register write
+  // and two reads, two table words, one weight word of slot 0 closed by its B3
+  // word, and eight requests over all materials
   integer index;
+  integer address_index;
   integer sent = 0;
   integer cycles_at_end;
 
   initial begin
-    wait (cfg_rst_n === 1'b1);
+    wait (cfg_rst_n === 1'b1 && rst_n === 1'b1);
+    for (address_index = 0; address_index < 16; address_index = address_index + 1) begin
+      register_access(1'b0, address_index[3:0], 32'd0);
+    end
     register_access(1'b1, 4'd0, 32'h0000_0011);
     register_access(1'b0, 4'd0, 32'd0);
     register_access(1'b0, 4'd9, 32'd0);
@@ -256,15 +272,17 @@ module four_state_tb;
       sent = sent + 1;
     end
     repeat (400) @(posedge clk);
+    wait (register_accesses == 19);
     cycles_at_end = core_edges;
 
     $display("four-state: %0d register accesses, %0d fill words, %0d requests and %0d texels in %0d clk cycles",
              register_accesses, fill_words, sent, texels, cycles_at_end);
-    $display("four-state: %0d core, %0d register-port and %0d lane samples", core_samples, cfg_samples, lane_samples);
-    if (texels != sent || register_accesses != 3) begin
+    $display("four-state: %0d core, %0d register-port, %0d lane and %0d register read samples", core_samples,
+             cfg_samples, lane_samples, register_reads);
+    if (texels != sent || register_accesses != 19) begin
       $display("four-state: traffic did not complete");
     end
-    if (unknown_samples == 0 && texels == sent && register_accesses == 3 && lane_samples > 0) begin
+    if (unknown_samples == 0 && texels == sent && register_accesses == 19 && lane_samples > 0) begin
       $display("FOUR-STATE PASS");
     end else begin
       $display("FOUR-STATE FAIL %0d unknown samples", unknown_samples);
@@ -274,7 +292,7 @@ module four_state_tb;
 
   // watchdog
   initial begin
-    #2000000;
+    #4000000;
     $display("four-state: watchdog at %0t ps", $time);
     $display("FOUR-STATE FAIL watchdog");
     $finish;

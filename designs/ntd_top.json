@@ -15,8 +15,8 @@
     "data": ["tests/cases/*.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=fill", "+test=reset_core",
-                 "+test=reset_cfg", "+test=reset_both", "+test=registers", "+test=vectors", "+test=protocol",
-                 "+test=extremes", "+test=sparse"]
+                 "+test=reset_cfg", "+test=reset_both +verilator+rand+reset+2 +verilator+seed+156", "+test=registers",
+                 "+test=vectors", "+test=protocol", "+test=extremes", "+test=sparse"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ntd_model.py",

@@ -165,7 +165,7 @@ Texels leave in the order of their requests, whatever the conflicts inside the b
 Fill port
 ---------
 
-A fill word is transferred on a rising edge of ``clk`` at which ``fill_valid`` and ``fill_ready`` are both 1, with the same rules as the request port. Words are written in the order in which they are transferred.
+A fill word is transferred on a rising edge of ``clk`` at which ``fill_valid`` and ``fill_ready`` are both 1, with the same rules as the request port. Words are written in the order in which they are transferred. The port takes a table word, or a word for a discarded address, in every cycle, and a weight word at most every second cycle.
 
 .. list-table:: Fill address map
    :header-rows: 1
@@ -204,7 +204,9 @@ A fill address ``0x800 + a`` therefore belongs to slot ``a[6:5]`` if ``a[4:0]`` 
 Register port
 -------------
 
-The register port uses a four-phase handshake in the ``cfg_clk`` domain. The driver sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and holds all four until it sees ``cfg_ack`` at 1. The block raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read. The driver then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The driver must not raise ``cfg_req`` again until it has seen ``cfg_ack`` at 0. ``cfg_rdata`` is 0 except while ``cfg_ack`` is 1 after a read. The registers themselves are held in the ``clk`` domain, and an access takes about two ``cfg_clk`` cycles and four ``clk`` cycles each way.
+The register port uses a four-phase handshake in the ``cfg_clk`` domain. The driver sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and holds all four until it sees ``cfg_ack`` at 1. The block raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read. The driver then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The driver may raise ``cfg_req`` in any ``cfg_clk`` cycle in which ``cfg_ack`` is 0, also while ``cfg_rst_n`` is low, and must not raise it again until it has seen ``cfg_ack`` at 0. ``cfg_rdata`` is 0 except while ``cfg_ack`` is 1 after a read, and holds the read value while ``cfg_ack`` is 1.
+
+The registers themselves are held in the ``clk`` domain. With ``clk`` at its 943 ps period and no reset, ``cfg_ack`` rises on the third ``cfg_clk`` edge after the first edge that samples ``cfg_req`` at 1. It falls on the third edge after the first edge that samples ``cfg_req`` at 0, or at most on the fifth when ``cfg_req`` falls less than two cycles after ``cfg_ack`` rose, because the block keeps the access open for two edges after the acknowledge to see whether a core reset met it. ``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -228,7 +230,7 @@ The register port uses a four-phase handshake in the ``cfg_clk`` domain. The dri
      - ``STATUS``
      - read
      - ``0x100``
-     - bits 3:0, slot ``s`` closed for a weight load; bits 7:4, slot ``s`` has texels in flight; bit 8, no texel in flight (a request held in the request register is not in flight)
+     - bits 3:0, slot ``s`` closed for a weight load; bits 7:4, slot ``s`` has texels in flight; bit 8, no texel in flight (a request held in the request register is not in flight). The bits follow these moments by up to two ``clk`` cycles.
    * - 10 to 15
      - none
      - read
@@ -278,16 +280,18 @@ Resets
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Every texel and fill word in flight is discarded, the registers take their reset values, every slot is open and its count is 0. ``req_ready``, ``fill_ready`` and ``tex_valid`` are 0 from the third rising edge of ``clk`` after ``rst_n`` falls until the fourth after it rises.
+     - Every texel and fill word in flight is discarded, the registers take their reset values, every slot is open and its count is 0. The latent table and the weight memories keep their contents. A fill word is in flight until it is written: a table word in the cycle after its transfer, a weight word once its slot has no texel in flight. ``req_ready``, ``fill_ready`` and ``tex_valid`` are 0 from the third rising edge of ``clk`` after ``rst_n`` falls until the fourth after it rises. On the first and second rising edges of ``clk`` after ``rst_n`` falls, a texel that is transferred is delivered, a request that is transferred is discarded, a table word that is transferred is written, and a weight word may or may not be written.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - The register-port handshake returns to idle and ``cfg_ack`` is 0 from the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls until the handshake is idle after release. The registers keep their values.
+     - The register-port handshake returns to idle and ``cfg_ack`` is 0 from the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls until the handshake is idle after release. The registers keep their values. A write whose ``cfg_req`` falls during the reset, before ``cfg_ack`` rose, may or may not take effect.
 
-``req_ready``, ``fill_ready``, ``tex_valid`` and ``cfg_ack`` come straight from registers in their port's clock domain, so they change only at times that meet the port budgets, also at the start of a reset. A ready output falls one edge before the logic behind it is reset, so no port accepts a transfer while that logic is in reset. A transfer made on the edge at which a ready output falls is discarded by the reset. A texel that was presented with ``tex_valid`` when the core reset began is withdrawn.
+``req_ready``, ``fill_ready``, ``tex_valid``, ``tex_data``, ``cfg_ack`` and ``cfg_rdata`` come straight from registers in their port's clock domain, so they change only at times that meet the port budgets, also at the start of a reset. A ready output falls one edge before the logic behind it is reset, so no port accepts a transfer while that logic is in reset. A transfer made on the edge at which a ready output falls is discarded by the reset. A texel that was presented with ``tex_valid`` when the core reset began is withdrawn.
 
-A core reset alone, while the register port runs, leaves the handshake consistent. An access that is waiting for ``cfg_ack`` when the core reset begins is carried out after the reset ends. An access that had been carried out but whose ``cfg_req`` is still 1 keeps ``cfg_ack`` at 1, and may be carried out again after the reset. A repeated write leaves the written value in its register, and a repeated read is not returned. A register-port reset alone lowers ``cfg_ack``, and the core registers keep their values. An access whose ``cfg_req`` is still 1 after that reset is acknowledged again without being carried out a second time.
+A core reset alone, while the register port runs, leaves the handshake consistent. The core reset begins when ``rst_n`` falls. An access that is waiting for ``cfg_ack`` at that moment is carried out after the reset ends, and its ``cfg_ack`` rises after ``rst_n`` has risen. The synchronizers leave one window. A ``cfg_ack`` that rises on one of the first two ``cfg_clk`` edges after ``rst_n`` falls, or on an edge within a synchronizer's settling time of the fall, may belong to the access as it was carried out before the reset. A read acknowledged in the window returns the value from before the reset. A write acknowledged in the window is carried out again after the reset ends, and ``cfg_ack`` falls only after that, so the register holds the written value after the reset in every case. An access whose ``cfg_ack`` is already 1 when ``rst_n`` falls may be carried out again after the reset, and its ``cfg_ack`` falls in the usual way once ``cfg_req`` is 0. A repeated write leaves the written value in its register, and a repeated read is not returned.
 
-Both resets may be asserted together and released in either order. A transfer on any port may be made in the first cycle in which its ready or acknowledge is 1 after a reset.
+A register-port reset alone lowers ``cfg_ack``, and the core registers keep their values. The core ignores the register port from the third rising edge of ``clk`` after ``cfg_rst_n`` falls until the third after it rises. An access whose ``cfg_req`` was 1 when the reset began and is still 1 after it is carried out once. If the core had carried it out before the reset, it is acknowledged again without being carried out a second time, and a read then returns the register's current value. An access whose ``cfg_req`` rises during the reset, or in any later cycle in which ``cfg_ack`` is 0, is carried out and acknowledged after the reset ends.
+
+At power-up both resets must be asserted together. They may be released in either order, and once both have ended every register holds its reset value, whatever the start state. Both resets may also be asserted together later and released in either order. A transfer on any port may be made in the first cycle in which its ready or acknowledge is 1 after a reset.
 
 Ports of ``ntd_lane``
 ---------------------

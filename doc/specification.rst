@@ -61,7 +61,7 @@ Let ``c(dx, dy)`` be feature ``k`` (0 to 3) of the entry of corner ``(dx, dy)`` 
     a1 = c(0,1) (256 - fx) + c(1,1) fx
     x[4 L + k] = (a0 (256 - fy) + a1 fy + 32768) >> 16
 
-with an arithmetic shift. The result is a convex combination rounded to nearest with halves upward, so it always lies within -128 to 127 and needs no clamp.
+with an arithmetic shift. The result is a convex combination rounded to nearest with halves upward, so it always lies within -128 to 127 and needs no clamp. The lane evaluates it as ``(c(0,0) 65536 + (c(1,0) - c(0,0)) fx 256 + (c(0,1) - c(0,0)) fy 256 + (c(1,1) - c(1,0) - c(0,1) + c(0,0)) fx fy + 32768) >> 16``, which is exactly equal, with ``fx fy`` formed in the fetch store when the beat arrives, the three products in one stage and their sum in the next.
 
 Network
 -------
@@ -142,13 +142,15 @@ A texel needs 32 x 16 + 16 x 16 + 16 x 8 = 896 products, which is 28 cycles of t
 
 Each layer has at least four cycles between the last product of the layer it depends on and its own first input: layer 2 of texel ``n`` waits from cycle 15 to 20, and layer 3 of texel ``n`` runs at cycle 44, 16 cycles after layer 2 ends. The array is busy in every cycle of a full period. A layer reads its biases from the memory that holds the other two slots' weights, which no other layer reads at the time. A layer always runs whole, because each column has one accumulator.
 
-A texel is taken into the network at the end of a period, or at once when the network holds no texel. At the end of a full period it is taken only if its level 0 is full or due within two cycles, that is, if its first beat came at least six cycles earlier, since a level is full eight cycles after the first beat without conflicts. A longer wait in layer 1 would hold up layer 3 of the texel ahead of it. When no texel ``n`` is taken, the period is short: it idles in cycles 0 to 3, which keeps the four cycles after layer 2 of texel ``n - 1``, runs layer 3 of texel ``n - 1`` in cycles 16 to 19 and ends there. A texel that arrives later then starts a new period at once instead of waiting a whole period. A period without texel ``n - 1`` runs its layer-3 cycles idle and keeps its length.
+A texel is taken into the network at the end of a period, or at once when the network holds no texel. At the end of a full period it is taken only if layer 1 can read its level 0 in the next cycle, that is, if its first beat came at least four cycles earlier, since layer 1 can read a level six cycles after the first beat without conflicts. A longer wait in layer 1 would hold up layer 3 of the texel ahead of it. When no texel ``n`` is taken, the period is short: it idles in cycles 0 to 3, which keeps the four cycles after layer 2 of texel ``n - 1``, runs layer 3 of texel ``n - 1`` in cycles 16 to 19 and ends there. A texel that arrives later then starts a new period at once instead of waiting a whole period. A period without texel ``n - 1`` runs its layer-3 cycles idle and keeps its length.
 
-Layer 1 reads level ``L`` in period cycles ``2 L`` and ``2 L + 1``. Each level of the feature register has a full flag. The interpolator writes a level only when its flag is clear, and layer 1 clears it after reading. The network stalls, whole, in a cycle in which the level that layer 1 needs is not yet full, in which a weight write meets the memory that it reads, or in which the result queue could overflow. The fetch store is free for the next texel as soon as the last level is interpolated, and the lane then asks for its next job.
+Layer 1 reads level ``L`` in period cycles ``2 L`` and ``2 L + 1``. Each level of the feature register has a full flag. The interpolator writes a level only when its flag is clear, and layer 1 clears it after reading. Layer 1 may load a half in the cycle in which the interpolator writes it, and the array then takes that half from the interpolator instead of the feature register. The network stalls, whole, in a cycle in which the level that layer 1 needs is neither full nor written in the next cycle, in which a weight write meets the memory that it reads, or in which the result queue could overflow. The fetch store is free for the next texel as soon as the last level is interpolated, and the lane then asks for its next job.
 
 Four lanes sustain one texel every 7 cycles. The banks then deliver 32 entries per 7 cycles, which is 57% of their read slots, and each lane reads one 256-bit weight word every cycle.
 
 The top admits texels at least 7 cycles apart. Without that spacing a burst of demands after start-up locks the four lane periods together at uneven offsets, and one lane's requests then wait in the request register for up to 14 cycles.
+
+Latency is counted from the ``clk`` edge at which a request is transferred to the edge at which its texel is transferred, with ``tex_ready`` at 1, no fill word or weight load and no register write. The limit of 74 cycles holds at any request timing without conflicts, that is, without a lane waiting for a bank that another lane holds. Layer 1 of a texel can start 11 cycles after its request, and a texel whose layer 3 runs in a full period leaves 28 cycles after layer 1 of the next texel starts. Because a texel is taken at the end of a full period only when its layer 1 can start at once, layer 1 never starts more than 7 cycles after its level 0 can be read, so a texel whose first beat comes 5 cycles after its request leaves at most 74 cycles after it. The worst case is a lane whose requests come 35 cycles apart, where short periods (36 cycles a texel) fall behind by one cycle a texel until a full period is taken. A request that waits in the request register for the 7-cycle admission spacing adds its wait, and every such wait that was simulated came with bank waits.
 
 .. list-table:: Request-to-texel latency at full rate without conflicts
    :header-rows: 1
@@ -161,7 +163,7 @@ The top admits texels at least 7 cycles apart. Without that spacing a burst of d
      - 5
    * - first beat to layer 1 start (fetch and interpolation of level 0)
      - 5
-     - 8
+     - 6
    * - layer 1 start to the last threshold of layer 3
      - 52
      - 53
@@ -173,9 +175,9 @@ The top admits texels at least 7 cycles apart. Without that spacing a burst of d
      - up to 3
    * - total, against a limit of 74
      - 66
-     - 73 at most in the workload run, 64 at most at lower rates
+     - 71 at most in the workload run
 
-A lane raises ``job_ready`` at period cycle 13 once its fetch store is free and the network has taken its previous texel, or at once when it has no texel in layers 1 and 2. The demand then meets the top's five cycles to the first beat with one cycle to spare. Each level of the feature register is written in two halves on consecutive cycles, and its full flag is set with the first half. Each layer reads ``B3`` with its second-last weight word and its own bias word with its last. The result queue is checked at the first word of layer 3, which stalls while both entries are full.
+A lane raises ``job_ready`` at period cycle 13 once its fetch store is free and the network has taken its previous texel, or at once when it has no texel in layers 1 and 2. The demand then meets the top's five cycles to the first beat with three cycles to spare. Each level of the feature register is written in two halves on consecutive cycles, and its full flag is set with the first half. Each layer reads ``B3`` with its second-last weight word and its own bias word with its last. The result queue is checked at the first word of layer 3, which stalls while both entries are full.
 
 Only 32 columns match the 256-bit weight word and the 16, 16 and 8 neurons of the layers. ``COLUMNS`` is a parameter of the lane, but widths of 24 or 40 would need densely packed weights, a realignment register and a new schedule, and are not built.
 

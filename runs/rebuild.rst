@@ -146,9 +146,24 @@ Third run, ``release-3``
 - ``top-rebuild1`` passed in 86 minutes with the fix: it removed the emptied leaf buffer, its repair reached setup -2.0 ps and hold +4.3 ps on the new global routes, and its detailed route ended with 0 markers after 49.3 minutes at a peak of 29.6 GB. The flow's final report on the result reads setup at SS -7.9 ps (TNS -15.8 ps) and hold +2.4 ps, which the second stage and the swaps take on.
 - ``top-rebuild2`` started at 20:47 UTC; the session that started the run ends during it, so it is run again when the run is taken up.
 
+The run's clone and its databases were lost with the machine before it was taken up again, so ``top-rebuild2`` never ran on it.
+
+Changes for the fourth run
+--------------------------
+
+- The RTL and the lane's constraints changed (:doc:`rtl-repairs`), so every step runs again on the new sources.
+- A build step's key also leaves out ``tb/``, ``tests/``, ``model/``, ``signoff/``, ``designs/`` and the own checks in ``checks/`` (but for the make files there, which the Makefile includes), which no build step reads, and the lane's four build steps also leave out the top's own RTL (every ``rtl/`` file but ``ntd_lane*.v`` and ``ntd_weight_memory.v``), ``flow/ntd_top/`` and ``constraints/ntd_top_*``. A new bench run, a sign-off setting or a change to the top alone then keeps the lane's databases.
+- Thread counts: the lane's flow, ECO and swaps on 12 threads (CPUs 0 to 11), since nothing runs beside them; the top's flow on 11 (CPUs 0 to 10) beside the lane's sign-off on 4 (CPUs 11 to 14); the top's rebuild stages on 14 (CPUs 0 to 13) once that sign-off is over; the top's sign-off on 12. The serial chain of ``release-3`` was about 8.5 hours, longer than a working session, so a run that starts from an empty ``build/`` could not end in one.
+- ``make top-rebuild2`` runs its ECO and new route only where the first stage's routed top needs more than the swaps can give: flow/ntd_top/rebuild_skip.tcl reads the first stage's final metrics (``finish__timing__setup__ws``, ``finish__timing__hold__ws``, ``finish__timing__drv__max_slew``, ``finish__timing__drv__max_cap``), and within 20 ps of setup with hold, slew and capacitance met it copies the first stage as it is. The swaps took 18.3 ps with two cells in ``top-eco4-6``, and ``release-3``'s first stage ended at -7.9 ps in the flow's report. A missing key or any error runs the stage. The 85 minutes saved bring the serial chain to about 6.5 hours.
+
+Fourth run, ``release-4``
+-------------------------
+
+A first start on commit ``9315365`` (lane's build files ``839cd3c``) at 03:53 UTC on 2026-12-28 was stopped by hand during the lane's flow, when the latency repair changed the lane's RTL. ``release-4`` runs ``make signoff`` in a fresh clone of commit ``49f499d`` (tree ``7bab6c2``, build files ``c5350bf``, lane's ``1ecd3b0``) from 04:48 UTC.
+
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``make signoff`` in the run's clone takes it up again after a stop. Until it has passed, no commit changes a build file (anything outside ``runs/``, ``doc/`` and ``README.md``), or the build steps' key changes and the run starts again from the lane's flow.
-- Where the top's sign-off fails only in ``record`` (the cell area, above all), ``signoff run signoff/ntd_top.toml --record --only`` with the groups whose figures missed writes the rebuilt top's figures into ``runs/signoff.csv``. That file, committed alone, keeps the build steps and reruns the two sign-offs and the own checks.
+- ``make signoff`` in the run's clone takes it up again after a stop. A commit that changes a build file restarts the steps whose key it changes: any file of the lane's build restarts the whole run, and a change to the top alone restarts the top's steps.
+- Where the top's sign-off fails only in ``record`` (the cell area, above all), ``signoff run signoff/ntd_top.toml --record --only`` with the groups whose figures missed writes the rebuilt top's figures into ``runs/signoff.csv``. That file, committed alone, keeps the build steps and reruns the two sign-offs and the own checks. The lane's figures in that file are also the old lane's, so the lane's sign-off will likely need the same.
 - Then ``make handoff`` and ``signoff run --release`` at both levels, each in a folder of its own, make release 1.0.

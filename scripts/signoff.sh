@@ -6,8 +6,9 @@
 # key is the one it passed on and the work tree has no change, and every other step
 # runs again. The key of a sign-off step or an own check is the checkout's tree (git's
 # hash of every committed file). A build step reads no record, document, testbench,
-# test input, model or sign-off configuration, so its key is the hash of the committed
-# files without runs/, doc/, README.md, tb/, tests/, model/, signoff/ and designs/: a
+# test input, model, sign-off configuration or own check, so its key is the hash of the
+# committed files without runs/, doc/, README.md, tb/, tests/, model/, signoff/,
+# designs/ and checks/ (but for the make files there, which the Makefile includes): a
 # commit that changes only those, such as the record of sign-off's figures in
 # runs/signoff.csv or a new bench run, keeps the databases and runs the sign-off steps
 # and own checks again. The lane's build steps also leave out the top's own RTL, flow
@@ -41,7 +42,7 @@ if [[ -z $tree || -n $(git status --porcelain 2>/dev/null) ]]; then
     build_tree=$tree
     lane_tree=$tree
 else
-    build_files=$(git ls-tree -r HEAD | grep -v -P '\t(runs/|doc/|README\.md$|tb/|tests/|model/|signoff/|designs/)')
+    build_files=$(git ls-tree -r HEAD | grep -v -P '\t(runs/|doc/|README\.md$|tb/|tests/|model/|signoff/|designs/|checks/(?!.*\.mk$))')
     build_tree=$(git hash-object --stdin <<<"$build_files")
     lane_tree=$(grep -v -P '\t(flow/ntd_top/|constraints/ntd_top_|rtl/(?!ntd_lane|ntd_weight_memory\.v$))' <<<"$build_files" |
         git hash-object --stdin)

@@ -102,6 +102,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched after global placement"
 
+# the register port as it was before its repairs around resets and at power-up; each
+# of the three reset runs must catch it
+[[fault]]
+name = "register_port_before_repairs_reset_cfg"
+patch = "tests/cases/register_port_before_repairs.patch"
+fails = "bench:test=reset_cfg"
+
+[[fault]]
+name = "register_port_before_repairs_reset_core"
+patch = "tests/cases/register_port_before_repairs.patch"
+fails = "bench:test=reset_core"
+
+[[fault]]
+name = "register_port_before_repairs_reset_both"
+patch = "tests/cases/register_port_before_repairs.patch"
+fails = "bench:test=reset_both,verilator+rand+reset+2,verilator+seed+156"
+
+[[fault]]
+name = "lane_latency_before_repair"
+patch = "tests/cases/lane_latency_before_repair.patch"
+fails = "bench:test=sparse"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -225,6 +225,14 @@ package ntd_scoreboard;
       end
     endfunction
 
+    // latencies of the next part of a run
+    function void clear_latencies();
+      texel_cycles.delete();
+      texel_latencies.delete();
+      texel_times.delete();
+      latency_max = 0;
+    endfunction
+
     // registers
     function void reset_registers();
       for (int level = 0; level < LEVELS; level++) scales[level] = register_reset(level)[15:0];

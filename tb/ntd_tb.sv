@@ -705,7 +705,7 @@ module ntd_tb;
     request_gap_percent = 0;
     tex_stall_percent = 0;
 
-    // the review's case
+    // requests at cycles 0, 7, 14, 21 and 37
     foreach (directed[n]) sparse_request(directed[n], "directed");
     drain();
 
@@ -1411,9 +1411,459 @@ module ntd_tb;
     if (board.python_matched != 256) fail($sformatf("%0d of 256 texels match the Python model", board.python_matched));
   endtask
 
+  // register accesses driven at the pins, so that cfg_req can be placed against a reset
+  realtime port_ack_time = -1;
+
+  task automatic port_raise(bit write, int address, logic [31:0] value);
+    port_ack_time = -1;
+    cfg_we = write;
+    cfg_addr = 4'(address);
+    cfg_wdata = value;
+    cfg_req = 1'b1;
+    cfg_accesses++;
+  endtask
+
+  // cfg_ack is sampled just after each edge of cfg_clk, as the bench's own driver does
+  task automatic port_finish(output logic [31:0] data);
+    int edges;
+    data = 32'hDEAD_BEEF;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      #(0.5ns);
+      edges++;
+    end while (!cfg_ack && edges < 400);
+    if (!cfg_ack) begin
+      fail($sformatf("register access to %0d not acknowledged after 400 cfg_clk cycles", cfg_addr));
+      cfg_req = 1'b0;
+      return;
+    end
+    port_ack_time = cfg_edge_time;
+    data = cfg_rdata;
+    if (cfg_we && data != '0) fail($sformatf("cfg_rdata %h after a write", data));
+    cfg_req = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      #(0.5ns);
+      edges++;
+    end while (cfg_ack && edges < 400);
+    if (cfg_ack) fail("cfg_ack still 1 400 cfg_clk cycles after cfg_req fell");
+  endtask
+
+  task automatic port_access(bit write, int address, logic [31:0] value, output logic [31:0] data);
+    @(posedge cfg_clk);
+    #(0.5ns);
+    port_raise(write, address, value);
+    port_finish(data);
+  endtask
+
+  function automatic logic [31:0] fresh_value(int address);
+    logic [31:0] value;
+    do value = board.random.next();
+    while (((value ^ board.register_value(address)) & register_mask(address)) == '0);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] expected_read(int address);
+    return address == 9 ? STATUS_IDLE : board.register_value(address);
+  endfunction
+
+  // offsets as ranges, such as "0-8 12 30-44"
+  function automatic string offset_ranges(int offsets [$]);
+    string text;
+    int first;
+    text = "";
+    for (int n = 0; n < offsets.size(); n++) begin
+      first = offsets[n];
+      while (n + 1 < offsets.size() && offsets[n + 1] == offsets[n] + 1) n++;
+      if (text != "") text = {text, " "};
+      text = {text, first == offsets[n] ? $sformatf("%0d", first) : $sformatf("%0d-%0d", first, offsets[n])};
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  // a register-port reset of 8 cycles that falls and rises 'shift' ns after an edge of cfg_clk, with cfg_req
+  // raised 'delay' ns after edge 'raise_edge' counted from the fall (0 for the fall itself)
+  task automatic released_access(bit write, int address, logic [31:0] value, int raise_edge, real delay, real shift,
+                                 output logic [31:0] data);
+    logic [31:0] result;
+    cfg_wait();
+    @(posedge cfg_clk);
+    #(shift * 1ns);
+    cfg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (8) @(posedge cfg_clk);
+        #(shift * 1ns);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        repeat (raise_edge) @(posedge cfg_clk);
+        #(delay * 1ns);
+        port_raise(write, address, value);
+        port_finish(result);
+      end
+    join
+    data = result;
+  endtask
+
+  // start points of cfg_req: the fall, reset edges 1 to 8, the release, and release edges 1 to 5 (those after it)
+  function automatic int raise_edge(int point);
+    return point <= 8 ? point : point - 1;
+  endfunction
+
+  function automatic real raise_delay(int point, real shift);
+    if (point == 0) return 0.25;
+    if (point == 9) return shift + 0.25;
+    return 0.5;
+  endfunction
+
+  function automatic string point_name(int point);
+    if (point == 0) return "with the fall of cfg_rst_n";
+    if (point <= 8) return $sformatf("after reset edge %0d", point);
+    if (point == 9) return "with the release";
+    return $sformatf("after release edge %0d", point - 9);
+  endfunction
+
+  task automatic run_register_release();
+    real shifts [5] = '{1.0, 2.5, 4.0, 5.5, 7.0};
+    string lost [15];
+    string wrong [15];
+    string failed;
+    real shift;
+    logic [31:0] value;
+    logic [31:0] data;
+    int address;
+    int iteration;
+    start_up(STYLE_NORMAL);
+
+    // SCALE2 from 0300 to 0903 with cfg_req raised just after release edge 1
+    drain();
+    cfg_write(2, 32'h0300);
+    released_access(1'b1, 2, 32'h0903, 9, 0.5, 4.0, data);
+    port_access(1'b0, 2, 32'h0, data);
+    $display("register-port release: SCALE2 reads %h after a write of 0903 raised just after release edge 1", data);
+    if (data != 32'h0903)
+      fail($sformatf("SCALE2 reads %h after a write of 0903 raised just after release edge 1, expected 0903", data));
+    board.set_register(2, data);
+    burst(4, 0, 0);
+
+    iteration = 0;
+    for (int point = 0; point < 15; point++) begin
+      lost[point] = "";
+      wrong[point] = "";
+
+      // a write to every register that holds a value, read back and used by texels
+      for (address = 0; address <= 8; address++) begin
+        drain();
+        shift = shifts[iteration % 5];
+        iteration++;
+        value = fresh_value(address);
+        released_access(1'b1, address, value, raise_edge(point), raise_delay(point, shift), shift, data);
+        port_access(1'b0, address, 32'h0, data);
+        if (data != (value & register_mask(address))) begin
+          $display("register-port release, cfg_req raised %s: register %0d reads %h after a write of %h",
+                   point_name(point), address, data, value & register_mask(address));
+          lost[point] = {lost[point], $sformatf(" %0d", address)};
+        end
+
+        // the board follows what the block holds, so the texels judge only their own use of it
+        board.set_register(address, data);
+        burst(2, 0, 0);
+      end
+
+      // reads
+      for (int k = 0; k < 2; k++) begin
+        drain();
+        address = (2 * point + k) % 16;
+        shift = shifts[iteration % 5];
+        iteration++;
+        released_access(1'b0, address, 32'h0, raise_edge(point), raise_delay(point, shift), shift, data);
+        if (data != expected_read(address)) begin
+          $display("register-port release, cfg_req raised %s: a read of register %0d returns %h, expected %h",
+                   point_name(point), address, data, expected_read(address));
+          wrong[point] = {wrong[point], $sformatf(" %0d", address)};
+        end
+      end
+      $display("register-port release, cfg_req raised %s: writes lost to registers%s, reads wrong of registers%s",
+               point_name(point), lost[point] == "" ? " none" : lost[point],
+               wrong[point] == "" ? " none" : wrong[point]);
+    end
+    drain();
+
+    failed = "";
+    for (int point = 0; point < 15; point++)
+      if (lost[point] != "" || wrong[point] != "") failed = {failed, failed == "" ? "" : ", ", point_name(point)};
+    if (failed != "")
+      fail($sformatf("accesses raised around a register-port reset not carried out, cfg_req raised %s", failed));
+  endtask
+
+  // a core reset that meets a register access
+  localparam logic [31:0] ACCESS_WRITTEN = 32'h5C10;
+  localparam logic [31:0] ACCESS_HELD = 32'h0AC9;
+  realtime core_fall_at;
+  realtime core_rise_at;
+  bit open_at_fall;
+
+  // rst_n falls 'offset' cycles of clk after cfg_req rises for an access to SCALE3
+  task automatic reset_meets_access(bit write, int length, int offset, output int timing, output bit repeated,
+                                    output string problem);
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] reset_value;
+    realtime acked;
+    reset_value = register_reset(3);
+    problem = "";
+    drain();
+    cfg_wait();
+    if (board.register_value(3) != (write ? reset_value : ACCESS_HELD)) cfg_write(3, write ? reset_value : ACCESS_HELD);
+
+    @(posedge cfg_clk);
+    #(0.5ns);
+    port_raise(write, 3, write ? ACCESS_WRITTEN : 32'h0);
+    fork
+      begin
+        if (offset > 0) begin
+          repeat (offset) @(posedge clk);
+          #(period_ns * 0.4ns);
+        end
+        rst_n = 1'b0;
+        core_fall_at = $realtime;
+        open_at_fall = cfg_req || cfg_ack;
+        repeat (length) @(posedge clk);
+        #(period_ns * 0.4ns);
+        rst_n = 1'b1;
+        core_rise_at = $realtime;
+      end
+      port_finish(data);
+
+      // a request that waits for the first ready cycle after the reset
+      begin
+        wait (core_in_reset);
+        wait (reset_acted);
+        if (write && open_at_fall) board.set_uncertain(3, ACCESS_WRITTEN);
+        request_queue.push_back(board.random_request(8'(tag_next)));
+        tag_next++;
+      end
+    join
+    acked = port_ack_time;
+    wait_core_ready();
+    repeat (2) @(posedge cfg_clk);
+    port_access(1'b0, 3, 32'h0, after);
+
+    // 0: acknowledged before the fall, 1: within two edges of cfg_clk after it, 2: later
+    // a write acknowledged before the fall, with the handshake not yet back to idle, may be carried out again
+    timing = acked < core_fall_at ? 0 : acked <= core_fall_at + 16ns ? 1 : 2;
+    repeated = write && timing == 0 && after == ACCESS_WRITTEN;
+    if (timing == 2 && acked <= core_rise_at)
+      problem = $sformatf(", while rst_n was low for %0.1f ns more", (core_rise_at - acked) / 1ns);
+    if (write) begin
+      if (timing == 0 && !open_at_fall && after != reset_value)
+        problem = {problem, $sformatf(", SCALE3 reads %h, expected %h", after, reset_value)};
+      if (timing == 0 && open_at_fall && after != reset_value && after != ACCESS_WRITTEN)
+        problem = {problem, $sformatf(", SCALE3 reads %h, expected %h or %h", after, reset_value, ACCESS_WRITTEN)};
+      if (timing > 0 && after != ACCESS_WRITTEN)
+        problem = {problem, $sformatf(", SCALE3 reads %h, expected %h", after, ACCESS_WRITTEN)};
+    end else begin
+      if (timing == 0 && data != ACCESS_HELD)
+        problem = {problem, $sformatf(", the read returned %h, expected %h", data, ACCESS_HELD)};
+      if (timing == 1 && data != ACCESS_HELD && data != reset_value)
+        problem = {problem, $sformatf(", the read returned %h, expected %h or %h", data, ACCESS_HELD, reset_value)};
+      if (timing == 2 && data != reset_value)
+        problem = {problem, $sformatf(", the read returned %h, expected %h", data, reset_value)};
+      if (after != reset_value)
+        problem = {problem, $sformatf(", SCALE3 reads %h after the reset, expected %h", after, reset_value)};
+    end
+    if (problem != "")
+      problem = {$sformatf("cfg_ack rose %0.1f ns after rst_n fell", (acked - core_fall_at) / 1ns), problem};
+
+    // texels after the access use what the block holds
+    board.set_register(3, after);
+    request_queue.push_back(board.random_request(8'(tag_next)));
+    tag_next++;
+  endtask
+
+  task automatic run_reset_access();
+    int lengths [3] = '{16, 40, 120};
+    int timing;
+    bit repeated;
+    string problem;
+    int again [$];
+    int early [$];
+    int window [$];
+    int late [$];
+    int broken [$];
+    string what;
+    start_up(STYLE_NORMAL);
+    for (int write = 1; write >= 0; write--) begin
+      what = write != 0 ? "write" : "read";
+      foreach (lengths[l]) begin
+        again.delete();
+        early.delete();
+        window.delete();
+        late.delete();
+        broken.delete();
+        for (int offset = 0; offset <= 44; offset++) begin
+          reset_meets_access(1'(write), lengths[l], offset, timing, repeated, problem);
+          if (repeated) again.push_back(offset);
+          case (timing)
+            0: early.push_back(offset);
+            1: window.push_back(offset);
+            default: late.push_back(offset);
+          endcase
+          if (problem != "") begin
+            broken.push_back(offset);
+            $display("core reset of %0d cycles, %s of SCALE3, rst_n fell %0d cycles after cfg_req rose: %s", lengths[l],
+                     what, offset, problem);
+          end
+        end
+        $display("core reset of %0d cycles, %s of SCALE3: cfg_ack rose before the reset at offsets %s, within two cfg_clk cycles after rst_n fell at %s, later at %s",
+                 lengths[l], what, offset_ranges(early), offset_ranges(window), offset_ranges(late));
+        if (write != 0)
+          $display("core reset of %0d cycles, write of SCALE3: acknowledged before the reset and carried out again at offsets %s",
+                   lengths[l], offset_ranges(again));
+        if (broken.size() > 0)
+          fail($sformatf("core reset of %0d cycles against a %s of SCALE3 at offsets %s", lengths[l], what,
+                         offset_ranges(broken)));
+      end
+    end
+    drain();
+  endtask
+
+  // both resets from power-up, on whatever start state the simulator gives
+  task automatic run_power_up();
+    logic [31:0] value;
+    string wrong;
+    wait_core_ready();
+    wait_cfg_ready();
+    wrong = "";
+    for (int address = 0; address < 16; address++) begin
+      port_access(1'b0, address, 32'h0, value);
+      if (value != register_reset(address)) begin
+        wrong = {wrong, $sformatf(" %0d (%h)", address, value)};
+        board.set_register(address, value);
+      end
+    end
+    if (wrong != "") fail($sformatf("registers not at their reset values after power-up:%s", wrong));
+    start_up(STYLE_NORMAL);
+    burst(40, 0, 0);
+    drain();
+  endtask
+
+  // request spacings below the admission interval, in a fixed pattern and after pauses
+  task automatic run_pacing();
+    int pauses [6] = '{14, 20, 27, 35, 48, 64};
+    string parts [3] = '{"pattern 8, 8, 8, 10", "random spacings of 4 to 14", "short gaps after a pause"};
+    longint requested [$];
+    longint latencies [$];
+    int count;
+    int texels;
+    int over;
+    int delayed;
+    int worst;
+    longint part_max;
+    longint pacing_max;
+    longint waits_max;
+    int part_start;
+    string listed;
+    sparse_part.delete();
+    sparse_gap.delete();
+    board.clear_latencies();
+    start_up(STYLE_VIRUS);
+    board.measure = 1'b1;
+    request_gap_percent = 0;
+    tex_stall_percent = 0;
+
+    // transfers at cycles 0, 8, 16, 24, 34, 42, 50, 58, 68, ...
+    for (int n = 0; n < 160; n++) sparse_request(n == 0 ? -1 : n % 4 == 0 ? 10 : 8, parts[0]);
+    drain();
+
+    for (int n = 0; n < 240; n++) sparse_request(n == 0 ? -1 : board.random.range(4, 14), parts[1]);
+    drain();
+
+    // steady requests, a pause, then a request after a short gap and two more
+    foreach (pauses[p]) begin
+      for (int gap = 1; gap <= 6; gap++) begin
+        for (int n = 0; n < 4; n++) sparse_request(p == 0 && gap == 1 && n == 0 ? -1 : 8, parts[2]);
+        sparse_request(pauses[p], parts[2]);
+        sparse_request(gap, parts[2]);
+        sparse_request(board.random.range(1, 6), parts[2]);
+        sparse_request(board.random.range(1, 6), parts[2]);
+      end
+    end
+    drain();
+    board.measure = 1'b0;
+
+    count = board.texel_latencies.size();
+    if (count != sparse_part.size()) begin
+      fail($sformatf("bench: %0d texels measured for %0d paced requests", count, sparse_part.size()));
+      return;
+    end
+    for (int n = 0; n < count; n++) begin
+      latencies.push_back(board.texel_latencies[n]);
+      requested.push_back(board.texel_cycles[n] - board.texel_latencies[n]);
+    end
+
+    delayed = 0;
+    for (int n = 1; n < count; n++)
+      if (sparse_gap[n] > 0 && requested[n] - requested[n - 1] != longint'(sparse_gap[n])) delayed++;
+
+    // The bound holds without bank waits, and of the three parts only the fixed
+    // pattern has none, so it alone is judged. The random parts meet bank waits at
+    // once and are measured and printed.
+    pacing_max = 0;
+    waits_max = 0;
+    worst = -1;
+    part_start = 0;
+    foreach (parts[part]) begin
+      part_max = 0;
+      texels = 0;
+      over = 0;
+      listed = "";
+      for (int n = part_start; n < count && sparse_part[n] == parts[part]; n++) begin
+        texels++;
+        if (latencies[n] > part_max) part_max = latencies[n];
+        if (part != 0 && latencies[n] > waits_max) waits_max = latencies[n];
+        if (part == 0 && latencies[n] > pacing_max) begin
+          pacing_max = latencies[n];
+          worst = n;
+        end
+        if (latencies[n] > LATENCY_LIMIT) begin
+          over++;
+          if (over <= 6)
+            listed = {listed, $sformatf(" %0d at %0d (%0d)", n - part_start, requested[n] - requested[part_start],
+                                        latencies[n])};
+        end
+      end
+      $display("pacing, %s: %0d texels up to %0d cycles, %0d of them over %0d%s", parts[part], texels, part_max, over,
+               LATENCY_LIMIT, listed == "" ? "" : {", first as request at cycle (latency):", listed});
+      while (part_start < count && sparse_part[part_start] == parts[part]) part_start++;
+    end
+    $display("pacing: %0d requests transferred later than planned", delayed);
+    $display("FIGURE texel_latency_pacing_cycles %0d", pacing_max);
+    $display("FIGURE texel_latency_paced_with_waits_cycles %0d", waits_max);
+    if (pacing_max > LATENCY_LIMIT)
+      fail($sformatf("paced texel latency %0d cycles, target at most %0d, request %0d (%s) %0d cycles after the previous one",
+                     pacing_max, LATENCY_LIMIT, worst, sparse_part[worst],
+                     worst > 0 ? requested[worst] - requested[worst - 1] : 0));
+  endtask
+
+  // each later part of a run draws the numbers it would draw as a run of its own
+  task automatic next_part();
+    cfg_wait();
+    drain();
+    board.random = new(64'(seed) * 64'h1000_0001);
+    driver_random = new(64'(seed) * 64'h2000_0003);
+  endtask
+
+  // the sweep of core resets against register accesses takes reset_core past 100 us
   initial begin
-    #(100us);
-    fail($sformatf("watchdog: run %s still going after 100 us", test_name));
+    realtime limit;
+    #0;
+    limit = test_name == "reset_core" ? 200us : 100us;
+    #(limit);
+    fail($sformatf("watchdog: run %s still going after %0d us", test_name, int'(limit / 1us)));
     $display("BENCH FAIL watchdog");
     $finish;
   end
@@ -1423,24 +1873,55 @@ module ntd_tb;
     board.random = new(64'(seed) * 64'h1000_0001);
     driver_random = new(64'(seed) * 64'h2000_0003);
 
-    // power-up with both resets, the core released first
-    #(20 * period_ns * 1ns);
-    @(posedge clk);
-    #(period_ns * 0.4ns);
-    rst_n = 1'b1;
-    #(80ns);
-    @(posedge cfg_clk);
-    #(0.5ns);
-    cfg_rst_n = 1'b1;
+    // power-up with both resets, the core released first, at their minimum lengths in reset_both
+    if (test_name == "reset_both") begin
+      fork
+        begin
+          repeat (16) @(posedge clk);
+          #(period_ns * 0.4ns);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (8) @(posedge cfg_clk);
+          #(4ns);
+          cfg_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      #(20 * period_ns * 1ns);
+      @(posedge clk);
+      #(period_ns * 0.4ns);
+      rst_n = 1'b1;
+      #(80ns);
+      @(posedge cfg_clk);
+      #(0.5ns);
+      cfg_rst_n = 1'b1;
+    end
 
     case (test_name)
       "workload": run_workload();
-      "sparse": run_sparse();
+      "sparse": begin
+        run_sparse();
+        next_part();
+        run_pacing();
+      end
       "random": run_random();
       "fill": run_fill();
-      "reset_core": run_reset_core();
-      "reset_cfg": run_reset_cfg();
-      "reset_both": run_reset_both();
+      "reset_core": begin
+        run_reset_core();
+        next_part();
+        run_reset_access();
+      end
+      "reset_cfg": begin
+        run_reset_cfg();
+        next_part();
+        run_register_release();
+      end
+      "reset_both": begin
+        run_power_up();
+        next_part();
+        run_reset_both();
+      end
       "registers": run_registers();
       "vectors": run_vectors();
       "protocol": run_protocol();

@@ -1,0 +1,120 @@
+Register port and latency repairs
+=================================
+
+Four faults of the RTL and one of the lane's constraints were found after the layouts of record, each with an input, the result and its cause. They were repaired together so that the design is laid out once for all of them. Each repair has a bench run that fails on the RTL before it, and sign-off's ``faults`` group plants the RTL before the repair (``tests/cases/register_port_before_repairs.patch``, ``tests/cases/lane_latency_before_repair.patch``) and wants that run to fail.
+
+Register port after a register-port reset
+-----------------------------------------
+
+A write whose ``cfg_req`` rose while ``cfg_rst_n`` was low, or just after one of the first three ``cfg_clk`` edges after its release, was acknowledged and not carried out. ``stale`` took ``cfg_req`` on every edge of the register-port logic reset, so a new request was taken for the repeat of an access from before the reset and ran as a read. ``stale`` is now set only on the port-reset edge, for a request that was up, and kept only where the core had carried that access out (commit ``9315365``).
+
+Register port against a core reset
+----------------------------------
+
+An access waiting for ``cfg_ack`` when ``rst_n`` fell was acknowledged during the core reset from the ``done`` already in the synchronizer. The core reset then returned the register to its reset value, the driver lowered ``cfg_req`` and nothing repeated the access. ``rst_n`` is now synchronized into the ``cfg_clk`` domain beside ``done``, ``cfg_ack`` rises only while the core is seen running, and the request stays up until the core is seen running one edge past the acknowledge, or after a core reset until the core has carried the access out again. An acknowledge that rises on one of the first two edges after ``rst_n`` falls can still belong to the access as carried out before the reset. There a write is repeated after the reset and a read returns the value from before it, as the interface document states.
+
+The first version held the request until the core was seen running on the edge after the acknowledge. A ``rst_n`` fall within a synchronizer's settling time before the acknowledge edge could then be taken as coming after it, and the write was not repeated, so the request now waits one edge more. This adds at most two ``cfg_clk`` cycles to the fall of ``cfg_ack`` when the driver lowers ``cfg_req`` at once.
+
+Register port at power-up
+-------------------------
+
+With both resets asserted from power-up, ``rst_n`` released after 16 ``clk`` cycles and ``cfg_rst_n`` after 8 ``cfg_clk`` cycles, the core left its reset before the register-port logic reset had reached ``request`` and ``hold_*``, saw a request and wrote a random value. ``cfg_rst_n`` is now synchronized into the ``clk`` domain, and the core ignores the port while it is low. The four-state check now also reads every register after both resets and fails on an unknown ``cfg_rdata`` bit. In Icarus, on the RTL, it passes before the repair as well, because an unknown ``if`` condition is taken as false there.
+
+A scratch bench, not committed, swept the offset of ``rst_n`` from 0 to 40 ``clk`` cycles after ``cfg_req`` (reset lengths 16, 40 and 120) at eight ``cfg_clk`` phases, with ideal synchronizers and with synchronizers that settle at random within a third of a period, plus 3,000 random accesses with random resets in each of eight runs and 20,000 random power-up states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before ``9315365``
+     - After
+   * - write raised around a register-port reset, 841 offsets at 50 ps steps and 15 start points
+     - 90 errors at the start points
+     - every access carried out once
+   * - write met by a core reset, offsets 0 to 40
+     - lost at offsets 14 to 33 (25 to 33 for a 16-cycle reset)
+     - never lost, repeated after the reset in the window
+   * - random accesses and resets, 4 runs of 3,000
+     - 25 to 43 errors a run
+     - 0
+   * - power-up from a random state
+     - 159 of 20,000 with a random register value
+     - 0 of 20,000
+
+The bench keeps one case of each: ``test=reset_cfg`` raises a write at 15 points around a register-port reset, ``test=reset_core`` sweeps the offset of a core reset from 0 to 44 cycles for writes and reads at 16, 40 and 120 cycles, and ``test=reset_both`` starts from the random state of Verilator's seed 156, which failed before the repair. On the RTL before ``9315365`` they read::
+
+    BENCH FAIL ... SCALE2 reads 00000300 after a write of 0903 raised just after release edge 1, expected 0903
+    BENCH FAIL ... core reset of 40 cycles against a write of SCALE3 at offsets 14-33
+    BENCH FAIL ... registers not at their reset values after power-up: 1 (0000593d)
+
+With ``clk`` at its period and no reset, ``cfg_ack`` rose on the third ``cfg_clk`` edge after the first one that sampled ``cfg_req`` at 1 in each of 400 accesses, and fell on the third, fourth or fifth edge after the first one that sampled it at 0 when the driver waited two, one or no cycles after the acknowledge (always the third before).
+
+Request-to-texel latency
+------------------------
+
+Requests 8, 8, 8 and 10 cycles apart (34 at each lane), with ``tex_ready`` at 1 and no fill word, gave 75 cycles on the requests at 102, 110, 118 and 126 and every fourth one after, with no bank wait. A lane's texel whose layer 3 runs in a full period leaves at least the spacing of its lane's requests plus 41 cycles after its request, and short periods (36 cycles a texel) fall behind at a spacing of 34 or 35. An exhaustive search over take-or-leave schedules on a model of the lane gave 75 and 76 cycles at 34 and 35, so no take rule could reach 74. A layer 3 between the first levels of the next texel's layer 1 was also ruled out, because its first word would clear the partial sums that layer 1 holds in the columns' one accumulator.
+
+The first beat now reaches layer 1 in 6 cycles instead of 8 (commit ``49f499d``). The interpolator forms its three products in one stage and sums them in the next, with ``fx fy`` formed in the fetch store when the beat arrives, and layer 1 may load a half in the cycle in which the interpolator writes it, which the array then takes from the interpolator. A model of both interpolators agreed on every extreme corner value and fraction and on 300,000 random cases, and the bench's ``vectors`` run passes. The take rule keeps its meaning: a texel is taken at the end of a full period only if layer 1 can start at once. The argument in the specification (Network, latency) then bounds a texel at 74 cycles when its first beat comes 5 cycles after its request and no bank wait occurs.
+
+A scratch harness, not committed, sent requests at listed cycles and recorded each texel's steps and the lanes' bank waits. Worst latency in cycles, over all texels and over texels with no bank wait within 80 cycles before their request or during their flight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - All, before
+     - All, after
+     - No bank wait, before
+     - No bank wait, after
+   * - every periodic pattern of spacings 7 to 20 with period up to 4 (41,160)
+     - 79
+     - 76
+     - 75
+     - 73
+   * - 8, 8, 8, 10
+     - 75
+     - 73
+     - 75
+     - 73
+   * - 8, 9, 9, 9
+     - 76
+     - 74
+     - none without waits
+     - none without waits
+   * - random spacings of 4 to 14
+     - 80
+     - 78
+     - 57
+     - 55
+   * - random spacings of 7 to 14
+     - 77
+     - 75
+     - 57
+     - 55
+   * - short gaps after pauses
+     - 79
+     - 77
+     - 61
+     - 59
+   * - bench ``test=workload`` (interval 7.000 in both)
+     - 73
+     - 71
+     -
+     -
+   * - bench ``test=sparse``
+     - 64
+     - 62
+     -
+     -
+
+The bench cannot see bank waits, so ``test=sparse`` judges the bound only on its 8, 8, 8, 10 part, which has none, and prints the other parts' worst with their waits: 73 and 77 cycles after the repair, 75 (a failure) and 79 before. The lane gains 86 flip-flops and about 590 cells. On an unplaced synthesis the product stage read +136 ps of setup slack, the sum +75 ps and the new path from the interpolator into the array +83 ps; the layout has not yet been read.
+
+Weight SRAM check derate
+------------------------
+
+The lane's constraints derated only the weight SRAMs' cell delay, so their setup and hold checks were timed without the 10% that the integration notes give every SRAM check, and the flat check copied that. The last rebuilt lane read its worst FF hold, +1.9 ps, on exactly this check (``fill_word[106]`` to ``u_memory1/u_ram/wd_in[106]``, about -3.1 ps with the derate). Both modes and the flat check now apply ``-cell_check`` 1.10 both ways (commit ``50351d3``), so the lane's flow repairs against it. No layout has been read with it yet.
+
+Not run
+-------
+
+Gate-level simulation, mutants and coverage of the repaired RTL run in sign-off and CI, not in these trials. The four-state check was not run on a flow netlist of the repaired RTL, since none was built in these trials.

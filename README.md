@@ -6,15 +6,18 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top's database of record, after its eighth ECO stage (run `top-eco8-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off. Each level's database of record reads SIGNOFF PASS and every own check passes on it, but `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made.** The lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS (top setup SS +6.4 ps, hold FF +13.8 ps, no pin over the slew limit, DRC, LVS and routing clean). Those databases were made stage by stage: the top's first ECO ran on the placement, tree and route of `top-r4c`, made before the global route took the settings of `flow/ntd_top/fastroute.tcl`, and its fifth with the lane's earlier views, and the chain of eight top stages would take well over 8 hours in series. `make signoff` therefore now takes the top through three stages after its flow (two ECO stages and the threshold swaps) and can be taken up again after a stop ([runs/rebuild.rst](runs/rebuild.rst)). Its first run, `release-1` (commit `256d175`), failed at the lane's sign-off: the rebuilt lane missed setup at SS by 15.1 ps on the threshold unit's bias and clamp after its ECO. The lane's ECO is now followed by threshold swaps (`make lane-vt`), which on a copy of that lane gave SIGNOFF PASS (`lane-vt-trial-signoff`: setup SS +5.8 ps, hold FF +1.9 ps). The second run, `release-2` (commit `f2e4677`), passed the lane's flow, ECO, threshold swaps, views and sign-off (SIGNOFF PASS, setup SS +5.8 ps, hold FF +1.9 ps; `signoff run --release` on that lane also read SIGNOFF PASS) and the top's flow (setup SS -54.9 ps in its final report), and failed in the top's first rebuild stage: its clock-pin moves emptied one leaf net, and detailed routing stopped on that leaf buffer (DRT-0222). `flow/common/eco.tcl` now removes such a buffer, and the stage with the fix reached the router with no overflow at setup -2.0 ps and hold +4.3 ps. The third run, `release-3` (commit `cef8b64`), started at 15:55 UTC on 2026-12-27 and has passed the lane's flow, ECO, swaps and views (identical to release-2's), the lane's sign-off and `signoff run --release` on the lane (both SIGNOFF PASS, setup SS +5.8 ps, hold FF +1.9 ps), the top's flow and the top's first rebuild stage (0 markers, setup SS -7.9 ps in the flow's report); the second stage, the swaps, the top's sign-off and the own checks are still to run. Its build steps are keyed without records and documents, so that recording the rebuilt top's sign-off figures in `runs/signoff.csv` reruns only the sign-off steps and own checks. Figures below come from the RTL of commit `128ce86` and the runs named in [runs/index.rst](runs/index.rst), whose records are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top; the lane's views and the top's seventh stage come from the flow of commit `c394f22`, its eighth stage from that of commit `c17045e`.
+**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commit `9315365`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each of the four repairs has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). No layout of the current RTL has been signed off yet. A full rebuild, `release-4` (commit `49f499d`), started at 04:48 UTC on 2026-12-28 ([runs/rebuild.rst](runs/rebuild.rst)); the steps it has passed are listed there.
+
+The layout figures in the table below come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | texel interval, workload | at most 7.0 cycles | 7.000 | bench `test=workload` |
-| request-to-texel latency | at most 74 cycles | 73 in the workload, 64 at lower and irregular rates | bench `test=workload`, `test=sparse` |
-| every texel against the model | all | all runs pass | bench, all runs |
+| request-to-texel latency, from the request's transfer to the texel's, `tex_ready` at 1, no fill word or register write | at most 74 cycles without conflicts, at any request timing | 71 in the workload (bank waits included); 73 with requests 8, 8, 8, 10 cycles apart (34 at each lane, no bank wait; 75 before `49f499d`); 62 at random spacings of 7 to 14; 77 at random spacings of 4 to 14 and after pauses, with bank waits | bench `test=workload`, `test=sparse` on commit `49f499d` |
+| register port around resets and at power-up | the interface's rules | every access carried out once; a write acknowledged in the synchronizers' window is repeated after the core reset; every register at its reset value after power-up | bench `test=reset_cfg`, `test=reset_core`, `test=reset_both` on commit `49f499d`; each fails on the RTL before `9315365` (sign-off's `faults`) |
+| every texel against the model | all | all runs pass | bench, all runs, on commit `49f499d` |
 | coverage of lines and branches | sign-off's bar | 100% lines and branches at both levels | `lane-fill-pads-signoff-2`, `top-eco8-2-signoff` |
 | mutants | sign-off's bar | pass at both levels (top 29 of 30 caught, 1 set aside); survivors: the lane array's stage-flag reset (top) and `u_fetch.first_beat` as the condition of the slot and tag load (lane), both listed in the records | `lane-fill-pads-signoff-2`, `top-eco8-2-signoff` |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS | `lane-fill-pads-signoff-2` |
@@ -60,16 +63,19 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 
 ## What is closed and what is open
 
-Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels, the self-checking bench, mutation testing and coverage at both levels, constraints for `func` and `shift`, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, the lane's sign-off (SIGNOFF PASS in `lane-fill-pads-signoff-2`), the lane's outline and router markers, the top's sign-off on its final database (SIGNOFF PASS in `top-eco8-2-signoff`): setup and hold in both modes at every corner, slew and capacitance at the lane pins, clock slew, port registers, texel and scan outputs, bump pins, static drop, DRC, LVS and routing; and the own checks, all of which pass on these layouts: scan shift at both levels, four-state, floorplan targets, flat timing across the levels, the clock targets (insertion, lane pins, skew in a lane and across levels, port registers) and the drop at 1.25 times the virus power. Each own check was seen to fail on its bad input in this series.
+Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels with the register-port and latency repairs, the self-checking bench with a run for each repair that fails on the RTL before it, constraints for `func` and `shift` with the weight SRAM checks derated, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, and the own checks, each of which was seen to fail on its bad input. On the databases of record, built from the RTL before the repairs, both levels read SIGNOFF PASS (`lane-fill-pads-signoff-2`, `top-eco8-2-signoff`) and every own check passed.
 
 Open (the design is not signed off):
-- `make signoff` has not yet passed from a clean checkout, so release 1.0 has not been made: `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), and `release-2` failed in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` is under way, with the lane signed off in it and the top through its first rebuild stage ([runs/rebuild.rst](runs/rebuild.rst)). The rebuild's three-stage top chain has not yet run on a routed top, so whether it closes the top as the eight stages did is not known. `make handoff` wrote GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, an SDC for each mode and the drop summary of both levels from the databases of record;
-- `runs/signoff.csv` holds the top's figures of `top-eco8-2-signoff`, and sign-off's `record` group wants the run's figures within 2% of them. The rebuilt top will likely miss on cell area: release-2's routed top flow has 5,236.3 um2 of the top's own cells against the 5,126.7 um2 of the flow of record, whose eight stages then added 515 um2 up to the recorded 5,641.5 um2 (allowed 5,528.7 to 5,754.3); the first and seventh stages, whose settings the rebuild's two ECO stages take, added 117.7 and 54.8 um2 in the chain of record (areas read from the databases with the same rule: cells other than macros, fill, decap and taps). Where the rebuilt top's first sign-off misses there, its figures are to be recorded with `signoff run --record` on the rebuilt top, committed, and the sign-off steps run again, which the build steps' key allows without a rebuild;
-- the rebuilt lane's hold at FF is +1.9 ps in `lane-vt-trial-signoff` and in `release-2`'s lane sign-off, 9.4 ps thinner than in the lane of record, on `fill_word[106]` to the weight SRAM's write data `u_memory1/u_ram/wd_in[106]` against the SRAM's 50 ps hold; the same class read +11.3 ps alone and +11.25 ps in flat timing on the databases of record, and the rebuilt lane has not been read in flat timing yet ([runs/rebuild.rst](runs/rebuild.rst));
-- the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; the clone stays, and the window now delays its registers;
-- two mutants survive, each argued in its record and listed: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
-- the lane's views take setup at the 320 ps limit for every input, which costs the top up to about 60 ps on inputs that arrive sharper; the top closes with it, and per-pin slews were not tried;
-- the locked limits give the scan ports no budget in `func`, so the top's configuration holds them to 380 ps there.
+- no layout of the current RTL has been signed off, and `make signoff` has never passed from a clean checkout. `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), `release-2` in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` was ended by a stop after the top's first rebuild stage and its databases were lost with the machine. `release-4`, on the current RTL, is under way ([runs/rebuild.rst](runs/rebuild.rst)). The top's second rebuild stage now runs only where the first one's routed top misses by more than 20 ps of setup or misses hold, slew or capacitance, so whether the swaps alone close such a top is not yet known. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
+- the lane's weight SRAM checks are now derated as the bank SRAMs' are. The last rebuilt lane read its worst FF hold, +1.9 ps, on exactly this check (`fill_word[106]` to `u_memory1/u_ram/wd_in[106]`, about -3.1 ps with the derate), and the lane's flow has not yet been read with the derate;
+- `runs/signoff.csv` holds the top's figures of `top-eco8-2-signoff`, and sign-off's `record` group wants a run's figures within 2% of them, which a top built from the current RTL will likely miss on cell area. Its figures are then to be recorded with `signoff run --record`, committed, and the sign-off steps run again, which the build steps' key allows without a rebuild;
+- request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
+- a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
+- the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; in the layouts of record the clone stays, and the window delays its registers;
+- two mutants survived on the RTL before the repairs, each argued in its record: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
+- the lane's views take setup at the 320 ps limit for every input, which costs the top up to about 60 ps on inputs that arrive sharper; the top closed with it, and per-pin slews were not tried;
+- the locked limits give the scan ports no budget in `func`, so the top's configuration holds them to 380 ps there;
+- the top's eight ECO stages (`make top-eco` to `make top-eco8`) were made for the layouts of the RTL before the repairs and ran on the trees up to commit `13d0f33`. They stay in the tree for their records, outside `make signoff` and CI.
 
 ## Tools
 
@@ -81,7 +87,7 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 |---|---|
 | `bash .ci/run` | the test command: installs, then `make ci` |
 | `make ci` | `signoff --only lock,design,bench,mutants,coverage` at both levels beside the lane flow through detailed placement, the floorplan and chain check on the placed lane and on a bad input, `signoff --early` on the placed lane and on the top's netlist |
-| `make signoff` | both levels from the sources to GDS: the lane's flow, ECO, threshold swaps (`make lane-vt`, into `build/ntd_lane/vt/`) and views, its `signoff run` beside the top's flow, the top's rebuild chain (`make top-rebuild1` to `make top-rebuild3`, two ECO stages and the threshold swaps into `build/ntd_top_final/`), the top's `signoff run`, then every own check and its bad input; a stopped run taken up again skips each build step that passed on the same committed files outside `runs/`, `doc/` and `README.md`, and each sign-off step and own check that passed on the same committed tree |
+| `make signoff` | both levels from the sources to GDS: the lane's flow, ECO, threshold swaps (`make lane-vt`, into `build/ntd_lane/vt/`) and views, its `signoff run` beside the top's flow, the top's rebuild chain (`make top-rebuild1` to `make top-rebuild3`: an ECO stage, a second one only where the first leaves more than 20 ps of setup or any hold, slew or capacitance miss, and the threshold swaps into `build/ntd_top_final/`), the top's `signoff run`, then every own check and its bad input; a stopped run taken up again skips each build step that passed on the same committed files, leaving out records, documents, the bench, tests, the model and sign-off configurations (and, for the lane's steps, the top's own RTL, settings and constraints), and each sign-off step and own check that passed on the same committed tree |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF for each extraction corner, SDC for each mode and the IR summary of both levels in `build/handoff/` |
 | `make lane-final`, `make top-final`, `make top-grt` | the flows into `build/ntd_lane/base/` and `build/ntd_top/`, and the top through global routing alone |
 | `make lane-eco`, `make lane-vt`, `make top-eco`, `make top-eco2` to `make top-eco5`, `make top-eco7`, `make top-eco8`, `make top-rebuild1` to `make top-rebuild3` | the ECO stage on a copy of the routed lane in `build/ntd_lane/eco/` and the threshold swaps on a copy of it in `build/ntd_lane/vt/`, the lane's final database; the top's eight ECO stages, each on a copy of the one before in `build/ntd_top_eco/`, `build/ntd_top_eco2/` and so on, of which the fourth and eighth swap threshold voltages only and `build/ntd_top_eco8/` holds the database of record; and the rebuild's three stages into `build/ntd_top_rebuild1/`, `build/ntd_top_rebuild2/` and `build/ntd_top_final/`, the top's final database in a rebuild; `make lane-eco-finish` and `make top-eco-finish` repeat the steps after an ECO's route |
