@@ -159,7 +159,7 @@ Changes for the fourth run
 Fourth run, ``release-4``
 -------------------------
 
-A first start on commit ``9315365`` (lane's build files ``839cd3c``) at 03:53 UTC on 2026-12-28 was stopped by hand during the lane's flow, when the latency repair changed the lane's RTL. ``release-4`` runs ``make signoff`` in a fresh clone of commit ``49f499d`` (tree ``7bab6c2``, build files ``c5350bf``, lane's ``1ecd3b0``) from 04:48 UTC.
+Two first starts were stopped by hand during the lane's flow: on commit ``9315365`` from 03:53 UTC on 2026-12-28, when the latency repair changed the lane's RTL, and on commit ``49f499d`` from 04:48 UTC, when the own checks left the build key. ``release-4`` runs ``make signoff`` in a fresh clone of commit ``32654f8`` (tree ``1726418``, build files ``d0388e7``, lane's ``b6209ff``) from 04:58 UTC.
 
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -107,22 +107,22 @@ reason = "scan flip-flops are swapped in after floorplan and stitched after glob
 [[fault]]
 name = "register_port_before_repairs_reset_cfg"
 patch = "tests/cases/register_port_before_repairs.patch"
-fails = "bench:test=reset_cfg"
+fails = "bench:run/test=reset_cfg"
 
 [[fault]]
 name = "register_port_before_repairs_reset_core"
 patch = "tests/cases/register_port_before_repairs.patch"
-fails = "bench:test=reset_core"
+fails = "bench:run/test=reset_core"
 
 [[fault]]
 name = "register_port_before_repairs_reset_both"
 patch = "tests/cases/register_port_before_repairs.patch"
-fails = "bench:test=reset_both,verilator+rand+reset+2,verilator+seed+156"
+fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
 
 [[fault]]
 name = "lane_latency_before_repair"
 patch = "tests/cases/lane_latency_before_repair.patch"
-fails = "bench:test=sparse"
+fails = "bench:run/test=sparse"
 
 [power]
 mode = "func"
