@@ -291,7 +291,7 @@ A core reset alone, while the register port runs, leaves the handshake consisten
 
 A register-port reset alone lowers ``cfg_ack``, and the core registers keep their values. The core ignores the register port from the third rising edge of ``clk`` after ``cfg_rst_n`` falls until the third after it rises. An access whose ``cfg_req`` was 1 when the reset began and is still 1 after it is carried out once. If the core had carried it out before the reset, it is acknowledged again without being carried out a second time, and a read then returns the register's current value. An access whose ``cfg_req`` rises during the reset, or in any later cycle in which ``cfg_ack`` is 0, is carried out and acknowledged after the reset ends.
 
-At power-up both resets must be asserted together. They may be released in either order, and once both have ended every register holds its reset value, whatever the start state. Both resets may also be asserted together later and released in either order. A transfer on any port may be made in the first cycle in which its ready or acknowledge is 1 after a reset.
+At power-up both resets must be asserted together. They may be released in either order, and once both have ended every register holds its reset value, whatever the start state, but for a write whose ``cfg_req`` rose during the resets. Both resets may also be asserted together later and released in either order. An access whose ``cfg_req`` is 1 after such a joint reset, or rises during it, is carried out and acknowledged after both resets end, so a write leaves its value in the register. A write that a register-port reset met after the core had carried it out, and that a core reset then meets while ``cfg_req`` stays 1, may be lost. A transfer on any port may be made in the first cycle in which its ready or acknowledge is 1 after a reset.
 
 Ports of ``ntd_lane``
 ---------------------

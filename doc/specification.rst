@@ -150,9 +150,9 @@ Four lanes sustain one texel every 7 cycles. The banks then deliver 32 entries p
 
 The top admits texels at least 7 cycles apart. Without that spacing a burst of demands after start-up locks the four lane periods together at uneven offsets, and one lane's requests then wait in the request register for up to 14 cycles.
 
-Latency is counted from the ``clk`` edge at which a request is transferred to the edge at which its texel is transferred, with ``tex_ready`` at 1, no fill word or weight load and no register write. The limit of 74 cycles holds at any request timing without conflicts, that is, without a lane waiting for a bank that another lane holds. Layer 1 of a texel can start 11 cycles after its request, and a texel whose layer 3 runs in a full period leaves 28 cycles after layer 1 of the next texel starts. Because a texel is taken at the end of a full period only when its layer 1 can start at once, layer 1 never starts more than 7 cycles after its level 0 can be read, so a texel whose first beat comes 5 cycles after its request leaves at most 74 cycles after it. The worst case is a lane whose requests come 35 cycles apart, where short periods (36 cycles a texel) fall behind by one cycle a texel until a full period is taken. A request that waits in the request register for the 7-cycle admission spacing adds its wait, and every such wait that was simulated came with bank waits.
+Latency is counted from the ``clk`` edge at which a request is transferred to the edge at which its texel is transferred, with ``tex_ready`` at 1, no fill word or weight load and no register write. The limit of 74 cycles holds at any request timing without conflicts, that is, without a lane waiting for a bank that another lane holds. Layer 1 of a texel can start 11 cycles after its request, and a texel whose layer 3 runs in a full period leaves 28 cycles after layer 1 of the next texel starts. Because a texel is taken at the end of a full period only when its layer 1 can start at once, layer 1 never starts more than 7 cycles after its level 0 can be read, so a texel whose first beat comes 5 cycles after its request leaves at most 74 cycles after it. The bound is reached exactly, with no bank wait, when a lane's requests come 32, 34, 39 and 32 cycles apart (request gaps 8, 8, 8, 8, 8, 8, 8, 10, 8, 8, 8, 15 and then 8): three short periods in a row leave layer 1 of a texel seven cycles after its level 0 can be read, and the next texel is then taken in a full period. Two consecutive texels meet on a bank when their first beats are 2, 4, 5, 7, 9, 11 or 13 cycles apart, so request gaps of 8, 10, 12 and 14 cycles or more cause no bank wait between them. A request that waits in the request register for the 7-cycle admission spacing adds its wait, and every such wait that was simulated came with bank waits.
 
-.. list-table:: Request-to-texel latency at full rate without conflicts
+.. list-table:: Request-to-texel latency without conflicts
    :header-rows: 1
 
    * - Step
@@ -169,13 +169,13 @@ Latency is counted from the ``clk`` edge at which a request is transferred to th
      - 53
    * - result queue, result stage, merge and texel register
      - 3
-     - 4
+     - 3
    * - wait for the period and for the lane's demand
      - 0
-     - up to 3
+     - up to 7
    * - total, against a limit of 74
      - 66
-     - 71 at most in the workload run
+     - 67 with no wait, 74 at most
 
 A lane raises ``job_ready`` at period cycle 13 once its fetch store is free and the network has taken its previous texel, or at once when it has no texel in layers 1 and 2. The demand then meets the top's five cycles to the first beat with three cycles to spare. Each level of the feature register is written in two halves on consecutive cycles, and its full flag is set with the first half. Each layer reads ``B3`` with its second-last weight word and its own bias word with its last. The result queue is checked at the first word of layer 3, which stalls while both entries are full.
 

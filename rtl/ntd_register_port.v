@@ -88,9 +88,10 @@ module ntd_register_port (
 
   // an access that the core has done and whose cfg_req outlasts a port reset
   // is repeated as a read; it is marked on the port reset edge, before a new
-  // cfg_req can rise, and cleared on the next edge if done was not seen
+  // cfg_req can rise, and cleared on the next edge if done was not seen, or
+  // whenever the core is in reset, since a core reset undoes the access
   always @(posedge cfg_clk) begin
-    if (!cfg_req) begin
+    if (!cfg_req | !core_running) begin
       stale <= 1'b0;
     end else if (!port_reset_n & logic_reset_n) begin
       stale <= request;

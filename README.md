@@ -70,7 +70,7 @@ Open (the design is not signed off):
 - the lane's weight SRAM checks are now derated as the bank SRAMs' are. The last rebuilt lane read its worst FF hold, +1.9 ps, on exactly this check (`fill_word[106]` to `u_memory1/u_ram/wd_in[106]`, about -3.1 ps with the derate), and the lane's flow has not yet been read with the derate;
 - `runs/signoff.csv` holds the top's figures of `top-eco8-2-signoff`, and sign-off's `record` group wants a run's figures within 2% of them, which a top built from the current RTL will likely miss on cell area. Its figures are then to be recorded with `signoff run --record`, committed, and the sign-off steps run again, which the build steps' key allows without a rebuild;
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
-- a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
+- a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it. A write that a register-port reset meets after the core has carried it out, and that a core reset then meets while `cfg_req` stays 1, may be lost, because the port repeats it as a read;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; in the layouts of record the clone stays, and the window delays its registers;
 - two mutants survived on the RTL before the repairs, each argued in its record: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
 - the lane's views take setup at the 320 ps limit for every input, which costs the top up to about 60 ps on inputs that arrive sharper; the top closed with it, and per-pin slews were not tried;
