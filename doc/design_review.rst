@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. A third review, of the grown lane and die, the removal of clock gates, the clock trunk, the top power grid and the result stage of the result path, had only the requirements and the specification, and gave cases V1 to V3. Its failing case for V1 was then run as a bench run, which confirmed it. A fourth review, with the same two documents, covered the dispatcher's copy for each lane, the lane's fill register without enables, the plan of the reserved M6 bands, the clock heads of the channel stages and the scan chains' new ends, and gave cases W1 to W5. Cases W6 and W7 were found in the flow. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
+The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. A third review, of the grown lane and die, the removal of clock gates, the clock trunk, the top power grid and the result stage of the result path, had only the requirements and the specification, and gave cases V1 to V3. Its failing case for V1 was then run as a bench run, which confirmed it. A fourth review, with the same two documents, covered the dispatcher's copy for each lane, the lane's fill register without enables, the plan of the reserved M6 bands, the clock heads of the channel stages and the scan chains' new ends, and gave cases W1 to W5. Cases W6 and W7 were found in the flow. Cases X1 to X5 were found after the layouts, in the register port and the lane schedule, and the repairs to them were reviewed a fifth time with the requirements, the specification and the interface document, which gave cases X6 and X7. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,38 @@ The plan was reviewed twice before design work, against the requirements, by rea
      - high
      - Each input pin of a level's timing view carries ``max_transition`` at the kit's 320 ps, and its setup constraint is taken at that input slew and its hold constraint at an ideal slew, so that both bound the lane's response within the limit (at an ideal slew the lane's first buffers behind a pin took up to 64 ps less). The top's ECO repairs against those views, and reads the lane pins again on its new global routes, because a branch that the global router laid on M2 reached 417 ps after a repair on the placement estimate had met the limit.
      - sign-off's ``electrical`` and ``slack`` checks of the top; the own flat timing check; runs ``top-eco4-electrical``, ``top-eco7-1`` and ``top-eco8-2-signoff``
+   * - X1
+     - A write whose ``cfg_req`` rises while ``cfg_rst_n`` is low, or just after one of the first three ``cfg_clk`` edges after its release, is taken for the repeat of an access from before the reset, acknowledged and carried out as a read.
+     - high
+     - The repeat flag is set only on the port-reset edge for a request that was up, and kept only where the core had carried that access out.
+     - bench run ``test=reset_cfg``; sign-off's ``faults``
+   * - X2
+     - An access waiting for ``cfg_ack`` when ``rst_n`` falls is acknowledged during the core reset from the ``done`` already in the synchronizer, so a write is lost and a read returns the value from before the reset.
+     - high
+     - ``rst_n`` is sampled in the ``cfg_clk`` domain beside ``done``, ``cfg_ack`` rises only while the core is seen running, and the request stays up until the core is seen running one edge past the acknowledge or has carried the access out again after its reset. The interface gives the window that remains.
+     - bench run ``test=reset_core``; sign-off's ``faults``
+   * - X3
+     - At power-up the core leaves its reset before the register-port logic reset reaches the held request, and writes a random value.
+     - high
+     - ``cfg_rst_n`` is sampled in the ``clk`` domain and the core ignores the port while it is low.
+     - bench run ``test=reset_both``; the own four-state check; sign-off's ``faults``
+   * - X4
+     - Requests 8, 8, 8 and 10 cycles apart take 75 cycles with no bank wait, and no take rule of the two period types stays within 74 at lane spacings of 34 and 35.
+     - high
+     - Layer 1 reads a level two cycles after the first beat sooner: the interpolator has one stage fewer and the array takes a half from the interpolator in the cycle it is written.
+     - bench run ``test=sparse``; sign-off's ``faults``
+   * - X5
+     - The lane's weight SRAM setup and hold checks were not derated, although the integration notes derate every SRAM check.
+     - medium
+     - Both lane modes and the flat check make them 10% longer.
+     - the lane's sign-off ``slack`` check; the own flat timing check
+   * - X6
+     - A write held from before the first ``cfg_clk`` edge through both resets is carried out as a read when the repeat flag powers up at 1.
+     - high
+     - The repeat flag is also cleared while the core is seen in reset.
+     - bench run ``test=reset_both`` from a random start and gate-level simulation from all ones
+   * - X7
+     - The specification's worst latency case, requests 35 cycles apart at a lane, cannot occur without bank waits, and its latency table had a result path one cycle long and a wait row short.
+     - medium
+     - The specification gives the case that reaches 74 cycles exactly with no bank wait, the request gaps that cause none, and the corrected table.
+     - bench run ``test=sparse``

@@ -47,6 +47,8 @@ The bench keeps one case of each: ``test=reset_cfg`` raises a write at 15 points
     BENCH FAIL ... core reset of 40 cycles against a write of SCALE3 at offsets 14-33
     BENCH FAIL ... registers not at their reset values after power-up: 1 (0000593d)
 
+A review of the repaired port, working cases through the interface document and the RTL, found one more fault. ``stale`` was cleared only by ``cfg_req`` at 0, so a driver that held a write from before the first ``cfg_clk`` edge through both resets, with ``stale`` starting at 1, had it acknowledged and carried out as a read (``SCALE0`` stayed 0x0010 after a write of 0x0055, in an Icarus case that forced the start value). ``stale`` is now also cleared whenever the core is seen in reset (commit ``0a17762``), and the same case reads 0x0055. The review also showed that the interface gave no outcome for an access met by both resets together, which it now gives, and one case that stays open: a write that a register-port reset met after the core had carried it out, and that a core reset then meets while ``cfg_req`` stays 1, is repeated as a read and lost.
+
 With ``clk`` at its period and no reset, ``cfg_ack`` rose on the third ``cfg_clk`` edge after the first one that sampled ``cfg_req`` at 1 in each of 400 accesses, and fell on the third, fourth or fifth edge after the first one that sampled it at 0 when the driver waited two, one or no cycles after the acknowledge (always the third before).
 
 Request-to-texel latency
@@ -106,6 +108,8 @@ A scratch harness, not committed, sent requests at listed cycles and recorded ea
      - 62
      -
      -
+
+The same review found that the example the specification first gave for the worst case, requests 35 cycles apart at a lane, cannot occur without bank waits: two consecutive texels meet on a bank when their first beats are 2, 4, 5, 7, 9, 11 or 13 cycles apart, so only request gaps of 8, 10, 12 and 14 or more are free of them, and no odd lane spacing below 39 is. Lane spacings of 32, 34, 39 and 32 cycles reach the bound exactly with no bank wait (74 cycles for the fifth texel of lane 0), and an enumeration of 17,576 sequences without waits, three texels deep, never exceeded 73. It also found the latency table's result path one cycle long (3 cycles as built) and its wait row short (up to 7).
 
 The bench cannot see bank waits, so ``test=sparse`` judges the bound only on its 8, 8, 8, 10 part, which has none, and prints the other parts' worst with their waits: 73 and 77 cycles after the repair, 75 (a failure) and 79 before. The lane gains 86 flip-flops and about 590 cells. On an unplaced synthesis the product stage read +136 ps of setup slack, the sum +75 ps and the new path from the interpolator into the array +83 ps; the layout has not yet been read.
 
