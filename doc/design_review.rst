@@ -171,9 +171,9 @@ The plan was reviewed twice before design work, against the requirements, by rea
      - A write held from before the first ``cfg_clk`` edge through both resets is carried out as a read when the repeat flag powers up at 1.
      - high
      - The repeat flag is also cleared while the core is seen in reset.
-     - bench run ``test=reset_both`` from a random start and gate-level simulation from all ones
+     - bench run ``test=reset_both`` (its random start of seed 156 powers the flag up at 1); sign-off's ``faults``
    * - X7
      - The specification's worst latency case, requests 35 cycles apart at a lane, cannot occur without bank waits, and its latency table had a result path one cycle long and a wait row short.
      - medium
      - The specification gives the case that reaches 74 cycles exactly with no bank wait, the request gaps that cause none, and the corrected table.
-     - bench run ``test=sparse``
+     - bench run ``test=sparse``, whose pacing part sends that case and reads 74 cycles

@@ -124,6 +124,11 @@ name = "lane_latency_before_repair"
 patch = "tests/cases/lane_latency_before_repair.patch"
 fails = "bench:run/test=sparse"
 
+[[fault]]
+name = "register_port_repeat_flag_before_repair"
+patch = "tests/cases/register_port_repeat_flag_before_repair.patch"
+fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -953,7 +953,13 @@ module ntd_tb;
     drain();
   endtask
 
+  // a write held through both resets
+  localparam int HELD_ADDRESS = 0;
+  localparam logic [31:0] HELD_VALUE = 32'h0055;
+
   task automatic run_reset_both();
+    string when [2] = '{"both resets, core released first", "both resets, register port released first"};
+    logic [31:0] value;
     int base;
     start_up(STYLE_NORMAL);
     for (int order = 0; order < 2; order++) begin
@@ -971,23 +977,11 @@ module ntd_tb;
       rst_n = 1'b0;
       cfg_rst_n = 1'b0;
       cfg_post(1'b0, 0, 32'h0, 0, 1'b0);
-      if (order == 0) begin
-        repeat (16) @(posedge clk);
-        #(period_ns * 0.4ns);
-        rst_n = 1'b1;
-        #(64ns - 16 * period_ns * 1ns);
-        cfg_rst_n = 1'b1;
-      end else begin
-        #(64ns);
-        cfg_rst_n = 1'b1;
-        repeat (16) @(posedge clk);
-        #(period_ns * 0.4ns);
-        rst_n = 1'b1;
-      end
+      release_both(order);
       if (fill_queue.size() == 0 || request_queue.size() == 0) fail("bench: nothing waits to go across the resets");
       cfg_wait();
       wait_core_ready();
-      check_first_transfers(order == 0 ? "both resets, core released first" : "both resets, register port released first");
+      check_first_transfers(when[order]);
       resend_uncertain();
       drain();
       check_reset_registers(order == 0 ? "after both resets, core released first"
@@ -995,6 +989,45 @@ module ntd_tb;
       check_status(STATUS_IDLE, "after both resets");
       burst(100, 0, 0);
       drain();
+
+      // a write raised as both resets fall and held until they have ended
+      cfg_wait();
+      @(posedge clk);
+      #(period_ns * 0.4ns);
+      rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      port_raise(1'b1, HELD_ADDRESS, HELD_VALUE);
+      fork
+        release_both(order);
+        port_finish(value);
+      join
+      wait_core_ready();
+      port_access(1'b0, HELD_ADDRESS, 32'h0, value);
+      $display("%s: register %0d reads %h after a write of %h held through them", when[order], HELD_ADDRESS, value,
+               HELD_VALUE);
+      if (value != HELD_VALUE)
+        fail($sformatf("%s: register %0d reads %h after a write of %h held through them", when[order], HELD_ADDRESS,
+                       value, HELD_VALUE));
+      board.set_register(HELD_ADDRESS, value);
+      burst(20, 0, 0);
+      drain();
+    end
+  endtask
+
+  // the first reset released at its minimum length, the other 64 ns after both fell
+  task automatic release_both(int order);
+    if (order == 0) begin
+      repeat (16) @(posedge clk);
+      #(period_ns * 0.4ns);
+      rst_n = 1'b1;
+      #(64ns - 16 * period_ns * 1ns);
+      cfg_rst_n = 1'b1;
+    end else begin
+      #(64ns);
+      cfg_rst_n = 1'b1;
+      repeat (16) @(posedge clk);
+      #(period_ns * 0.4ns);
+      rst_n = 1'b1;
     end
   endtask
 
@@ -1734,16 +1767,26 @@ module ntd_tb;
   // both resets from power-up, on whatever start state the simulator gives
   task automatic run_power_up();
     logic [31:0] value;
+    logic [31:0] expected;
     string wrong;
     wait_core_ready();
     wait_cfg_ready();
+
+    // cfg_ack is unknown until the port reset reaches it, so the write raised at time 0 is judged from here
+    port_finish(value);
+    $display("power-up: write of %h to register %0d raised at time 0, acknowledged at %0.1f ns", HELD_VALUE,
+             HELD_ADDRESS, port_ack_time / 1ns);
+
     wrong = "";
     for (int address = 0; address < 16; address++) begin
       port_access(1'b0, address, 32'h0, value);
-      if (value != register_reset(address)) begin
+      expected = address == HELD_ADDRESS ? HELD_VALUE : register_reset(address);
+      board.set_register(address, value);
+      if (address == HELD_ADDRESS && value != expected)
+        fail($sformatf("register %0d reads %h after a write of %h held from power-up through both resets",
+                       address, value, HELD_VALUE));
+      else if (value != expected)
         wrong = {wrong, $sformatf(" %0d (%h)", address, value)};
-        board.set_register(address, value);
-      end
     end
     if (wrong != "") fail($sformatf("registers not at their reset values after power-up:%s", wrong));
     start_up(STYLE_NORMAL);
@@ -1754,13 +1797,17 @@ module ntd_tb;
   // request spacings below the admission interval, in a fixed pattern and after pauses
   task automatic run_pacing();
     int pauses [6] = '{14, 20, 27, 35, 48, 64};
-    string parts [3] = '{"pattern 8, 8, 8, 10", "random spacings of 4 to 14", "short gaps after a pause"};
+    int bound_gaps [23] = '{8, 8, 8, 8, 8, 8, 8, 10, 8, 8, 8, 15, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8};
+    string parts [4] = '{"pattern 8, 8, 8, 10", "random spacings of 4 to 14", "short gaps after a pause",
+                         "gaps to the bound"};
+    bit judged [4] = '{1'b1, 1'b0, 1'b0, 1'b1};
     longint requested [$];
     longint latencies [$];
     int count;
     int texels;
     int over;
     int delayed;
+    int late;
     int worst;
     longint part_max;
     longint pacing_max;
@@ -1793,6 +1840,12 @@ module ntd_tb;
       end
     end
     drain();
+
+    // every fourth request, at 0, 32, 66, 105, 137 and 169, goes to one lane, and the texel of 137 meets the bound
+    // exactly
+    sparse_request(-1, parts[3]);
+    foreach (bound_gaps[n]) sparse_request(bound_gaps[n], parts[3]);
+    drain();
     board.measure = 1'b0;
 
     count = board.texel_latencies.size();
@@ -1809,9 +1862,9 @@ module ntd_tb;
     for (int n = 1; n < count; n++)
       if (sparse_gap[n] > 0 && requested[n] - requested[n - 1] != longint'(sparse_gap[n])) delayed++;
 
-    // The bound holds without bank waits, and of the three parts only the fixed
-    // pattern has none, so it alone is judged. The random parts meet bank waits at
-    // once and are measured and printed.
+    // The bound holds without bank waits, and only the fixed pattern and the gaps
+    // to the bound have none, so they alone are judged. The random parts meet bank
+    // waits at once and are measured and printed.
     pacing_max = 0;
     waits_max = 0;
     worst = -1;
@@ -1824,8 +1877,8 @@ module ntd_tb;
       for (int n = part_start; n < count && sparse_part[n] == parts[part]; n++) begin
         texels++;
         if (latencies[n] > part_max) part_max = latencies[n];
-        if (part != 0 && latencies[n] > waits_max) waits_max = latencies[n];
-        if (part == 0 && latencies[n] > pacing_max) begin
+        if (!judged[part] && latencies[n] > waits_max) waits_max = latencies[n];
+        if (judged[part] && latencies[n] > pacing_max) begin
           pacing_max = latencies[n];
           worst = n;
         end
@@ -1838,6 +1891,18 @@ module ntd_tb;
       end
       $display("pacing, %s: %0d texels up to %0d cycles, %0d of them over %0d%s", parts[part], texels, part_max, over,
                LATENCY_LIMIT, listed == "" ? "" : {", first as request at cycle (latency):", listed});
+      if (part == 3) begin
+        listed = "";
+        late = 0;
+        for (int n = part_start; n < part_start + texels; n++) begin
+          listed = {listed, $sformatf(" %0d (%0d)", requested[n] - requested[part_start], latencies[n])};
+          if (n > part_start && requested[n] - requested[n - 1] != longint'(sparse_gap[n])) late++;
+        end
+        $display("pacing, %s: requests at cycle (latency):%s", parts[part], listed);
+
+        // a request held at the port would move the lane off the timing that reaches the bound
+        if (late > 0) fail($sformatf("pacing, %s: %0d requests transferred later than planned", parts[part], late));
+      end
       while (part_start < count && sparse_part[part_start] == parts[part]) part_start++;
     end
     $display("pacing: %0d requests transferred later than planned", delayed);
@@ -1873,8 +1938,10 @@ module ntd_tb;
     board.random = new(64'(seed) * 64'h1000_0001);
     driver_random = new(64'(seed) * 64'h2000_0003);
 
-    // power-up with both resets, the core released first, at their minimum lengths in reset_both
+    // power-up with both resets, the core released first, at their minimum lengths in reset_both, and a
+    // write raised before the first edge of cfg_clk
     if (test_name == "reset_both") begin
+      port_raise(1'b1, HELD_ADDRESS, HELD_VALUE);
       fork
         begin
           repeat (16) @(posedge clk);
