@@ -159,7 +159,16 @@ Changes for the fourth run
 Fourth run, ``release-4``
 -------------------------
 
-Two first starts were stopped by hand during the lane's flow: on commit ``9315365`` from 03:53 UTC on 2026-12-28, when the latency repair changed the lane's RTL, and on commit ``49f499d`` from 04:48 UTC, when the own checks left the build key. ``release-4`` runs ``make signoff`` in a fresh clone of commit ``32654f8`` (tree ``1726418``, build files ``d0388e7``, lane's ``b6209ff``) from 04:58 UTC.
+Two first starts were stopped by hand during the lane's flow: on commit ``9315365`` from 03:53 UTC on 2026-12-28, when the latency repair changed the lane's RTL, and on commit ``49f499d`` from 04:48 UTC, when the own checks left the build key.
+
+The third start, on commit ``32654f8`` (lane's build files ``b6209ff``) from 04:58 UTC, passed ``lane-flow`` in 98 minutes, beside the bench, mutant and local CI runs of the repairs. Detailed routing took 42.2 minutes at a peak of 24.0 GB and ended with no marker. The flow's final report reads setup at SS -14.2 ps (TNS -312.0 ps) and hold +3.3 ps, with no slew or capacitance violation. ``lane-eco`` then failed after 27 seconds::
+
+    [INFO FLW-0796] 0 hold buffers removed from the inputs wfill_*
+    [ERROR FLW-0798] no hold buffer found on the inputs wfill_*
+
+The lane's flow had left every one of its 264 ``wfill_*`` inputs without a hold buffer (each drives its input buffer and then its register), where the flows of ``release-1`` to ``release-3`` had padded them with 257. The step that takes those buffers off failed when it found none, which says nothing wrong with the lane. It now fails only where no input matches its patterns (commit ``35af9b0``), and that change to the lane's flow scripts started the run again. The lane of the third start was kept in a clone of its own for a trial of the ECO on it.
+
+``release-4`` runs ``make signoff`` in a fresh clone of commit ``35af9b0`` (tree ``14be3e2``, build files ``e7efa6e``, lane's ``017e028``) from 06:41 UTC, with the top's RTL of commit ``0a17762``.
 
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
