@@ -206,7 +206,7 @@ Register port
 
 The register port uses a four-phase handshake in the ``cfg_clk`` domain. The driver sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and holds all four until it sees ``cfg_ack`` at 1. The block raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read. The driver then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The driver may raise ``cfg_req`` in any ``cfg_clk`` cycle in which ``cfg_ack`` is 0, also while ``cfg_rst_n`` is low, and must not raise it again until it has seen ``cfg_ack`` at 0. ``cfg_rdata`` is 0 except while ``cfg_ack`` is 1 after a read, and holds the read value while ``cfg_ack`` is 1.
 
-The registers themselves are held in the ``clk`` domain. With ``clk`` at its 943 ps period and no reset, ``cfg_ack`` rises on the third ``cfg_clk`` edge after the first edge that samples ``cfg_req`` at 1. It falls on the third edge after the first edge that samples ``cfg_req`` at 0, or at most on the fifth when ``cfg_req`` falls less than two cycles after ``cfg_ack`` rose, because the block keeps the access open for two edges after the acknowledge to see whether a core reset met it. ``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are 0.
+The registers themselves are held in the ``clk`` domain. With ``clk`` at its 943 ps period and no reset, ``cfg_ack`` rises on the third ``cfg_clk`` edge after the first edge that samples ``cfg_req`` at 1. It falls on the third edge after the first edge that samples ``cfg_req`` at 0, or at most on the fifth when ``cfg_req`` falls less than two cycles after ``cfg_ack`` rose, because the block keeps the access open for three edges after the acknowledge to see whether a core reset met it. ``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are 0.
 
 .. list-table:: Registers
    :header-rows: 1
