@@ -118,7 +118,12 @@ Weight SRAM check derate
 
 The lane's constraints derated only the weight SRAMs' cell delay, so their setup and hold checks were timed without the 10% that the integration notes give every SRAM check, and the flat check copied that. The last rebuilt lane read its worst FF hold, +1.9 ps, on exactly this check (``fill_word[106]`` to ``u_memory1/u_ram/wd_in[106]``, about -3.1 ps with the derate). Both modes and the flat check now apply ``-cell_check`` 1.10 both ways (commit ``50351d3``), so the lane's flow repairs against it. No layout has been read with it yet.
 
+Sign-off on the sources
+-----------------------
+
+``signoff run --only lock,design,bench,mutants,coverage`` passed at both levels on commit ``2bcc9d4`` (its local CI run): coverage 3 of 3 items and mutants 2 of 2 items at each level, with the same two survivors as before the repairs, the lane array's stage-flag reset (top) and ``u_fetch.first_beat`` as the condition of the slot and tag load (lane). ``--only faults`` on the top read 5 of 5 items passed: each planted RTL from before a repair failed the run that it names.
+
 Not run
 -------
 
-Gate-level simulation, mutants and coverage of the repaired RTL run in sign-off and CI, not in these trials. The four-state check was not run on a flow netlist of the repaired RTL, since none was built in these trials.
+Gate-level simulation, equivalence and the four-state check on a flow netlist of the repaired RTL run in the rebuild's sign-off (:doc:`rebuild`), and had not run when this record was written.
