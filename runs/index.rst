@@ -1196,3 +1196,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 
      - :doc:`rebuild`
+   * - release-4 lane-flow, third start
+     - ``ntd_lane``
+     - flow of the repaired RTL with the weight SRAM checks derated, 12 threads, 0 markers; flow's final report
+     - -14.2
+     - -312.0
+     - +3.3
+     - 0
+     - 0
+     - 9,178
+     - :doc:`rebuild`
