@@ -170,6 +170,11 @@ The lane's flow had left every one of its 264 ``wfill_*`` inputs without a hold 
 
 ``release-4`` runs ``make signoff`` in a fresh clone of commit ``35af9b0`` (tree ``14be3e2``, build files ``e7efa6e``, lane's ``017e028``) from 06:41 UTC, with the top's RTL of commit ``0a17762``.
 
+A trial of the lane's ECO on the third start's lane, on 12 threads beside the new run's lane flow, took no buffer off the inputs (``0 hold buffers removed from 264 inputs``), and its repair went from setup -14.2 ps and hold +4.4 ps to +20.1 ps and +15.0 ps on the estimate (19 slew buffers, 29 setup buffers, 102 cells resized, 147 hold buffers). It was stopped in the second iteration of its detailed route (3,137 markers after the first), before the new run's lane reached its own detailed route, since the two routes would not fit in memory together.
+
+- ``lane-flow`` passed in 105 minutes with the same lane as the third start: detailed routing took 36.7 minutes at a peak of 24.0 GB, and the flow's final report reads setup at SS -14.2 ps (TNS -312.0 ps), hold +3.3 ps and 9,242 um2 of standard cells with taps. The first rebuild stage's skip rule read this report as the top's will be read (``rebuild2: first stage setup -14.2 ps, hold 3.3 ps, 0 slew and 0 capacitance violations``), which checks its metric names and units.
+- ``lane-eco`` started at 08:26 UTC and passed the step that failed before (``0 hold buffers removed from 264 inputs``). The session that started the run ends during it.
+
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

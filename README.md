@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top's database of record, after its eighth ECO stage (run `top-eco8-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each of the four repairs has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). No layout of the current RTL has been signed off yet. A full rebuild, `release-4` (commit `35af9b0`), started at 06:41 UTC on 2026-12-28 ([runs/rebuild.rst](runs/rebuild.rst)); the steps it has passed are listed there.
+**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each of the four repairs has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). No layout of the current RTL has been signed off yet. A full rebuild, `release-4` (commit `35af9b0`), started at 06:41 UTC on 2026-12-28 and has passed the lane's flow (0 markers, setup SS -14.2 ps in the flow's report before the ECO); its lane ECO was under way when these figures were written ([runs/rebuild.rst](runs/rebuild.rst)).
 
 The layout figures in the table below come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
 
