@@ -1,10 +1,12 @@
 name,figure,value
 ntd_lane,bench_cycles,10918
 ntd_lane,bench_texel_interval_cycles,7
-ntd_lane,bench_texel_latency_cycles,73
-ntd_lane,bench_texel_latency_sparse_cycles,64
-ntd_lane,bench_virus_end_ns,9903.01
-ntd_lane,bench_virus_start_ns,3037.97
+ntd_lane,bench_texel_latency_cycles,71
+ntd_lane,bench_texel_latency_paced_with_waits_cycles,77
+ntd_lane,bench_texel_latency_pacing_cycles,74
+ntd_lane,bench_texel_latency_sparse_cycles,62
+ntd_lane,bench_virus_end_ns,9901.12
+ntd_lane,bench_virus_start_ns,3036.08
 ntd_lane,cell_area_um2,9109.95
 ntd_lane,core_area_um2,20323.4
 ntd_lane,die_area_um2,20943.9
@@ -19,10 +21,12 @@ ntd_lane,timed_endpoints,27566
 ntd_lane,wire_length_um,393198
 ntd_top,bench_cycles,10918
 ntd_top,bench_texel_interval_cycles,7
-ntd_top,bench_texel_latency_cycles,73
-ntd_top,bench_texel_latency_sparse_cycles,64
-ntd_top,bench_virus_end_ns,9903.01
-ntd_top,bench_virus_start_ns,3037.97
+ntd_top,bench_texel_latency_cycles,71
+ntd_top,bench_texel_latency_paced_with_waits_cycles,77
+ntd_top,bench_texel_latency_pacing_cycles,74
+ntd_top,bench_texel_latency_sparse_cycles,62
+ntd_top,bench_virus_end_ns,9901.12
+ntd_top,bench_virus_start_ns,3036.08
 ntd_top,cell_area_um2,5641.51
 ntd_top,core_area_um2,200131
 ntd_top,die_area_um2,202668
