@@ -7,18 +7,18 @@ ntd_lane,bench_texel_latency_pacing_cycles,74
 ntd_lane,bench_texel_latency_sparse_cycles,62
 ntd_lane,bench_virus_end_ns,9901.12
 ntd_lane,bench_virus_start_ns,3036.08
-ntd_lane,cell_area_um2,9109.95
+ntd_lane,cell_area_um2,9194.73
 ntd_lane,core_area_um2,20323.4
 ntd_lane,die_area_um2,20943.9
 ntd_lane,excepted_endpoints,0
 ntd_lane,exceptions,1
-ntd_lane,hold_slack_ns,0.011289
+ntd_lane,hold_slack_ns,0.007102
 ntd_lane,period_ns,0.943
-ntd_lane,power_mw,52.7666
-ntd_lane,setup_slack_ns,0.009335
-ntd_lane,synth_cells,73328
-ntd_lane,timed_endpoints,27566
-ntd_lane,wire_length_um,393198
+ntd_lane,power_mw,52.3082
+ntd_lane,setup_slack_ns,0.004118
+ntd_lane,synth_cells,74440
+ntd_lane,timed_endpoints,27996
+ntd_lane,wire_length_um,386637
 ntd_top,bench_cycles,10918
 ntd_top,bench_texel_interval_cycles,7
 ntd_top,bench_texel_latency_cycles,71
