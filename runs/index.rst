@@ -1206,3 +1206,53 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 9,178
      - :doc:`rebuild`
+   * - release-4 lane-eco
+     - ``ntd_lane``
+     - lane ECO on the release-4 lane, 12 threads, 0 markers; flow's final report
+     - -6.9
+     - -76.8
+     - +5.8
+     - 0
+     - 0
+     - 9,259
+     - :doc:`rebuild`
+   * - release-4 lane-vt
+     - ``ntd_lane``
+     - 2 cells swapped to SLVT on the routed lane; swap script's timing
+     - +6.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 
+     - :doc:`rebuild`
+   * - release-4 lane-signoff
+     - ``ntd_lane``
+     - sign-off of the repaired lane, SIGNOFF PASS, 28 groups; setup SS, hold FF
+     - +4.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,194.7
+     - :doc:`rebuild`
+   * - release-4 top-flow
+     - ``ntd_top``
+     - top flow on the release-4 lane views, 11 threads; flow's final report (2 slew violations)
+     - -29.3
+     - -190.7
+     - -12.7
+     - 0
+     - 0
+     - 5,750
+     - :doc:`rebuild`
+   * - release-4 top-rebuild1
+     - ``ntd_top``
+     - first rebuild stage, 14 threads; flow's final report (2 slew violations)
+     - -17.2
+     - -471.7
+     - -4.3
+     - 0
+     - 0
+     - 5,997
+     - :doc:`rebuild`

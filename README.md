@@ -4,11 +4,11 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 ![ntd_top routed](doc/images/ntd_top_routed.png)
 
-The top's database of record, after its eighth ECO stage (run `top-eco8-2`): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The signed-off lane is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
+The top's database of record, after its eighth ECO stage (run `top-eco8-2`, RTL before the repairs): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The lane signed off in `release-4-lane-signoff` is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each of the four repairs has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). No layout of the current RTL has been signed off yet. A full rebuild, `release-4` (commit `35af9b0`), started at 06:41 UTC on 2026-12-28 and has passed the lane's flow (0 markers, setup SS -14.2 ps in the flow's report before the ECO); its lane ECO was under way when these figures were written ([runs/rebuild.rst](runs/rebuild.rst)).
+**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each of the four repairs has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane built from the current RTL is signed off: in the full rebuild `release-4` (build files of commit `35af9b0`, taken up again on `2b6869e`), its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. The top of that run has passed its flow and first rebuild stage (setup SS -17.2 ps, hold -4.3 ps in the flow's report) and was in its second rebuild stage when these figures were written, so no top of the current RTL has been signed off yet ([runs/rebuild.rst](runs/rebuild.rst)).
 
-The layout figures in the table below come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
+The lane's sign-off rows below come from `release-4-lane-signoff`. The top's layout figures and the own checks' rows come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
 
 ## Targets and results
 
@@ -18,17 +18,17 @@ The layout figures in the table below come from the databases of record, built f
 | request-to-texel latency, from the request's transfer to the texel's, `tex_ready` at 1, no fill word or register write | at most 74 cycles without conflicts, at any request timing | 71 in the workload (bank waits included); 73 with requests 8, 8, 8, 10 cycles apart (34 at each lane, no bank wait; 75 before `49f499d`); 74 with the gaps that reach the bound exactly (no bank wait; 76 before); 62 at random spacings of 7 to 14; 77 at random spacings of 4 to 14 and after pauses, with bank waits | bench `test=workload`, `test=sparse` on commit `e3fb7d7` |
 | register port around resets and at power-up | the interface's rules | every access carried out once; a write acknowledged in the synchronizers' window is repeated after the core reset; every register at its reset value after power-up | bench `test=reset_cfg`, `test=reset_core`, `test=reset_both` on commit `e3fb7d7`; each fails on the RTL before `9315365` (sign-off's `faults`) |
 | every texel against the model | all | all runs pass | bench, all runs, on commit `e3fb7d7` |
-| coverage of lines and branches | sign-off's bar | 100% lines and branches at both levels | `lane-fill-pads-signoff-2`, `top-eco8-2-signoff` |
-| mutants | sign-off's bar | pass at both levels (top 29 of 30 caught, 1 set aside); survivors: the lane array's stage-flag reset (top) and `u_fetch.first_beat` as the condition of the slot and tag load (lane), both listed in the records | `lane-fill-pads-signoff-2`, `top-eco8-2-signoff` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS | `lane-fill-pads-signoff-2` |
-| lane setup, func | 0 | SS +9.3 ps (+9.9 ps on register paths), TT +55.5 ps, FF +79.6 ps | `lane-fill-pads-signoff-2` |
-| lane setup, shift | 0 | SS +5,352 ps | `lane-fill-pads-signoff-2` |
-| lane hold, func and shift | 0 | SS +36.9 ps, TT +23.7 ps, FF +11.3 ps | `lane-fill-pads-signoff-2` |
-| lane slew and capacitance | 320 ps, the cells' limits | met | `lane-fill-pads-signoff-2` |
-| lane clock slew | 60 ps (sign-off's) | 26.0 ps at TT | `lane-fill-pads-signoff-2` |
-| lane routing, DRC and LVS | no marker, clean | 0 markers, clean | `lane-fill-pads-signoff-2` |
+| coverage of lines and branches | sign-off's bar | 100% lines and branches at both levels | `release-4-lane-signoff`, `top-eco8-2-signoff` |
+| mutants | sign-off's bar | pass at both levels (lane 30 of 30 and 19 of 20; top 29 of 30 caught, 1 set aside); survivors: the lane array's stage-flag reset (top) and `u_fetch.first_beat` as the condition of the slot and tag load (lane), both listed in the records | `release-4-lane-signoff`, `top-eco8-2-signoff` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, weight SRAM checks derated | `release-4-lane-signoff` |
+| lane setup, func | 0 | SS +4.1 ps (+9.2 ps on register paths), TT +53.0 ps, FF +78.6 ps | `release-4-lane-signoff` |
+| lane setup, shift | 0 | SS +5,390 ps | `release-4-lane-signoff` |
+| lane hold, func and shift | 0 | SS +16.5 ps, TT +16.1 ps, FF +7.1 ps (weight SRAM write data, derated check) | `release-4-lane-signoff` |
+| lane slew and capacitance | 320 ps, the cells' limits | met | `release-4-lane-signoff` |
+| lane clock slew | 60 ps (sign-off's) | 44.1 ps at TT | `release-4-lane-signoff` |
+| lane routing, DRC and LVS | no marker, clean | 0 markers, clean | `release-4-lane-signoff` |
 | lane utilization, final layout | 54% (52 to 56 in the own check) | 54.2% | own check on `lane-fill-pads-eco-3` |
-| lane static IR drop at the virus power | 0.8% | 0.31% VDD, 0.42% VSS | `lane-fill-pads-signoff-2` |
+| lane static IR drop at the virus power | 0.8% | 0.46% VDD, 0.49% VSS | `release-4-lane-signoff` |
 | lane static IR drop at 1.25 times the virus power | 1.0% | 0.35% VDD, 0.48% VSS | own check on `lane-fill-pads-eco-3` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | `top-eco8-2-signoff` |
 | top setup, func | 0 | SS +6.4 ps, TT +139.8 ps, FF +182.8 ps (SS -1.5 ps in `top-eco7-1-quick` before the threshold swaps) | `top-eco8-2-signoff` |
@@ -54,8 +54,8 @@ The layout figures in the table below come from the databases of record, built f
 | die | 2:1, at most 203,000 um2 | 636.66 x 318.33 um, 202,668 um2 | `top-r4c` |
 | channels between lanes | at most 12 um | 9.94 to 10.08 um | own check on `top-eco8-2` |
 | reserved M6 over each lane | one third | 33.4% in six bands | floorplan check (CI) |
-| lane cells at synthesis | 27,000 estimated, 81,000 allowed | 73,328 | `lane-fill-pads-signoff-2` |
-| both modes close at every level | sign-off | met at both levels, every corner and both modes | `lane-fill-pads-signoff-2`, `top-eco8-2-signoff` |
+| lane cells at synthesis | 27,000 estimated, 81,000 allowed | 74,440 | `release-4-lane-signoff` |
+| both modes close at every level | sign-off | met at both levels, every corner and both modes | `release-4-lane-signoff`, `top-eco8-2-signoff` |
 
 IR maps at 1.25 times the virus power, from the own checks on `top-eco8-2` and `lane-fill-pads-eco-3`: the top's [VDD](doc/images/ntd_top_ir_VDD.png) and [VSS](doc/images/ntd_top_ir_VSS.png) and [VDD](doc/images/ntd_top_ir_VDD_before.png) and [VSS](doc/images/ntd_top_ir_VSS_before.png) before the grid fix, and the lane's [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png).
 
@@ -66,9 +66,8 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels with the register-port and latency repairs, the self-checking bench with a run for each repair that fails on the RTL before it, constraints for `func` and `shift` with the weight SRAM checks derated, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, and the own checks, each of which was seen to fail on its bad input. On the databases of record, built from the RTL before the repairs, both levels read SIGNOFF PASS (`lane-fill-pads-signoff-2`, `top-eco8-2-signoff`) and every own check passed.
 
 Open (the design is not signed off):
-- no layout of the current RTL has been signed off, and `make signoff` has never passed from a clean checkout. `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), `release-2` in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` was ended by a stop after the top's first rebuild stage and its databases were lost with the machine. `release-4`, on the current RTL, is under way ([runs/rebuild.rst](runs/rebuild.rst)). The top's second rebuild stage now runs only where the first one's routed top misses by more than 20 ps of setup or misses hold, slew or capacitance, so whether the swaps alone close such a top is not yet known. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
-- the lane's weight SRAM checks are now derated as the bank SRAMs' are. The last rebuilt lane read its worst FF hold, +1.9 ps, on exactly this check (`fill_word[106]` to `u_memory1/u_ram/wd_in[106]`, about -3.1 ps with the derate), and the lane's flow has not yet been read with the derate;
-- `runs/signoff.csv` holds the top's figures of `top-eco8-2-signoff`, and sign-off's `record` group wants a run's figures within 2% of them, which a top built from the current RTL will likely miss on cell area. Its figures are then to be recorded with `signoff run --record`, committed, and the sign-off steps run again, which the build steps' key allows without a rebuild;
+- no top of the current RTL has been signed off (its lane has, in `release-4-lane-signoff`), and `make signoff` has never passed from a clean checkout. `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), `release-2` in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` was ended by a stop after the top's first rebuild stage and its databases were lost with the machine. `release-4`, on the current RTL, has passed every lane step and the top's flow and first rebuild stage, whose routed top missed by setup SS -17.2 ps, hold -4.3 ps and 2 slew pins in the flow's report, so its second rebuild stage runs ([runs/rebuild.rst](runs/rebuild.rst)). The lane's own checks (utilization, IR at 1.25 times, clocks, scan) have not yet run on the rebuilt lane; their rows above are from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
+- `runs/signoff.csv` holds the top's layout figures of `top-eco8-2-signoff` (its bench and lane figures are the current RTL's and `release-4`'s), and sign-off's `record` group wants a run's figures within 2% of them, which the rebuilt top will likely miss on cell area. They are to be recorded with `signoff run --record` on the rebuilt top while its sign-off runs;
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
 - a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it. A write that a register-port reset meets after the core has carried it out, and that a core reset then meets while `cfg_req` stays 1, may be lost, because the port repeats it as a read;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; in the layouts of record the clone stays, and the window delays its registers;
