@@ -177,3 +177,8 @@ The plan was reviewed twice before design work, against the requirements, by rea
      - medium
      - The specification gives the case that reaches 74 cycles exactly with no bank wait, the request gaps that cause none, and the corrected table.
      - bench run ``test=sparse``, whose pacing part sends that case and reads 74 cycles
+   * - X8
+     - A write that a register-port reset met before its ``cfg_ack`` rose, after the core had carried it out, was repeated as a read. A core reset before that repeat returned the register to its reset value, and the write was acknowledged and lost.
+     - high
+     - The repeat flag is set only for an access whose acknowledge had risen and was confirmed, with the core seen running past it. Any other access is repeated in full, since the driver still holds its bus.
+     - bench run ``test=reset_both``; sign-off's ``faults``

@@ -86,17 +86,16 @@ module ntd_register_port (
     end
   end
 
-  // an access that the core has done and whose cfg_req outlasts a port reset
-  // is repeated as a read; it is marked on the port reset edge, before a new
-  // cfg_req can rise, and cleared on the next edge if done was not seen, or
-  // whenever the core is in reset, since a core reset undoes the access
+  // an access acknowledged and confirmed when a port reset lowers cfg_ack, and
+  // whose cfg_req outlasts the reset, is repeated as a read, since the driver may
+  // have seen the acknowledge; any other still has its bus held and is repeated
+  // in full. The mark is taken on the port reset edge, before a new cfg_req can
+  // rise, and cleared whenever the core is in reset, which undoes the access
   always @(posedge cfg_clk) begin
     if (!cfg_req | !core_running) begin
       stale <= 1'b0;
     end else if (!port_reset_n & logic_reset_n) begin
-      stale <= request;
-    end else if (!logic_reset_n & request & ~done_seen) begin
-      stale <= 1'b0;
+      stale <= request & cfg_ack & ~unconfirmed;
     end
   end
 

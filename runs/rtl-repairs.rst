@@ -1,7 +1,7 @@
 Register port and latency repairs
 =================================
 
-Four faults of the RTL and one of the lane's constraints were found after the layouts of record, each with an input, the result and its cause. They were repaired together so that the design is laid out once for all of them. Each repair has a bench run that fails on the RTL before it, and sign-off's ``faults`` group plants the RTL before the repair (``tests/cases/register_port_before_repairs.patch``, ``tests/cases/lane_latency_before_repair.patch``) and wants that run to fail.
+Five faults of the RTL and one of the lane's constraints were found after the layouts of record, each with an input, the result and its cause. They were repaired together so that the design is laid out once for all of them. Each repair has a bench run that fails on the RTL before it, and sign-off's ``faults`` group plants the RTL before the repair (the patches in ``tests/cases/``) and wants that run to fail.
 
 Register port after a register-port reset
 -----------------------------------------
@@ -47,7 +47,7 @@ The bench keeps one case of each: ``test=reset_cfg`` raises a write at 15 points
     BENCH FAIL ... core reset of 40 cycles against a write of SCALE3 at offsets 14-33
     BENCH FAIL ... registers not at their reset values after power-up: 1 (0000593d)
 
-A review of the repaired port, working cases through the interface document and the RTL, found one more fault. ``stale`` was cleared only by ``cfg_req`` at 0, so a driver that held a write from before the first ``cfg_clk`` edge through both resets, with ``stale`` starting at 1, had it acknowledged and carried out as a read (``SCALE0`` stayed 0x0010 after a write of 0x0055, in an Icarus case that forced the start value). ``stale`` is now also cleared whenever the core is seen in reset (commit ``0a17762``), and the same case reads 0x0055. The review also showed that the interface gave no outcome for an access met by both resets together, which it now gives, and one case that stays open: a write that a register-port reset met after the core had carried it out, and that a core reset then meets while ``cfg_req`` stays 1, is repeated as a read and lost.
+A review of the repaired port, working cases through the interface document and the RTL, found one more fault. ``stale`` was cleared only by ``cfg_req`` at 0, so a driver that held a write from before the first ``cfg_clk`` edge through both resets, with ``stale`` starting at 1, had it acknowledged and carried out as a read (``SCALE0`` stayed 0x0010 after a write of 0x0055, in an Icarus case that forced the start value). ``stale`` is now also cleared whenever the core is seen in reset (commit ``0a17762``), and the same case reads 0x0055. The review also showed that the interface gave no outcome for an access met by both resets together, which it now gives, and one case that stayed open until the repair below: a write that a register-port reset met after the core had carried it out, and that a core reset then met while ``cfg_req`` stayed 1, was repeated as a read and lost.
 
 With ``clk`` at its period and no reset, ``cfg_ack`` rose on the third ``cfg_clk`` edge after the first one that sampled ``cfg_req`` at 1 in each of 400 accesses, and fell on the third, fourth or fifth edge after the first one that sampled it at 0 when the driver waited two, one or no cycles after the acknowledge (always the third before).
 
@@ -117,6 +117,43 @@ Weight SRAM check derate
 ------------------------
 
 The lane's constraints derated only the weight SRAMs' cell delay, so their setup and hold checks were timed without the 10% that the integration notes give every SRAM check, and the flat check copied that. The last rebuilt lane read its worst FF hold, +1.9 ps, on exactly this check (``fill_word[106]`` to ``u_memory1/u_ram/wd_in[106]``, about -3.1 ps with the derate). Both modes and the flat check now apply ``-cell_check`` 1.10 both ways (commit ``50351d3``), so the lane's flow repairs against it. No layout has been read with it yet.
+
+Register port after a register-port reset and a core reset
+-----------------------------------------------------------
+
+A write that a register-port reset met after the core had carried it out, but before ``cfg_ack`` rose, was repeated after the port reset as a read, because ``stale`` marked every access that the port reset met in progress. ``hold_write`` is taken only while ``request`` is 0, so when a core reset then met the repeat and returned the register to its reset value, the access was carried out again as a read, acknowledged, and the write was lost. ``stale`` is now set on the port-reset edge only for an access whose ``cfg_ack`` is 1 and confirmed, that is, with the core seen running one edge past the acknowledge. Every other access that outlasts the port reset still has its bus held by the driver and is repeated in full, so a write that the core had already carried out is written again with the same value.
+
+A first version set the mark for any access with ``cfg_ack`` at 1 and dropped the rule that cleared it when ``done`` was not seen on the next edge. It lost a write that was acknowledged in the core reset's window, held by a slow driver, and met by a register-port reset within 1.5 ns after ``rst_n`` rose, because the port repeated it as a read before the core had carried it out again. The confirmation covers that case, and the bench keeps it.
+
+A scratch bench of the register port and core registers alone, not committed, read these cases (``clk`` 943 ps, ``cfg_clk`` 8 ns, minimum reset lengths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - write raised after edge N, ``cfg_rst_n`` falling after edge N+1, ``rst_n`` at offsets 0 to 60 after the release, four phases
+     - 208 of 236 writes waiting at the fall lost (offsets 7 to 58)
+     - 0 lost
+   * - write acknowledged in the core reset's window, ``cfg_req`` held 30 cycles, ``cfg_rst_n`` falling 0 to 6 ns after ``rst_n`` rose, 750 points
+     - 0 lost (192 with the first version)
+     - 0 lost
+   * - write acknowledged before the port reset, ``cfg_req`` held, ``rst_n`` falling 0 to 40 cycles after the release
+     - written value at 0 to 6, reset value from 8
+     - the same
+   * - ``rst_n`` falling 0 to 12 ns after ``cfg_ack`` rose for a write, ``cfg_req`` lowered at once
+     - ``cfg_ack`` held until the write was repeated after the reset up to 8 ns, then a normal fall and the reset value
+     - the same
+
+The third and fourth rows are what the interface document now states for an acknowledged write and a joint reset. A write acknowledged in the window whose ``cfg_req`` falls at once is lost when ``cfg_rst_n`` falls before the second ``clk`` edge after ``rst_n`` rises (up to 1.5 ns in the scratch bench, kept from 2.0 ns), which lies inside the joint reset as the interface defines it, where such a write may or may not take effect.
+
+``test=reset_both`` now ends with two sweeps. The first holds a write of 0x3100 to SCALE3 through a register-port reset falling 1.0, 4.0 or 7.0 ns after edge N or N+1 and moves a 16-cycle core reset over every ``clk`` cycle from the release to 4 cycles past the acknowledge (364 points; falls after N+2 and N+3 are acknowledged before the port reset reaches ``cfg_ack``, so they have no sweep). The second sends a write of 0x5C10 through a core reset 8 to 44 cycles after ``cfg_req`` rose, with a driver that holds ``cfg_req`` for 30 cycles after the acknowledge and a register-port reset 0 to 3 ns after ``rst_n`` rose, at three phases (666 points). ``reset_both`` grew from 16 us to 554 us of simulated time (about 4 s). On the RTL before this repair and on the first version they read::
+
+    BENCH FAIL ... 154 points wrong, cfg_rst_n falling 1.0 ns after edge N+1 at 8-58; 4.0 ns after edge N+1 at 5-55; 7.0 ns after edge N+1 at 1-52
+    BENCH FAIL ... 201 points wrong (the first version), cfg_rst_n falling 0.0 to 1.5 ns after rst_n rose, at the window offsets 17-33
+
+Both are planted by sign-off's ``faults`` group (``tests/cases/register_port_ack_flag_before_repair.patch``, ``tests/cases/register_port_unconfirmed_mark.patch``), and the two earlier register-port patches were written anew against the repaired file. On the repaired RTL every bench run passes, and the four-state check passes.
 
 Sign-off on the sources
 -----------------------

@@ -129,6 +129,17 @@ name = "register_port_repeat_flag_before_repair"
 patch = "tests/cases/register_port_repeat_flag_before_repair.patch"
 fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
 
+[[fault]]
+name = "register_port_ack_flag_before_repair"
+patch = "tests/cases/register_port_ack_flag_before_repair.patch"
+fails = "bench:run/test=reset_both"
+
+# the repeat mark without the confirmation of the acknowledge
+[[fault]]
+name = "register_port_unconfirmed_mark"
+patch = "tests/cases/register_port_unconfirmed_mark.patch"
+fails = "bench:run/test=reset_both"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -1764,6 +1764,248 @@ module ntd_tb;
     drain();
   endtask
 
+  // a write still waiting for cfg_ack after a register-port reset, then met by a core reset
+  localparam logic [31:0] WAITING_OLD = 32'h0AB0;
+  localparam logic [31:0] WAITING_NEW = 32'h3100;
+  realtime port_fall_at;
+  realtime port_release_at;
+
+  // cfg_req rises after edge N of cfg_clk and cfg_rst_n falls 'shift' ns after edge N + 'fall_edge' for 8 cycles;
+  // rst_n falls 'offset' cycles of clk after the release, and not at all for a negative offset
+  task automatic write_across_resets(int fall_edge, real shift, int offset, output realtime acked,
+                                     output logic [31:0] after);
+    logic [31:0] data;
+    drain();
+    cfg_wait();
+    cfg_write(3, WAITING_OLD);
+
+    @(posedge cfg_clk);
+    #(0.5ns);
+    port_raise(1'b1, 3, WAITING_NEW);
+    core_fall_at = -1;
+    fork
+      begin
+        repeat (fall_edge) @(posedge cfg_clk);
+        #(shift * 1ns);
+        cfg_rst_n = 1'b0;
+        port_fall_at = $realtime;
+        repeat (8) @(posedge cfg_clk);
+        #(shift * 1ns);
+        cfg_rst_n = 1'b1;
+        port_release_at = $realtime;
+        if (offset >= 0) begin
+          if (offset > 0) begin
+            repeat (offset) @(posedge clk);
+            #(period_ns * 0.4ns);
+          end
+          rst_n = 1'b0;
+          core_fall_at = $realtime;
+          repeat (16) @(posedge clk);
+          #(period_ns * 0.4ns);
+          rst_n = 1'b1;
+        end
+      end
+      port_finish(data);
+    join
+    acked = port_ack_time;
+    wait_core_ready();
+    repeat (2) @(posedge cfg_clk);
+    port_access(1'b0, 3, 32'h0, after);
+    board.set_register(3, after);
+  endtask
+
+  task automatic run_write_across_resets();
+    int fall_edges [4] = '{0, 1, 2, 3};
+    real shifts [3] = '{1.0, 4.0, 7.0};
+    realtime acked;
+    logic [31:0] after;
+    real reference;
+    int last;
+    int waiting [$];
+    int acknowledged [$];
+    int kept [$];
+    int lost [$];
+    logic [31:0] wrong [$];
+    string values;
+    string where;
+    string failed;
+    int failures;
+    failed = "";
+    failures = 0;
+    foreach (fall_edges[e]) begin
+      foreach (shifts[s]) begin
+        where = $sformatf("cfg_rst_n falling %0.1f ns after edge N%s", shifts[s],
+                          fall_edges[e] == 0 ? "" : $sformatf("+%0d", fall_edges[e]));
+
+        // where cfg_ack rises with no core reset
+        write_across_resets(fall_edges[e], shifts[s], -1, acked, after);
+        reference = (acked - port_release_at) / (period_ns * 1ns);
+        if (after != WAITING_NEW)
+          fail($sformatf("%s, no core reset: SCALE3 reads %h after a write of %h held through the reset", where,
+                         after, WAITING_NEW));
+
+        // an acknowledge seen before the port reset held cfg_ack at 0 ends the access, so the rule does not apply
+        if (acked < port_release_at) begin
+          $display("write across resets, %s: cfg_ack seen %0.1f ns after cfg_rst_n fell, before the port reset held it, no sweep",
+                   where, (acked - port_fall_at) / 1ns);
+          continue;
+        end
+        last = int'($ceil(reference)) + 4;
+
+        waiting.delete();
+        acknowledged.delete();
+        kept.delete();
+        lost.delete();
+        wrong.delete();
+        for (int offset = 0; offset <= last; offset++) begin
+          write_across_resets(fall_edges[e], shifts[s], offset, acked, after);
+
+          // only a write still waiting when rst_n falls must survive; one already acknowledged may or may not
+          if (acked >= core_fall_at) waiting.push_back(offset);
+          else acknowledged.push_back(offset);
+          if (acked >= core_fall_at ? after != WAITING_NEW
+                                    : after != WAITING_NEW && after != register_reset(3)) begin
+            lost.push_back(offset);
+            if (!(after inside {wrong})) wrong.push_back(after);
+          end else if (acked < core_fall_at && after == WAITING_NEW) begin
+            kept.push_back(offset);
+          end
+        end
+        values = "";
+        foreach (wrong[n]) values = {values, n == 0 ? "" : " ", $sformatf("%h", wrong[n])};
+        $display("write across resets, %s: cfg_ack %0.1f clk cycles after the release with no core reset; rst_n falling 0 to %0d cycles after the release met the write waiting at %s, acknowledged at %s (written value kept at %s); SCALE3 wrong at %s",
+                 where, reference, last, offset_ranges(waiting), offset_ranges(acknowledged), offset_ranges(kept),
+                 lost.size() == 0 ? "none" : {offset_ranges(lost), " (", values, ")"});
+        if (lost.size() > 0) failed = {failed, failed == "" ? "" : "; ", where, " at ", offset_ranges(lost)};
+        failures += lost.size();
+      end
+    end
+    if (failures > 0)
+      fail($sformatf("write of %h to SCALE3 waiting for cfg_ack across a register-port reset and a core reset: %0d points wrong, %s",
+                     WAITING_NEW, failures, failed));
+
+    // traffic afterwards
+    burst(20, 0, 0);
+    drain();
+  endtask
+
+  // a write waiting for cfg_ack when a core reset begins, met by a register-port reset just after rst_n rises
+  // cfg_req rises 0.5 ns after a cfg_clk edge whose next clk edge lies in the given third of a clk cycle; rst_n falls
+  // 'offset' cycles of clk later for 16 cycles, and cfg_rst_n falls 'delay' ns after rst_n rises for 8 cycles of cfg_clk
+  task automatic write_in_joint_reset(int third, int offset, real delay, output realtime acked,
+                                      output logic [31:0] after);
+    real lead;
+    realtime first;
+    logic [31:0] data;
+    int edges;
+    drain();
+    cfg_wait();
+    cfg_write(3, WAITING_OLD);
+
+    // phase of clk against the raise, skipping a clk edge at the raise itself, which may or may not count in the offset
+    do begin
+      @(posedge cfg_clk);
+      #(0.5ns);
+      lead = (clk_edge_time + period_ns * 1ns - $realtime) / (period_ns * 1ns);
+    end while (lead <= 0.0 || lead >= 1.0 || int'($floor(lead * 3.0)) != third);
+    port_raise(1'b1, 3, ACCESS_WRITTEN);
+    first = -1;
+    fork
+      begin
+        repeat (offset) @(posedge clk);
+        #(period_ns * 0.4ns);
+        rst_n = 1'b0;
+        core_fall_at = $realtime;
+        repeat (16) @(posedge clk);
+        #(period_ns * 0.4ns);
+        rst_n = 1'b1;
+        #(delay * 1ns);
+        cfg_rst_n = 1'b0;
+        #(64ns);
+        cfg_rst_n = 1'b1;
+      end
+
+      // a slow driver keeps cfg_req at 1 for 30 cycles after it first sees cfg_ack, past both resets
+      begin
+        edges = 0;
+        do begin
+          @(posedge cfg_clk);
+          #(0.5ns);
+          edges++;
+        end while (!cfg_ack && edges < 400);
+        if (cfg_ack) begin
+          first = cfg_edge_time;
+          repeat (30) @(posedge cfg_clk);
+        end
+        port_finish(data);
+      end
+    join
+    acked = first;
+    wait_core_ready();
+    repeat (2) @(posedge cfg_clk);
+    port_access(1'b0, 3, 32'h0, after);
+    board.set_register(3, after);
+  endtask
+
+  task automatic run_write_in_joint_reset();
+    real delays [6] = '{0.0, 0.5, 1.0, 1.5, 2.0, 3.0};
+    realtime acked;
+    logic [31:0] after;
+    bit acknowledged;
+    int early [$];
+    int window [$];
+    int late [$];
+    int kept [$];
+    int lost [$];
+    logic [31:0] wrong [$];
+    string values;
+    string where;
+    string failed;
+    int failures;
+    failed = "";
+    failures = 0;
+    for (int third = 0; third < 3; third++) begin
+      foreach (delays[d]) begin
+        where = $sformatf("clk edge %0.2f-%0.2f cycle after cfg_req rose, cfg_rst_n falling %0.1f ns after rst_n rose",
+                          third / 3.0, (third + 1) / 3.0, delays[d]);
+        early.delete();
+        window.delete();
+        late.delete();
+        kept.delete();
+        lost.delete();
+        wrong.delete();
+        for (int offset = 8; offset <= 44; offset++) begin
+          write_in_joint_reset(third, offset, delays[d], acked, after);
+
+          // only a write acknowledged before rst_n fell may come out at the reset value
+          acknowledged = acked >= 0 && acked < core_fall_at;
+          if (acknowledged) early.push_back(offset);
+          else if (acked >= 0 && acked <= core_fall_at + 16ns) window.push_back(offset);
+          else late.push_back(offset);
+          if (acknowledged ? after != ACCESS_WRITTEN && after != register_reset(3) : after != ACCESS_WRITTEN) begin
+            lost.push_back(offset);
+            if (!(after inside {wrong})) wrong.push_back(after);
+          end else if (acknowledged && after == ACCESS_WRITTEN) begin
+            kept.push_back(offset);
+          end
+        end
+        values = "";
+        foreach (wrong[n]) values = {values, n == 0 ? "" : " ", $sformatf("%h", wrong[n])};
+        $display("write in a joint reset, %s: rst_n falling 8 to 44 cycles after cfg_req met cfg_ack risen at %s (written value kept at %s), rising in the window at %s, later at %s; SCALE3 wrong at %s",
+                 where, offset_ranges(early), offset_ranges(kept), offset_ranges(window), offset_ranges(late),
+                 lost.size() == 0 ? "none" : {offset_ranges(lost), " (", values, ")"});
+        if (lost.size() > 0) failed = {failed, failed == "" ? "" : "; ", where, " at ", offset_ranges(lost)};
+        failures += lost.size();
+      end
+    end
+    if (failures > 0)
+      fail($sformatf("write of %h to SCALE3 waiting for cfg_ack when a joint reset began: %0d points wrong, %s",
+                     ACCESS_WRITTEN, failures, failed));
+
+    burst(20, 0, 0);
+    drain();
+  endtask
+
   // both resets from power-up, on whatever start state the simulator gives
   task automatic run_power_up();
     logic [31:0] value;
@@ -1922,11 +2164,11 @@ module ntd_tb;
     driver_random = new(64'(seed) * 64'h2000_0003);
   endtask
 
-  // the sweep of core resets against register accesses takes reset_core past 100 us
+  // the sweeps of core resets against register accesses take reset_core and reset_both past 100 us
   initial begin
     realtime limit;
     #0;
-    limit = test_name == "reset_core" ? 200us : 100us;
+    limit = test_name == "reset_core" ? 200us : test_name == "reset_both" ? 800us : 100us;
     #(limit);
     fail($sformatf("watchdog: run %s still going after %0d us", test_name, int'(limit / 1us)));
     $display("BENCH FAIL watchdog");
@@ -1988,6 +2230,10 @@ module ntd_tb;
         run_power_up();
         next_part();
         run_reset_both();
+        next_part();
+        run_write_across_resets();
+        next_part();
+        run_write_in_joint_reset();
       end
       "registers": run_registers();
       "vectors": run_vectors();

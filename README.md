@@ -69,7 +69,7 @@ Open (the design is not signed off):
 - no top of the current RTL has been signed off (its lane has, in `release-4-lane-signoff`), and `make signoff` has never passed from a clean checkout. `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), `release-2` in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` was ended by a stop after the top's first rebuild stage and its databases were lost with the machine. `release-4`, on the current RTL, has passed every lane step and the top's flow and first rebuild stage, whose routed top missed by setup SS -17.2 ps, hold -4.3 ps and 2 slew pins in the flow's report, so its second rebuild stage runs ([runs/rebuild.rst](runs/rebuild.rst)). The lane's own checks (utilization, IR at 1.25 times, clocks, scan) have not yet run on the rebuilt lane; their rows above are from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
 - `runs/signoff.csv` holds the top's layout figures of `top-eco8-2-signoff` (its bench and lane figures are the current RTL's and `release-4`'s), and sign-off's `record` group wants a run's figures within 2% of them, which the rebuilt top will likely miss on cell area. They are to be recorded with `signoff run --record` on the rebuilt top while its sign-off runs;
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
-- a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it. A write that a register-port reset meets after the core has carried it out, and that a core reset then meets while `cfg_req` stays 1, may be lost, because the port repeats it as a read;
+- a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; in the layouts of record the clone stays, and the window delays its registers;
 - two mutants survived on the RTL before the repairs, each argued in its record: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
 - the lane's views take setup at the 320 ps limit for every input, which costs the top up to about 60 ps on inputs that arrive sharper; the top closed with it, and per-pin slews were not tried;
