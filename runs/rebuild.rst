@@ -179,7 +179,15 @@ A trial of the lane's ECO on the third start's lane, on 12 threads beside the ne
 - ``lane-signoff`` passed in 68 minutes on 4 threads: SIGNOFF PASS, 28 groups, the weight SRAM checks derated. Setup func SS +4.1 ps (output ``bank_addr[71]``; +9.2 ps between registers), TT +53.0 ps, FF +78.6 ps; shift SS +5,390 ps. Hold SS +16.5 ps, TT +16.1 ps, FF +7.1 ps (``fill_word[76]`` to ``u_memory1/u_ram/wd_in[76]``, the derated check). Clock slew 44.1 ps, port registers 11.0 ps from their mean at SS, IR 0.46% VDD and 0.49% VSS, 100% lines and branches, mutants 30 of 30 and 19 of 20 (the survivor is ``u_fetch.first_beat``, as before). Cell area 9,194.7 um2, 74,440 cells at synthesis.
 - Its ``record`` group passed because the new figures had been written into ``runs/signoff.csv`` while it ran: the bench's by ``--record --only bench`` at both levels (commit ``29a5796``), and the lane's layout figures by ``--record --only size,exceptions,placement,routing,power,slack,constrained`` on the same lane in a folder of its own (commit ``4ccf860``). ``record`` reads the file when it is judged, at the end of a run, which a planted wrong figure showed.
 - ``top-flow`` passed in 130 minutes on 11 threads beside the lane's sign-off (detailed routing 60.1 minutes at a peak of 27.8 GB). Its final report reads setup SS -29.3 ps (TNS -190.7 ps), hold -12.7 ps and 2 slew violations. ``crossings`` and ``structure`` of the top's sign-off, run on this database in a folder of their own, passed, which covers the three new crossings of the register port.
-- ``top-rebuild1`` passed in 116 minutes on 14 threads. Its final report reads setup SS -17.2 ps (TNS -471.7 ps), hold -4.3 ps and 2 slew violations, so the skip rule ran ``top-rebuild2`` (``rebuild2: the second stage runs``), which started at 14:09 UTC and was running when these figures were written.
+- ``top-rebuild1`` passed in 116 minutes on 14 threads. Its final report reads setup SS -17.2 ps (TNS -471.7 ps), hold -4.3 ps and 2 slew violations, so the skip rule ran ``top-rebuild2`` (``rebuild2: the second stage runs``), which started at 14:09 UTC. A stop ended it, and the run was taken up again on commit ``fc516db`` at 15:19 UTC, with the lane's sign-off run again beside it for the new tree (passed, 70 minutes).
+- ``top-rebuild2`` passed in 89 minutes on 14 threads, with 0 markers. Its final report reads setup SS +23.9 ps, hold +9.6 ps and one slew violation, ``place31336/A`` at 330.1 ps against 320 ps, which the threshold swaps of ``top-rebuild3`` take first. 6,027.5 um2 of standard cells.
+
+The register port was repaired once more after these steps (commit ``9f85c4a``, :doc:`rtl-repairs`). From there ``release-4`` goes on as a trial of the top's chain on the RTL before that repair, at a lower priority, and ``release-5`` builds the top of the current RTL.
+
+Fifth run, ``release-5``
+------------------------
+
+``release-5`` runs ``make signoff`` in a fresh clone of commit ``9f85c4a`` (build files ``f942a0d``, lane's ``017e028``) from 16:37 UTC on 2026-12-28. The lane's build reads none of the register port's RTL, so its build key is ``release-4``'s, and the clone took ``release-4``'s lane database and the status files of its four lane steps, which it skipped. The lane's sign-off runs again, since its bench reads the register port, and the top's steps run from its flow.
 
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~

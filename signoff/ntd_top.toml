@@ -132,13 +132,13 @@ fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
 [[fault]]
 name = "register_port_ack_flag_before_repair"
 patch = "tests/cases/register_port_ack_flag_before_repair.patch"
-fails = "bench:run/test=reset_both"
+fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
 
 # the repeat mark without the confirmation of the acknowledge
 [[fault]]
 name = "register_port_unconfirmed_mark"
 patch = "tests/cases/register_port_unconfirmed_mark.patch"
-fails = "bench:run/test=reset_both"
+fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
 
 [power]
 mode = "func"

@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top's database of record, after its eighth ECO stage (run `top-eco8-2`, RTL before the repairs): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The lane signed off in `release-4-lane-signoff` is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each of the four repairs has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane built from the current RTL is signed off: in the full rebuild `release-4` (build files of commit `35af9b0`, taken up again on `2b6869e`), its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. The top of that run has passed its flow and first rebuild stage (setup SS -17.2 ps, hold -4.3 ps in the flow's report) and was in its second rebuild stage when these figures were written, so no top of the current RTL has been signed off yet ([runs/rebuild.rst](runs/rebuild.rst)).
+**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), and repeats in full a write that a register-port reset meets before its acknowledge is confirmed, so that a core reset after it no longer loses the write (commit `9f85c4a`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each of the five repairs has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. The top of `release-4` holds the register port before `9f85c4a`. The full rebuild `release-5` (commit `9f85c4a`, from 16:37 UTC on 2026-12-28) takes `release-4`'s lane steps, whose build key it shares, and builds the top anew, so no top of the current RTL has been signed off yet ([runs/rebuild.rst](runs/rebuild.rst)).
 
 The lane's sign-off rows below come from `release-4-lane-signoff`. The top's layout figures and the own checks' rows come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
 
@@ -16,8 +16,8 @@ The lane's sign-off rows below come from `release-4-lane-signoff`. The top's lay
 |---|---|---|---|
 | texel interval, workload | at most 7.0 cycles | 7.000 | bench `test=workload` |
 | request-to-texel latency, from the request's transfer to the texel's, `tex_ready` at 1, no fill word or register write | at most 74 cycles without conflicts, at any request timing | 71 in the workload (bank waits included); 73 with requests 8, 8, 8, 10 cycles apart (34 at each lane, no bank wait; 75 before `49f499d`); 74 with the gaps that reach the bound exactly (no bank wait; 76 before); 62 at random spacings of 7 to 14; 77 at random spacings of 4 to 14 and after pauses, with bank waits | bench `test=workload`, `test=sparse` on commit `e3fb7d7` |
-| register port around resets and at power-up | the interface's rules | every access carried out once; a write acknowledged in the synchronizers' window is repeated after the core reset; every register at its reset value after power-up | bench `test=reset_cfg`, `test=reset_core`, `test=reset_both` on commit `e3fb7d7`; each fails on the RTL before `9315365` (sign-off's `faults`) |
-| every texel against the model | all | all runs pass | bench, all runs, on commit `e3fb7d7` |
+| register port around resets and at power-up | the interface's rules | every access carried out once; a write acknowledged in the synchronizers' window is repeated after the core reset; a write waiting for its acknowledge through a register-port reset and then a core reset keeps its value (364 points, and 666 through joint resets); every register at its reset value after power-up | bench `test=reset_cfg`, `test=reset_core`, `test=reset_both` on commit `9f85c4a`; each fails on the RTL before its repair (sign-off's `faults`) |
+| every texel against the model | all | all runs pass | bench, all runs, on commit `9f85c4a` |
 | coverage of lines and branches | sign-off's bar | 100% lines and branches at both levels | `release-4-lane-signoff`, `top-eco8-2-signoff` |
 | mutants | sign-off's bar | pass at both levels (lane 30 of 30 and 19 of 20; top 29 of 30 caught, 1 set aside); survivors: the lane array's stage-flag reset (top) and `u_fetch.first_beat` as the condition of the slot and tag load (lane), both listed in the records | `release-4-lane-signoff`, `top-eco8-2-signoff` |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, weight SRAM checks derated | `release-4-lane-signoff` |
