@@ -1256,3 +1256,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 5,997
      - :doc:`rebuild`
+   * - release-4 top-rebuild2
+     - ``ntd_top``
+     - second rebuild stage, 14 threads; flow's final report (1 slew violation, 330.1 ps)
+     - +23.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,028
+     - :doc:`rebuild`
+   * - release-4 top-signoff, stopped
+     - ``ntd_top``
+     - sign-off of the top before ``9f85c4a``, stopped after 22 groups passed and before 7; setup SS, hold FF
+     - +23.9
+     - 0
+     - +13.0
+     - 
+     - 
+     - 
+     - :doc:`rebuild`

@@ -184,6 +184,11 @@ A trial of the lane's ECO on the third start's lane, on 12 threads beside the ne
 
 The register port was repaired once more after these steps (commit ``9f85c4a``, :doc:`rtl-repairs`). From there ``release-4`` goes on as a trial of the top's chain on the RTL before that repair, at a lower priority, and ``release-5`` builds the top of the current RTL.
 
+- ``top-rebuild3`` passed in 14 minutes. It swapped one cell to SLVT, the driver of ``place31336/A``, and its timing read setup +23.9 ps and hold +8.2 ps.
+- ``top-signoff`` ran for 17 minutes at the lower priority and was then stopped, because ``release-5``'s top had reached its detailed route and the two would not have fitted in memory together. 22 groups had passed by then (4 more do not apply), among them ``slack`` (36 items), ``electrical`` (13), ``clocks`` (16), ``equiv``, ``gatesim``, ``crossings``, ``structure``, ``placement``, ``grid``, ``power``, ``bench``, ``coverage`` and ``mutants``. From its reports: setup func SS +23.9 ps, TT +131.8 ps, FF +175.5 ps; shift SS +4,264 ps; hold SS +46.8 ps, TT +29.4 ps, FF +13.0 ps; the worst slew ``place31336/A`` at 318.7 ps against 320 ps at SS. ``routing``, ``ir``, ``drc``, ``lvs``, ``levels``, ``goals`` and ``record`` did not run, nor did the own checks.
+
+This is the first top from a clean checkout that met setup and hold in the sign-off's timing, which shows that the three-stage chain closes the top. ``release-5`` runs the same chain on a netlist that differs in the register port only.
+
 Fifth run, ``release-5``
 ------------------------
 

@@ -160,6 +160,8 @@ Sign-off on the sources
 
 ``signoff run --only lock,design,bench,mutants,coverage`` passed at both levels on commit ``2bcc9d4`` (its local CI run): coverage 3 of 3 items and mutants 2 of 2 items at each level, with the same two survivors as before the repairs, the lane array's stage-flag reset (top) and ``u_fetch.first_beat`` as the condition of the slot and tag load (lane). ``--only faults`` on the top read 5 of 5 items passed: each planted RTL from before a repair failed the run that it names.
 
+After the repair of ``9f85c4a``, the top's ``--only lock,design,bench,faults`` read 16 of 16 bench items and 7 of 7 faults (run ``me-top-faults2``, with the item names of commit ``49e538e``; the first run named the two new faults' item without its seed and read 5 of 7), and ``--only coverage,mutants`` passed with 100% of lines and branches and the same survivor at the top, the lane array's stage-flag reset.
+
 Not run
 -------
 
