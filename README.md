@@ -29,7 +29,7 @@ The lane's sign-off rows below come from `release-4-lane-signoff`. The top's lay
 | lane routing, DRC and LVS | no marker, clean | 0 markers, clean | `release-4-lane-signoff` |
 | lane utilization, final layout | 54% (52 to 56 in the own check) | 54.2% | own check on `lane-fill-pads-eco-3` |
 | lane static IR drop at the virus power | 0.8% | 0.46% VDD, 0.49% VSS | `release-4-lane-signoff` |
-| lane static IR drop at 1.25 times the virus power | 1.0% | 0.35% VDD, 0.48% VSS | own check on `lane-fill-pads-eco-3` |
+| lane static IR drop at 1.25 times the virus power | 1.0% | 0.57% VDD, 0.59% VSS, at a clock buffer (`clkbuf_5_29__f_clk`); 0.35% and 0.48% on the lane of record | own check `check-ir-lane` on `release-4`'s lane, run in the `release-5` clone |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS | `top-eco8-2-signoff` |
 | top setup, func | 0 | SS +6.4 ps, TT +139.8 ps, FF +182.8 ps (SS -1.5 ps in `top-eco7-1-quick` before the threshold swaps) | `top-eco8-2-signoff` |
 | top output ports, func | 0 | met, SS +127.7 ps | `top-eco8-2-signoff` |
@@ -57,7 +57,7 @@ The lane's sign-off rows below come from `release-4-lane-signoff`. The top's lay
 | lane cells at synthesis | 27,000 estimated, 81,000 allowed | 74,440 | `release-4-lane-signoff` |
 | both modes close at every level | sign-off | met at both levels, every corner and both modes | `release-4-lane-signoff`, `top-eco8-2-signoff` |
 
-IR maps at 1.25 times the virus power, from the own checks on `top-eco8-2` and `lane-fill-pads-eco-3`: the top's [VDD](doc/images/ntd_top_ir_VDD.png) and [VSS](doc/images/ntd_top_ir_VSS.png) and [VDD](doc/images/ntd_top_ir_VDD_before.png) and [VSS](doc/images/ntd_top_ir_VSS_before.png) before the grid fix, and the lane's [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png).
+IR maps at 1.25 times the virus power, from the own checks on `top-eco8-2` and on `release-4`'s lane: the top's [VDD](doc/images/ntd_top_ir_VDD.png) and [VSS](doc/images/ntd_top_ir_VSS.png) and [VDD](doc/images/ntd_top_ir_VDD_before.png) and [VSS](doc/images/ntd_top_ir_VSS_before.png) before the grid fix, and the lane's [VDD](doc/images/ntd_lane_ir_VDD.png) and [VSS](doc/images/ntd_lane_ir_VSS.png).
 
 Power: neither level has clock gates. Every enable is a multiplexer ahead of its flip-flop, so every flip-flop is clocked in every cycle (design review T2). Recovering that power is later work.
 
@@ -66,7 +66,7 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels with the register-port and latency repairs, the self-checking bench with a run for each repair that fails on the RTL before it, constraints for `func` and `shift` with the weight SRAM checks derated, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, and the own checks, each of which was seen to fail on its bad input. On the databases of record, built from the RTL before the repairs, both levels read SIGNOFF PASS (`lane-fill-pads-signoff-2`, `top-eco8-2-signoff`) and every own check passed.
 
 Open (the design is not signed off):
-- no top of the current RTL has been signed off (its lane has, in `release-4-lane-signoff`), and `make signoff` has never passed from a clean checkout. `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), `release-2` in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` was ended by a stop after the top's first rebuild stage and its databases were lost with the machine. `release-4`, on the current RTL, has passed every lane step and the top's flow and first rebuild stage, whose routed top missed by setup SS -17.2 ps, hold -4.3 ps and 2 slew pins in the flow's report, so its second rebuild stage runs ([runs/rebuild.rst](runs/rebuild.rst)). The lane's own checks (utilization, IR at 1.25 times, clocks, scan) have not yet run on the rebuilt lane; their rows above are from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
+- no top of the current RTL has been signed off (its lane has, in `release-4-lane-signoff` and again in `release-5`'s lane sign-off), and `make signoff` has never passed from a clean checkout. `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), `release-2` in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` was ended by a stop after the top's first rebuild stage and its databases were lost with the machine. `release-4` passed every lane step and the top's three rebuild stages, and its top's sign-off met setup SS +23.9 ps and hold FF +13.0 ps in the 22 groups that passed before it was stopped for memory; that top holds the register port before `9f85c4a`. `release-5` builds the top of the current RTL with `release-4`'s lane ([runs/rebuild.rst](runs/rebuild.rst)). On the rebuilt lane the scan shift simulation and the IR check at 1.25 times have passed; its utilization and clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
 - `runs/signoff.csv` holds the top's layout figures of `top-eco8-2-signoff` (its bench and lane figures are the current RTL's and `release-4`'s), and sign-off's `record` group wants a run's figures within 2% of them, which the rebuilt top will likely miss on cell area. They are to be recorded with `signoff run --record` on the rebuilt top while its sign-off runs;
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
 - a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
