@@ -1276,3 +1276,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`rebuild`
+   * - release-5 top-flow
+     - ``ntd_top``
+     - top flow of commit ``9f85c4a`` on ``release-4``'s lane views, 11 threads; flow's final report (15 slew violations)
+     - -84.4
+     - -6,390.9
+     - -11.4
+     - 0
+     - 0
+     - 5,725
+     - :doc:`rebuild`
