@@ -200,6 +200,7 @@ Fifth run, ``release-5``
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``make signoff`` in the run's clone takes it up again after a stop. A commit that changes a build file restarts the steps whose key it changes: any file of the lane's build restarts the whole run, and a change to the top alone restarts the top's steps.
-- The top's figures in ``runs/signoff.csv`` are still the old top's, and its cell area will likely miss (5,996.8 um2 of standard cells after the first rebuild stage). While the top's sign-off runs, ``signoff run signoff/ntd_top.toml --record --only size,exceptions,placement,routing,power,slack,constrained`` on the same database, in a folder of its own, gives the new figures; committed and pulled into the clone before the sign-off ends, they are the ones its ``record`` group reads.
+- ``make signoff`` in ``release-5``'s clone takes it up again after a stop, and skips every step that passed on the same key. A commit that changes a top build file restarts the top's steps; the lane's build files are unchanged since ``35af9b0``.
+- A commit of records alone changes the tree, so the two sign-offs and the own checks run again after it (about 65 minutes for the lane beside the top's steps).
+- The top's figures in ``runs/signoff.csv`` are still the old top's, and its cell area will miss. While the top's sign-off runs, ``signoff run signoff/ntd_top.toml --record --only size,exceptions,placement,routing,power,slack,constrained`` on the same database, in a folder of its own, gives the new figures; committed and pulled into the clone before the sign-off ends, they are the ones its ``record`` group reads.
 - Then ``make handoff`` and ``signoff run --release`` at both levels, each in a folder of its own, make release 1.0.
