@@ -1286,3 +1286,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 5,725
      - :doc:`rebuild`
+   * - release-5 top-rebuild1
+     - ``ntd_top``
+     - first rebuild stage, 14 threads; flow's final report
+     - -44.5
+     - -140.3
+     - +6.7
+     - 0
+     - 0
+     - 5,972
+     - :doc:`rebuild`
