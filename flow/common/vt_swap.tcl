@@ -134,6 +134,7 @@ foreach line [split $text "\n"] {
 # an earlier launch clock also takes hold from the register's other paths.
 while {[llength $swaps] < $limit && $setup < $target * 1e-12} {
   set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set endpoint [get_full_name [$path_end pin]]
   set best ""
   foreach candidate [path_candidates $path_end] {
     lassign $candidate inst cell
@@ -157,7 +158,7 @@ while {[llength $swaps] < $limit && $setup < $target * 1e-12} {
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 841 "no swap on the path to [get_full_name [$path_end pin]] gains setup"
+    utl::warn FLW 841 "no swap on the path to $endpoint gains setup"
     break
   }
   lassign $best name old cell
