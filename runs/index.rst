@@ -1296,3 +1296,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 5,972
      - :doc:`rebuild`
+   * - release-5 top-rebuild2
+     - ``ntd_top``
+     - second rebuild stage, 14 threads; flow's final report
+     - -26.0
+     - -1,664.0
+     - +11.2
+     - 0
+     - 0
+     - 6,024
+     - :doc:`rebuild`
+   * - top-vtfix
+     - ``ntd_top``
+     - threshold swaps on a copy of release-5's second stage with the fixed script, 7 swaps; the swaps' own timing
+     - -8.2
+     - 
+     - +9.9
+     - 
+     - 
+     - 
+     - :doc:`rebuild`

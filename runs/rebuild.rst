@@ -196,7 +196,11 @@ Fifth run, ``release-5``
 
 - ``lane-signoff`` passed in 64 minutes on 4 threads, SIGNOFF PASS with the new bench.
 - ``top-flow`` passed in 129 minutes on 11 threads (detailed routing 69 minutes at a peak of 27.6 GB, 0 markers). Its final report reads setup SS -84.4 ps (TNS -6,390.9 ps), hold -11.4 ps, 15 slew violations (11 in ``u_merge``, up to 354.4 ps) and 5,725 um2 of standard cells, against -29.3 ps and 2 slew violations in ``release-4``'s flow. The worst path runs from ``u_fill/pin_valid``, placed this time under the west trunk's head (clock at 460 ps), through a chain of wire buffers to the address of ``g_bank[7]``'s SRAM under the east head (clock at 377 ps), so 83 ps of the miss is skew. The first rebuild stage's repair on its new global routes took setup from -24.9 ps to +20.1 ps on the estimate, as in ``release-4``.
-- ``top-rebuild1`` passed in 115 minutes on 14 threads, with 0 markers. Its hold repair on the global routes took about 1,750 passes to lift the last scan inputs to its 25 ps margin. The final report reads setup SS -44.5 ps (TNS -140.3 ps), hold +6.7 ps, no slew or capacitance violation and 5,971.9 um2 of standard cells. The worst path runs from ``g_result[3].u_stage/held_data[27]``, whose clock arrives at 551.5 ps, into ``u_merge/tex_data[27]``. The skip rule ran ``top-rebuild2``, which started at 20:40 UTC and was running when these figures were written.
+- ``top-rebuild1`` passed in 115 minutes on 14 threads, with 0 markers. Its hold repair on the global routes took about 1,750 passes to lift the last scan inputs to its 25 ps margin. The final report reads setup SS -44.5 ps (TNS -140.3 ps), hold +6.7 ps, no slew or capacitance violation and 5,971.9 um2 of standard cells. The worst path runs from ``g_result[3].u_stage/held_data[27]``, whose clock arrives at 551.5 ps, into ``u_merge/tex_data[27]``. The skip rule ran ``top-rebuild2``.
+- ``top-rebuild2`` passed in 81 minutes, with 0 markers. Its final report reads setup SS -26.0 ps (TNS -1,664.0 ps), hold +11.2 ps, no slew or capacitance violation and 6,023.8 um2 of standard cells.
+- ``top-rebuild3`` FAILED after 2 minutes. Seven swaps to SLVT took setup from -26.0 ps to -8.2 ps on the path from ``u_hash/out_valid`` (west head) to ``g_dispatch[3].u_dispatch/job_data[59]`` (lane 3's stage head). No candidate on that path gained setup, and the script then read the path end that it had found before the trial swaps, which timing had since freed, so openroad stopped with signal 11 in ``sta::Path::vertex``. ``release-4``'s swaps had always ended on their target or their count and never reached that line. The script now takes the endpoint's name before the trials (commit ``417eaca``). Run again on a copy of this stage's input (``top-vtfix``), it ends with ``no swap on the path to g_dispatch[3].u_dispatch/job_data[59]$_DFFE_PP_/D gains setup`` and ``7 cells swapped to SLVT, setup -8.2 ps, hold 9.9 ps``.
+
+The top of ``release-5`` therefore misses setup by about 8 ps after the chain, where ``release-4``'s met it with 23.9 ps to spare. Like the fill path of its flow, the path starts at one valid register that feeds a lane's dispatcher across the die. The commit changes a script that the lane's threshold swaps also run, so the lane's steps run again when ``release-5`` is taken up; the lane's swaps never reached the changed line.
 
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~

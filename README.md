@@ -66,7 +66,7 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels with the register-port and latency repairs, the self-checking bench with a run for each repair that fails on the RTL before it, constraints for `func` and `shift` with the weight SRAM checks derated, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, and the own checks, each of which was seen to fail on its bad input. On the databases of record, built from the RTL before the repairs, both levels read SIGNOFF PASS (`lane-fill-pads-signoff-2`, `top-eco8-2-signoff`) and every own check passed.
 
 Open (the design is not signed off):
-- no top of the current RTL has been signed off (its lane has, in `release-4-lane-signoff` and again in `release-5`'s lane sign-off), and `make signoff` has never passed from a clean checkout. `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), `release-2` in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` was ended by a stop after the top's first rebuild stage and its databases were lost with the machine. `release-4` passed every lane step and the top's three rebuild stages, and its top's sign-off met setup SS +23.9 ps and hold FF +13.0 ps in the 22 groups that passed before it was stopped for memory; that top holds the register port before `9f85c4a`. `release-5` builds the top of the current RTL with `release-4`'s lane: its lane sign-off passed, its top's flow and first rebuild stage passed with 0 markers (setup SS -44.5 ps, hold +6.7 ps, no slew violation after the first stage), and its second stage was running when these figures were written ([runs/rebuild.rst](runs/rebuild.rst)). On the rebuilt lane the scan shift simulation, the IR check at 1.25 times and the floorplan targets (utilization 54.7%) have passed; its clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
+- no top of the current RTL has been signed off (its lane has, in `release-4-lane-signoff` and again in `release-5`'s lane sign-off), and `make signoff` has never passed from a clean checkout. `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), `release-2` in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` was ended by a stop after the top's first rebuild stage and its databases were lost with the machine. `release-4` passed every lane step and the top's three rebuild stages, and its top's sign-off met setup SS +23.9 ps and hold FF +13.0 ps in the 22 groups that passed before it was stopped for memory; that top holds the register port before `9f85c4a`. `release-5` builds the top of the current RTL with `release-4`'s lane: its lane sign-off passed, its top's flow and two rebuild stages passed with 0 markers (setup SS -26.0 ps, hold +11.2 ps, no slew violation after the second stage), and its threshold swaps stopped on a fault of their script, since fixed, at setup -8.2 ps. So `release-5`'s top misses setup by about 8 ps on a path from `u_hash`'s valid register to lane 3's dispatcher, and needs another stage or an ECO before its sign-off ([runs/rebuild.rst](runs/rebuild.rst)). On the rebuilt lane the scan shift simulation, the IR check at 1.25 times and the floorplan targets (utilization 54.7%) have passed; its clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
 - `runs/signoff.csv` holds the top's layout figures of `top-eco8-2-signoff` (its bench and lane figures are the current RTL's and `release-4`'s), and sign-off's `record` group wants a run's figures within 2% of them, which the rebuilt top will likely miss on cell area. They are to be recorded with `signoff run --record` on the rebuilt top while its sign-off runs;
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
 - a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
