@@ -71,7 +71,7 @@ Open (the design is not signed off):
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
 - a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
 - two outcomes around resets are stated rather than fixed (interface, Resets). A write whose `cfg_ack` had risen before a register-port reset, and whose `cfg_req` is still 1 when a core reset begins after it, leaves either its value or the reset value. A write whose `cfg_req` falls during a joint reset may or may not take effect, which a scratch bench of the register port saw for a write acknowledged in the window above when `cfg_rst_n` fell before the second `clk` edge after `rst_n` rose;
-- `u_fill`'s valid register feeds the address select of all eight bank SRAMs across the die, so the top's timing after its flow depends on where that register lands: `release-5`'s flow placed it under the west trunk head and read setup SS -84.4 ps on the east banks, against -29.3 ps in `release-4`. The rebuild stages repair it, and the RTL was not changed for it;
+- `u_fill`'s valid register feeds the address select of all eight bank SRAMs across the die, so the top's timing after its flow depends on where that register lands: `release-5`'s flow placed it under the west trunk head and read setup SS -84.4 ps on the east banks, against -29.3 ps in `release-4`. The rebuild stages repaired it, but left -8.2 ps after the swaps on the same kind of path, `u_hash`'s valid register to lane 3's dispatcher. The RTL was not changed for either;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; in the layouts of record the clone stays, and the window delays its registers;
 - two mutants survived, on the RTL before the repairs and again after them (the top's on commit `9f85c4a`), each argued in its record: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
 - the lane's views take setup at the 320 ps limit for every input, which costs the top up to about 60 ps on inputs that arrive sharper; the top closed with it, and per-pin slews were not tried;
