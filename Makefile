@@ -20,6 +20,7 @@ TOP_FINAL ?= $(TOP_FINAL_WORK)/results
 
 -include flow/ntd_lane/lane.mk
 -include flow/ntd_top/top.mk
+-include $(wildcard flow/ntd_top/stages/*.mk)
 -include model/murphi/model.mk
 -include $(wildcard checks/*.mk)
 

@@ -6,14 +6,15 @@
 # key is the one it passed on and the work tree has no change, and every other step
 # runs again. The key of a sign-off step or an own check is the checkout's tree (git's
 # hash of every committed file). A build step reads no record, document, testbench,
-# test input, model, sign-off configuration or own check, so its key is the hash of the
+# test input, model, sign-off configuration or own check, nor this script, so its key
+# is the hash of its command, of the key of the build step before it, and of the
 # committed files without runs/, doc/, README.md, tb/, tests/, model/, signoff/,
-# designs/ and checks/ (but for the make files there, which the Makefile includes): a
-# commit that changes only those, such as the record of sign-off's figures in
-# runs/signoff.csv or a new bench run, keeps the databases and runs the sign-off steps
-# and own checks again. The lane's build steps also leave out the top's own RTL, flow
-# settings and constraints, which they never read. The log of each step is
-# build/release/NAME.log, its result NAME.status and its key NAME.tree.
+# designs/, checks/ (but for the make files there, which the Makefile includes) and
+# scripts/signoff.sh. The lane's build steps also leave out the top's own RTL, flow
+# settings and constraints, which they never read. Stages added after the top's
+# threshold swaps keep their make files and scripts in flow/ntd_top/stages/, which no
+# earlier step reads, so that a change there runs only those stages again. The log of
+# each step is build/release/NAME.log, its result NAME.status and its key NAME.tree.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -39,14 +40,15 @@ tree=$(git rev-parse 'HEAD^{tree}' 2>/dev/null) || tree=
 if [[ -z $tree || -n $(git status --porcelain 2>/dev/null) ]]; then
     echo "== the work tree differs from a commit or is no git checkout: every step runs"
     tree=none-$$-$(date +%s)
-    build_tree=$tree
-    lane_tree=$tree
+    lane_files=$tree
+    top_files=$tree
 else
-    build_files=$(git ls-tree -r HEAD | grep -v -P '\t(runs/|doc/|README\.md$|tb/|tests/|model/|signoff/|designs/|checks/(?!.*\.mk$))')
-    build_tree=$(git hash-object --stdin <<<"$build_files")
-    lane_tree=$(grep -v -P '\t(flow/ntd_top/|constraints/ntd_top_|rtl/(?!ntd_lane|ntd_weight_memory\.v$))' <<<"$build_files" |
+    build_files=$(git ls-tree -r HEAD |
+        grep -v -P '\t(runs/|doc/|README\.md$|tb/|tests/|model/|signoff/|designs/|scripts/signoff\.sh$|checks/(?!.*\.mk$))')
+    lane_files=$(grep -v -P '\t(flow/ntd_top/|constraints/ntd_top_|rtl/(?!ntd_lane|ntd_weight_memory\.v$))' <<<"$build_files" |
         git hash-object --stdin)
-    echo "== tree $tree, build files $build_tree, lane's $lane_tree (commit $(git rev-parse --short HEAD))"
+    top_files=$(grep -v -P '\tflow/ntd_top/stages/' <<<"$build_files" | git hash-object --stdin)
+    echo "== tree $tree, lane's files $lane_files, top's $top_files (commit $(git rev-parse --short HEAD))"
 fi
 steps=()
 # the build step that failed, after which no build step runs
@@ -79,11 +81,18 @@ step() {
     echo "== end $name $(date -u +%FT%TZ): $(cat "$status")"
 }
 
-# a step that the steps after it build on
-# build_step KEY NAME COMMAND...
+# a step that the steps after it build on, keyed on its files, its command and the
+# build step before it
+# build_step FILES NAME COMMAND...
+previous_build=
 build_step() {
-    step "$@"
-    [[ $(<"build/release/$2.status") == pass* ]] || broken=${broken:-$2}
+    local files=$1 name=$2
+    shift 2
+    local key
+    key=$(git hash-object --stdin <<<"$files $previous_build $*")
+    step "$key" "$name" "$@"
+    previous_build=$key
+    [[ $(<"build/release/$name.status") == pass* ]] || broken=${broken:-$name}
 }
 
 # a sign-off run passes here only with the verdict SIGNOFF PASS
@@ -98,16 +107,16 @@ signoff_level() {
 lane="LANE_THREADS=$lane_threads LANE_CPUS=$lane_cpus"
 top="LANE_VIEWS=build/ntd_lane/vt TOP_THREADS=$top_threads TOP_CPUS=$top_cpus"
 rebuild="LANE_VIEWS=build/ntd_lane/vt TOP_THREADS=$rebuild_threads TOP_CPUS=$rebuild_cpus"
-build_step "$lane_tree" lane-flow make lane-final LANE_VARIANT=base $lane
-build_step "$lane_tree" lane-eco make lane-eco LANE_ECO_SOURCE=base LANE_ECO_VARIANT=eco $lane
-build_step "$lane_tree" lane-vt make lane-vt LANE_VT_SOURCE=eco LANE_VT_VARIANT=vt $lane
-build_step "$lane_tree" lane-views make lane-abstract LANE_VARIANT=vt $lane
+build_step "$lane_files" lane-flow make lane-final LANE_VARIANT=base $lane
+build_step "$lane_files" lane-eco make lane-eco LANE_ECO_SOURCE=base LANE_ECO_VARIANT=eco $lane
+build_step "$lane_files" lane-vt make lane-vt LANE_VT_SOURCE=eco LANE_VT_VARIANT=vt $lane
+build_step "$lane_files" lane-views make lane-abstract LANE_VARIANT=vt $lane
 step "$tree" lane-signoff signoff_level signoff/ntd_lane.toml "$check_threads" "$check_cpus" &
 lane_signoff=$!
-build_step "$build_tree" top-flow make top-final $top
-build_step "$build_tree" top-rebuild1 make top-rebuild1 $rebuild
-build_step "$build_tree" top-rebuild2 make top-rebuild2 $rebuild
-build_step "$build_tree" top-rebuild3 make top-rebuild3 $rebuild
+build_step "$top_files" top-flow make top-final $top
+build_step "$top_files" top-rebuild1 make top-rebuild1 $rebuild
+build_step "$top_files" top-rebuild2 make top-rebuild2 $rebuild
+build_step "$top_files" top-rebuild3 make top-rebuild3 $rebuild
 # the top's sign-off reads the lane's (levels) and so waits for it
 wait $lane_signoff
 steps+=(lane-signoff)
