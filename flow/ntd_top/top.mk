@@ -229,10 +229,11 @@ top-eco8:
 # picoseconds. make signoff therefore takes the flow's routed top through the first
 # stage with the route slew check and the stronger window buffer added, then through
 # the seventh stage's settings, whose clock window and skew see the trunk as the first
-# new global route left it, and then through the threshold swaps into TOP_FINAL_WORK.
+# new global route left it, and then through the threshold swaps into build/ntd_top_final.
 TOP_REBUILD1_WORK ?= $(CURDIR)/build/ntd_top_rebuild1
 TOP_REBUILD2_WORK ?= $(CURDIR)/build/ntd_top_rebuild2
-TOP_REBUILD_FINAL_WORK ?= $(abspath $(TOP_FINAL_WORK))
+# the swaps' result, fixed here so that a stage after it can name its own result TOP_FINAL_WORK
+TOP_REBUILD_FINAL_WORK ?= $(CURDIR)/build/ntd_top_final
 top-rebuild1:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_SOURCE=$(TOP_WORK) TOP_ECO_WORK=$(TOP_REBUILD1_WORK) \
 	  TOP_ECO_CLOCK_STRONG_CELL=BUFx12f_ASAP7_75t_R TOP_ECO_ROUTE_SLEW_PS=256
