@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. A third review, of the grown lane and die, the removal of clock gates, the clock trunk, the top power grid and the result stage of the result path, had only the requirements and the specification, and gave cases V1 to V3. Its failing case for V1 was then run as a bench run, which confirmed it. A fourth review, with the same two documents, covered the dispatcher's copy for each lane, the lane's fill register without enables, the plan of the reserved M6 bands, the clock heads of the channel stages and the scan chains' new ends, and gave cases W1 to W5. Cases W6 and W7 were found in the flow. Cases X1 to X5 were found after the layouts, in the register port and the lane schedule, and the repairs to them were reviewed a fifth time with the requirements, the specification and the interface document, which gave cases X6 and X7. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
+The plan was reviewed twice before design work, against the requirements, by reading and by hand calculation. Nothing was run for either review. Cases T1 and T2 were found in the flow, T1 at the first synthesis and T2 at the first clock tree. A third review, of the grown lane and die, the removal of clock gates, the clock trunk, the top power grid and the result stage of the result path, had only the requirements and the specification, and gave cases V1 to V3. Its failing case for V1 was then run as a bench run, which confirmed it. A fourth review, with the same two documents, covered the dispatcher's copy for each lane, the lane's fill register without enables, the plan of the reserved M6 bands, the clock heads of the channel stages and the scan chains' new ends, and gave cases W1 to W5. Cases W6 and W7 were found in the flow. Cases X1 to X5 were found after the layouts, in the register port and the lane schedule, and the repairs to them were reviewed a fifth time with the requirements, the specification and the interface document, which gave cases X6 and X7. Cases X8 and X9 were found later in the register port. The table keeps each fault that held, with its failing case, its severity, the fix now in the specification and the test or run that covers it. Severity is high where a target or a sign-off check would fail, and medium otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ The plan was reviewed twice before design work, against the requirements, by rea
      - A write held from before the first ``cfg_clk`` edge through both resets is carried out as a read when the repeat flag powers up at 1.
      - high
      - The repeat flag is also cleared while the core is seen in reset.
-     - bench run ``test=reset_both`` (its random start of seed 156 powers the flag up at 1); sign-off's ``faults``
+     - sign-off's ``faults``, through the sweeps of ``test=reset_both``. Since X9 the interface requires ``cfg_req`` at 0 on the first ``cfg_clk`` edge, which clears the flag, so the failing case itself lies outside it
    * - X7
      - The specification's worst latency case, requests 35 cycles apart at a lane, cannot occur without bank waits, and its latency table had a result path one cycle long and a wait row short.
      - medium
@@ -182,3 +182,8 @@ The plan was reviewed twice before design work, against the requirements, by rea
      - high
      - The repeat flag is set only for an access whose acknowledge had risen and was confirmed, with the core seen running past it. Any other access is repeated in full, since the driver still holds its bus.
      - bench run ``test=reset_both``; sign-off's ``faults``
+   * - X9
+     - A register-port reset that lowered ``cfg_ack`` on the first or second edge after it rose, or that met an acknowledge given in the core reset's window, left the access to be repeated with the bus as the driver had set it after seeing ``cfg_ack``. Another register was written, a read became a write, and in the second case the acknowledged write was lost.
+     - high
+     - The access begun for a ``cfg_req`` is held for the core until ``cfg_req`` falls, so every repeat after a reset of either domain takes it as it was presented. No port that keeps an access through a reset can tell a random start state from such an access, so the interface requires ``cfg_req`` at 0 on the first ``cfg_clk`` edge after power-up.
+     - bench runs ``test=reset_cfg`` and ``test=reset_both``; sign-off's ``faults``

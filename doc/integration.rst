@@ -42,7 +42,7 @@ Reset           Domain        Minimum length
 ``cfg_rst_n``   ``cfg_clk``   8 ``cfg_clk`` cycles
 =============== ============= ======================
 
-Both resets are active low and may be asserted and released asynchronously. Each is synchronized by two stages in its own domain, in assertion as well as in release, and its clock must run while it is asserted. Each is also sampled as a level by two stages in the other domain, so that the register port sees when the core is in reset and the core ignores the register port while it is in reset. At power-up both must be asserted together, and they may be released in either order. The behaviour of the ports during and after a reset is given in the interface document, section Resets.
+Both resets are active low and may be asserted and released asynchronously. Each is synchronized by two stages in its own domain, in assertion as well as in release, and its clock must run while it is asserted. Each is also sampled as a level by two stages in the other domain, so that the register port sees when the core is in reset and the core ignores the register port while it is in reset. At power-up both must be asserted together, ``cfg_req`` must be 0 on the first rising edge of ``cfg_clk``, and the resets may be released in either order. The behaviour of the ports during and after a reset is given in the interface document, section Resets.
 
 Clock insertion and skew
 ------------------------

@@ -204,7 +204,7 @@ A fill address ``0x800 + a`` therefore belongs to slot ``a[6:5]`` if ``a[4:0]`` 
 Register port
 -------------
 
-The register port uses a four-phase handshake in the ``cfg_clk`` domain. The driver sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and holds all four until it sees ``cfg_ack`` at 1. The block raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read. The driver then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The driver may raise ``cfg_req`` in any ``cfg_clk`` cycle in which ``cfg_ack`` is 0, also while ``cfg_rst_n`` is low, and must not raise it again until it has seen ``cfg_ack`` at 0. ``cfg_rdata`` is 0 except while ``cfg_ack`` is 1 after a read, and holds the read value while ``cfg_ack`` is 1.
+The register port uses a four-phase handshake in the ``cfg_clk`` domain. The driver sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and holds all four until it sees ``cfg_ack`` at 1. The bus is then free, also while ``cfg_req`` is still 1. The block raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read. The driver then lowers ``cfg_req``, and the block lowers ``cfg_ack``. The driver may raise ``cfg_req`` in any ``cfg_clk`` cycle in which ``cfg_ack`` is 0, also while ``cfg_rst_n`` is low, and must not raise it again until it has seen ``cfg_ack`` at 0. ``cfg_rdata`` is 0 except while ``cfg_ack`` is 1 after a read, and holds the read value while ``cfg_ack`` is 1.
 
 The registers themselves are held in the ``clk`` domain. With ``clk`` at its 943 ps period and no reset, ``cfg_ack`` rises on the third ``cfg_clk`` edge after the first edge that samples ``cfg_req`` at 1. It falls on the third edge after the first edge that samples ``cfg_req`` at 0, or at most on the fifth when ``cfg_req`` falls less than two cycles after ``cfg_ack`` rose, because the block keeps the access open for three edges after the acknowledge to see whether a core reset met it. ``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are 0.
 
@@ -289,9 +289,9 @@ Resets
 
 A core reset alone, while the register port runs, leaves the handshake consistent. The core reset begins when ``rst_n`` falls. An access that is waiting for ``cfg_ack`` at that moment is carried out after the reset ends, also where a register-port reset met it before, and its ``cfg_ack`` rises after ``rst_n`` has risen. The synchronizers leave one window. A ``cfg_ack`` that rises on one of the first two ``cfg_clk`` edges after ``rst_n`` falls, or on an edge within a synchronizer's settling time of the fall, may belong to the access as it was carried out before the reset. A read acknowledged in the window returns the value from before the reset. A write acknowledged in the window is carried out again after the reset ends, and ``cfg_ack`` falls only after that, so the register holds the written value after the reset in every case. An access whose ``cfg_ack`` is already 1 when ``rst_n`` falls may be carried out again after the reset. Its ``cfg_ack`` then falls only once that is done and ``cfg_req`` is 0, and otherwise in the usual way. A repeated write leaves the written value in its register, and a repeated read is not returned.
 
-A register-port reset alone lowers ``cfg_ack``, and the core registers keep their values. The core ignores the register port from the third rising edge of ``clk`` after ``cfg_rst_n`` falls until the third after it rises. An access whose ``cfg_req`` was 1 when the reset began and is still 1 after it is acknowledged once after the reset ends, and a read then returns the register's current value. A write that the core had carried out before the reset may be carried out again, which leaves the same value. It is carried out again in every case where its ``cfg_ack`` had not risen before the reset lowered it. An access whose ``cfg_req`` rises during the reset, or in any later cycle in which ``cfg_ack`` is 0, is carried out and acknowledged after the reset ends.
+A register-port reset alone lowers ``cfg_ack``, and the core registers keep their values. The core ignores the register port from the third rising edge of ``clk`` after ``cfg_rst_n`` falls until the third after it rises. An access whose ``cfg_req`` was 1 when the reset began and is still 1 after it is acknowledged once after the reset ends, and a read then returns the register's current value. Every access that is carried out again after a reset of either domain is carried out as it was presented when its ``cfg_req`` rose. A write that the core had carried out before the reset may be carried out again, which leaves the same value. It is carried out again in every case where its ``cfg_ack`` had not risen before the reset lowered it. An access whose ``cfg_req`` rises during the reset, or in any later cycle in which ``cfg_ack`` is 0, is carried out and acknowledged after the reset ends.
 
-At power-up both resets must be asserted together. They may be released in either order, and once both have ended every register holds its reset value, whatever the start state, but for a write whose ``cfg_req`` rose during the resets. Both resets may also be asserted together later and released in either order. The two count as asserted together when one begins before the fourth rising edge of the other's clock after the other's reset input rises. An access whose ``cfg_req`` rises during such a joint reset, or that is waiting for ``cfg_ack`` when it begins and keeps ``cfg_req`` at 1, is carried out and acknowledged after both resets end, so a write leaves its value in the register. A write whose ``cfg_req`` falls during a joint reset may or may not take effect. A write whose ``cfg_ack`` had risen before a register-port reset, and whose ``cfg_req`` is still 1 when a core reset begins after it, leaves either its value or the reset value, as an acknowledged write may. A transfer on any port may be made in the first cycle in which its ready or acknowledge is 1 after a reset.
+At power-up both resets must be asserted together, and ``cfg_req`` must be 0 at the first rising edge of ``cfg_clk``. They may be released in either order, and once both have ended every register holds its reset value, whatever the start state, but for a write whose ``cfg_req`` rose during the resets. Both resets may also be asserted together later and released in either order. The two count as asserted together when one begins before the fourth rising edge of the other's clock after the other's reset input rises. An access whose ``cfg_req`` rises during such a joint reset, or that is waiting for ``cfg_ack`` when it begins and keeps ``cfg_req`` at 1, is carried out and acknowledged after both resets end, so a write leaves its value in the register. A write whose ``cfg_req`` falls during a joint reset may or may not take effect. A write whose ``cfg_ack`` had risen before a register-port reset, and whose ``cfg_req`` is still 1 when a core reset begins after it, leaves either its value or the reset value, as an acknowledged write may. A transfer on any port may be made in the first cycle in which its ready or acknowledge is 1 after a reset.
 
 Ports of ``ntd_lane``
 ---------------------

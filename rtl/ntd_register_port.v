@@ -21,6 +21,8 @@ module ntd_register_port (
   reg stale;
   reg unconfirmed;
   reg acknowledged;
+  reg kept;
+  reg held_write;
 
   ntd_sync u_done_sync (
     .clk(cfg_clk),
@@ -87,10 +89,9 @@ module ntd_register_port (
   end
 
   // an access acknowledged and confirmed when a port reset lowers cfg_ack, and
-  // whose cfg_req outlasts the reset, is repeated as a read, since the driver may
-  // have seen the acknowledge; any other still has its bus held and is repeated
-  // in full. The mark is taken on the port reset edge, before a new cfg_req can
-  // rise, and cleared whenever the core is in reset, which undoes the access
+  // whose cfg_req outlasts the reset, is repeated as a read, since the core has
+  // carried it out; any other is repeated in full. The mark is taken on the port
+  // reset edge and cleared whenever the core is in reset, which undoes the access
   always @(posedge cfg_clk) begin
     if (!cfg_req | !core_running) begin
       stale <= 1'b0;
@@ -99,12 +100,26 @@ module ntd_register_port (
     end
   end
 
-  // held for the core while the request is up
+  // the access begun for this cfg_req, kept until cfg_req falls
+  always @(posedge cfg_clk) begin
+    if (!cfg_req) begin
+      kept <= 1'b0;
+    end else if (begin_access & logic_reset_n) begin
+      kept <= 1'b1;
+    end
+  end
+
+  // held for the core while the request is up. A repeat after a reset takes the
+  // access as it was begun, since the driver may have changed the bus once it saw
+  // cfg_ack
   always @(posedge cfg_clk) begin
     if (!request) begin
-      hold_write <= cfg_we & ~stale;
-      hold_address <= cfg_addr;
-      hold_data <= cfg_wdata;
+      if (!kept) begin
+        held_write <= cfg_we;
+        hold_address <= cfg_addr;
+        hold_data <= cfg_wdata;
+      end
+      hold_write <= (kept ? held_write : cfg_we) & ~stale;
     end
   end
 endmodule

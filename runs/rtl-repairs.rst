@@ -155,6 +155,35 @@ The third and fourth rows are what the interface document now states for an ackn
 
 Both are planted by sign-off's ``faults`` group (``tests/cases/register_port_ack_flag_before_repair.patch``, ``tests/cases/register_port_unconfirmed_mark.patch``), and the two earlier register-port patches were written anew against the repaired file. On the repaired RTL every bench run passes, and the four-state check passes.
 
+Register port repeats after the driver has seen the acknowledge
+---------------------------------------------------------------
+
+The register-port logic reset clears ``request``, and ``hold_write``, ``hold_address`` and ``hold_data`` were loaded from the bus on every edge while ``request`` was 0. Only ``stale``, which makes a repeat a read, guarded a repeat against a bus that the driver had changed. It is set only for an acknowledge confirmed with the core seen running one edge past it, so a register-port reset that lowered ``cfg_ack`` on the first or second edge after it rose, or met an acknowledge given in the core reset's window, let the repeat run with the bus as the driver set it after seeing ``cfg_ack``. Another register took the new bus's value, a read turned into a write, and after the core reset's window the acknowledged write itself was lost.
+
+The port now keeps the access begun for a ``cfg_req`` (``kept``, with its direction in ``held_write``) until ``cfg_req`` falls, and loads the hold registers from the bus only while no access is kept. Every repeat after a reset of either domain therefore carries out the access as it was presented, and ``stale`` still turns a confirmed one into a read.
+
+A flag that lives through a reset cannot be told from a random start state. The start state can be exactly the port's state on the edge where a register-port reset meets an access acknowledged in the core reset's window, with ``cfg_req`` at 1 and both resets low. There the port must keep the held access, while after power-up it must take the bus, so no design meets both for a ``cfg_req`` that is 1 on every edge from power-up. The interface therefore requires ``cfg_req`` at 0 on the first ``cfg_clk`` edge after power-up, which clears ``kept`` (and ``stale``), and ``test=reset_both`` raises its power-up write just after that edge. With the write raised at time 0, as before, the repaired RTL fails ``reset_both`` at random start seeds 1, 3 and 99 (and at 7 of the 9 seeds 1 to 9 in a first scratch run), register 0 reading 0x0010 instead of 0x0055. Seed 156, which sign-off runs, passes either way.
+
+Two sweeps were added, each with a driver that keeps ``cfg_req`` at 1 once it has seen ``cfg_ack`` and moves the bus 0.5 ns later to a write of another register with another value. ``test=reset_cfg`` drops ``cfg_rst_n`` 1, 3, 5 or 7 ns after each ``cfg_clk`` edge from the first that samples ``cfg_req`` to three past the acknowledge, for a write and for a read, with a control point without the reset. ``test=reset_both`` does the same after a 16-cycle core reset falling about 2.3 ns after edge 2 or 3, so that ``cfg_ack`` rises in the core reset's window. Each point reads back every register. The driver always moves the bus on the edge after it sees ``cfg_ack``. A later move is not swept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Points
+     - Wrong before (``ef23599``)
+     - Wrong after
+   * - register-port reset alone (``reset_cfg``)
+     - 64
+     - 16, port reset falling after edges 2 and 3
+     - 0
+   * - core reset, then register-port reset (``reset_both``)
+     - 128
+     - 56, falling after edges 2 to 5; the written value lost in 22 of the 28 wrong writes
+     - 0
+
+``reset_cfg`` grew from 63 to 144 us of simulated time and ``reset_both`` from 554 to 716 us (3.1 s). The fault is planted by sign-off's ``faults`` group (``tests/cases/register_port_hold_before_repair.patch``) against both runs, and the three older register-port patches were written anew against the repaired file.
+
 Sign-off on the sources
 -----------------------
 

@@ -140,6 +140,17 @@ name = "register_port_unconfirmed_mark"
 patch = "tests/cases/register_port_unconfirmed_mark.patch"
 fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
 
+# the repeat of an access after a reset taken from the bus as the driver set it after cfg_ack
+[[fault]]
+name = "register_port_hold_before_repair_reset_cfg"
+patch = "tests/cases/register_port_hold_before_repair.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+name = "register_port_hold_before_repair_reset_both"
+patch = "tests/cases/register_port_hold_before_repair.patch"
+fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -2006,6 +2006,221 @@ module ntd_tb;
     drain();
   endtask
 
+  // an access whose driver keeps cfg_req at 1 once it has seen cfg_ack and moves the bus at once to a write of
+  // another register, then lowers cfg_req MOVED_HOLD cycles later
+  localparam int MOVED_HOLD = 40;
+  realtime moved_seen_at;
+  bit moved_again;
+
+  // a value that differs in its low byte from each of the others
+  function automatic logic [31:0] distinct_value(logic [31:0] others [$]);
+    logic [31:0] value;
+    bit clash;
+    do begin
+      value = board.random.next();
+      clash = 1'b0;
+      foreach (others[n]) if (value[7:0] == others[n][7:0]) clash = 1'b1;
+    end while (clash);
+    return value;
+  endfunction
+
+  // cfg_req rises 0.5 ns after edge 0 of cfg_clk, with the next clk edge in the given quarter of a clk cycle; rst_n
+  // falls about 2.3 ns after edge 'core_edge' for 16 cycles of clk, and cfg_rst_n 'shift' ns after edge 'port_edge'
+  // for 8 cycles of cfg_clk, and 0 for either edge leaves that reset out
+  task automatic moved_bus_access(bit write, int address, logic [31:0] value, int moved_address,
+                                  logic [31:0] moved_value, int quarter, int core_edge, int port_edge, real shift,
+                                  output logic [31:0] data);
+    real lead;
+    int edges;
+    drain();
+    cfg_wait();
+
+    do begin
+      @(posedge cfg_clk);
+      #(0.5ns);
+      lead = (clk_edge_time + period_ns * 1ns - $realtime) / (period_ns * 1ns);
+    end while (lead <= 0.0 || lead >= 1.0 || int'($floor(lead * 4.0)) != quarter);
+    port_raise(write, address, value);
+    core_fall_at = -1;
+    port_fall_at = -1;
+    port_release_at = -1;
+    moved_seen_at = -1;
+    moved_again = 1'b0;
+    data = 32'hDEAD_BEEF;
+    fork
+      if (core_edge > 0) begin
+        repeat (core_edge) @(posedge cfg_clk);
+        #(1.5ns);
+        @(posedge clk);
+        #(period_ns * 0.4ns);
+        rst_n = 1'b0;
+        core_fall_at = $realtime;
+        repeat (16) @(posedge clk);
+        #(period_ns * 0.4ns);
+        rst_n = 1'b1;
+      end
+      if (port_edge > 0) begin
+        repeat (port_edge) @(posedge cfg_clk);
+        #(shift * 1ns);
+        cfg_rst_n = 1'b0;
+        port_fall_at = $realtime;
+        repeat (8) @(posedge cfg_clk);
+        #(shift * 1ns);
+        cfg_rst_n = 1'b1;
+        port_release_at = $realtime;
+      end
+
+      // the driver
+      begin
+        edges = 0;
+        do begin
+          @(posedge cfg_clk);
+          #(0.5ns);
+          edges++;
+        end while (!cfg_ack && edges < 400);
+        if (cfg_ack) begin
+          moved_seen_at = cfg_edge_time;
+          data = cfg_rdata;
+          cfg_we = 1'b1;
+          cfg_addr = 4'(moved_address);
+          cfg_wdata = moved_value;
+          repeat (MOVED_HOLD) @(posedge cfg_clk);
+          #(0.5ns);
+          moved_again = cfg_ack;
+        end else begin
+          fail($sformatf("register access to %0d not acknowledged after 400 cfg_clk cycles", address));
+        end
+        cfg_req = 1'b0;
+        edges = 0;
+        do begin
+          @(posedge cfg_clk);
+          #(0.5ns);
+          edges++;
+        end while (cfg_ack && edges < 400);
+        if (cfg_ack) fail("cfg_ack still 1 400 cfg_clk cycles after cfg_req fell");
+      end
+    join
+    wait_core_ready();
+    repeat (2) @(posedge cfg_clk);
+  endtask
+
+  // cfg_rst_n falling in each cycle from edge 1, the first to sample cfg_req, to three cycles after cfg_ack rises on
+  // edge 4, alone or after a core reset whose window takes the acknowledge
+  task automatic run_moved_bus(bit core);
+    real shifts [4] = '{1.0, 3.0, 5.0, 7.0};
+    int core_edges [$];
+    string sweep;
+    string kind;
+    string where;
+    string problem;
+    string failed;
+    int points;
+    int failures;
+    int address;
+    int moved_address;
+    int quarter;
+    logic [31:0] value;
+    logic [31:0] moved_value;
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] after;
+    logic [31:0] expected;
+    logic [31:0] kept [9];
+    int moved [$];
+    int early [$];
+    int window [$];
+    int late [$];
+    int wrong [$];
+    sweep = core ? "bus moved after cfg_ack, core and register-port resets"
+                 : "bus moved after cfg_ack, register-port reset";
+    if (core) core_edges = '{2, 3};
+    else core_edges = '{0};
+    failed = "";
+    points = 0;
+    failures = 0;
+    for (int write = 1; write >= 0; write--) begin
+      kind = write != 0 ? "write" : "read";
+      foreach (core_edges[c]) begin
+        foreach (shifts[s]) begin
+          where = $sformatf("%s then a write of another register, cfg_rst_n falling %0.1f ns after edge 1 to 7 (0: none)%s",
+                            kind, shifts[s],
+                            core ? $sformatf(", rst_n about 2.3 ns after edge %0d", core_edges[c]) : "");
+          moved.delete();
+          early.delete();
+          window.delete();
+          late.delete();
+          wrong.delete();
+          for (int fall = 0; fall <= 7; fall++) begin
+            for (int n = 0; n < 9; n++) kept[n] = core ? register_reset(n) : board.register_value(n);
+            address = board.random.below(9);
+            moved_address = (address + 1 + board.random.below(8)) % 9;
+            value = write != 0 ? distinct_value('{kept[address]}) : 32'h0;
+            moved_value = distinct_value('{kept[address], kept[moved_address], value});
+            quarter = board.random.below(4);
+            previous = board.register_value(address);
+            moved_bus_access(1'(write), address, value, moved_address, moved_value, quarter, core_edges[c], fall,
+                             shifts[s], data);
+            points++;
+            problem = "";
+
+            // where cfg_ack was first seen, against the resets
+            if (fall > 0 && moved_seen_at < port_release_at) moved.push_back(fall);
+            if (core) begin
+              if (moved_seen_at < core_fall_at) early.push_back(fall);
+              else if (moved_seen_at <= core_fall_at + 16ns) window.push_back(fall);
+              else late.push_back(fall);
+            end
+            if (!moved_again)
+              problem = {problem, $sformatf(", cfg_ack 0 when cfg_req fell %0d cycles after cfg_ack was seen",
+                                            MOVED_HOLD)};
+
+            // a read acknowledged in the core reset's window may return the value from before the reset or after it
+            if (write == 0) begin
+              if (!core || moved_seen_at < core_fall_at) expected = previous;
+              else expected = register_reset(address);
+              if (data != expected && !(core && moved_seen_at <= core_fall_at + 16ns && data == previous))
+                problem = {problem, $sformatf(", the read of register %0d returned %h, expected %h", address, data,
+                                              expected)};
+            end
+
+            // every register that holds a value, where a write acknowledged before rst_n fell may also come out at
+            // the reset value
+            for (int n = 0; n < 9; n++) begin
+              port_access(1'b0, n, 32'h0, after);
+              expected = write != 0 && n == address ? value & register_mask(n) : kept[n];
+              if (after != expected && !(core && write != 0 && n == address && moved_seen_at < core_fall_at &&
+                                         after == kept[n]))
+                problem = {problem, $sformatf(", register %0d reads %h, expected %h", n, after, expected)};
+              board.set_register(n, after);
+            end
+            if (problem != "") begin
+              wrong.push_back(fall);
+              $display("%s, %s register %0d then a write of %h to register %0d, cfg_rst_n falling %s, clk edge %0.2f-%0.2f cycle after cfg_req rose, cfg_ack seen at %0.1f ns%s%s",
+                       sweep, write != 0 ? $sformatf("write of %h to", value & register_mask(address)) : "read of",
+                       address, moved_value & register_mask(moved_address), moved_address,
+                       fall == 0 ? "nowhere" : $sformatf("%0.1f ns after edge %0d", shifts[s], fall),
+                       quarter / 4.0, (quarter + 1) / 4.0, moved_seen_at / 1ns,
+                       core ? $sformatf(", %0.1f ns after rst_n fell", (moved_seen_at - core_fall_at) / 1ns) : "",
+                       problem);
+            end
+          end
+          $display("%s, %s: bus moved before the register-port reset ended at %s%s; wrong at %s", sweep, where,
+                   offset_ranges(moved),
+                   core ? $sformatf(", cfg_ack seen before rst_n fell at %s, in its window at %s, later at %s",
+                                    offset_ranges(early), offset_ranges(window), offset_ranges(late)) : "",
+                   offset_ranges(wrong));
+          if (wrong.size() > 0) failed = {failed, failed == "" ? "" : "; ", where, " at ", offset_ranges(wrong)};
+          failures += wrong.size();
+        end
+      end
+    end
+    $display("%s: %0d points, %0d wrong", sweep, points, failures);
+    if (failures > 0) fail($sformatf("%s: %0d of %0d points wrong, %s", sweep, failures, points, failed));
+
+    burst(20, 0, 0);
+    drain();
+  endtask
+
   // both resets from power-up, on whatever start state the simulator gives
   task automatic run_power_up();
     logic [31:0] value;
@@ -2014,10 +2229,11 @@ module ntd_tb;
     wait_core_ready();
     wait_cfg_ready();
 
-    // cfg_ack is unknown until the port reset reaches it, so the write raised at time 0 is judged from here
+    // cfg_ack is unknown until the port reset reaches it, so the write raised after the first edge of cfg_clk is
+    // judged from here
     port_finish(value);
-    $display("power-up: write of %h to register %0d raised at time 0, acknowledged at %0.1f ns", HELD_VALUE,
-             HELD_ADDRESS, port_ack_time / 1ns);
+    $display("power-up: write of %h to register %0d raised after the first edge of cfg_clk, acknowledged at %0.1f ns",
+             HELD_VALUE, HELD_ADDRESS, port_ack_time / 1ns);
 
     wrong = "";
     for (int address = 0; address < 16; address++) begin
@@ -2025,7 +2241,7 @@ module ntd_tb;
       expected = address == HELD_ADDRESS ? HELD_VALUE : register_reset(address);
       board.set_register(address, value);
       if (address == HELD_ADDRESS && value != expected)
-        fail($sformatf("register %0d reads %h after a write of %h held from power-up through both resets",
+        fail($sformatf("register %0d reads %h after a write of %h held through both resets from the first edge of cfg_clk",
                        address, value, HELD_VALUE));
       else if (value != expected)
         wrong = {wrong, $sformatf(" %0d (%h)", address, value)};
@@ -2164,11 +2380,11 @@ module ntd_tb;
     driver_random = new(64'(seed) * 64'h2000_0003);
   endtask
 
-  // the sweeps of core resets against register accesses take reset_core and reset_both past 100 us
+  // the sweeps of resets against register accesses take reset_core, reset_cfg and reset_both past 100 us
   initial begin
     realtime limit;
     #0;
-    limit = test_name == "reset_core" ? 200us : test_name == "reset_both" ? 800us : 100us;
+    limit = test_name == "reset_core" || test_name == "reset_cfg" ? 200us : test_name == "reset_both" ? 1000us : 100us;
     #(limit);
     fail($sformatf("watchdog: run %s still going after %0d us", test_name, int'(limit / 1us)));
     $display("BENCH FAIL watchdog");
@@ -2181,10 +2397,14 @@ module ntd_tb;
     driver_random = new(64'(seed) * 64'h2000_0003);
 
     // power-up with both resets, the core released first, at their minimum lengths in reset_both, and a
-    // write raised before the first edge of cfg_clk
+    // write raised just after the first edge of cfg_clk
     if (test_name == "reset_both") begin
-      port_raise(1'b1, HELD_ADDRESS, HELD_VALUE);
       fork
+        begin
+          @(posedge cfg_clk);
+          #(0.5ns);
+          port_raise(1'b1, HELD_ADDRESS, HELD_VALUE);
+        end
         begin
           repeat (16) @(posedge clk);
           #(period_ns * 0.4ns);
@@ -2225,6 +2445,8 @@ module ntd_tb;
         run_reset_cfg();
         next_part();
         run_register_release();
+        next_part();
+        run_moved_bus(1'b0);
       end
       "reset_both": begin
         run_power_up();
@@ -2234,6 +2456,8 @@ module ntd_tb;
         run_write_across_resets();
         next_part();
         run_write_in_joint_reset();
+        next_part();
+        run_moved_bus(1'b1);
       end
       "registers": run_registers();
       "vectors": run_vectors();
