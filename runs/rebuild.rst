@@ -202,10 +202,20 @@ Fifth run, ``release-5``
 
 The top of ``release-5`` therefore misses setup by about 8 ps after the chain, where ``release-4``'s met it with 23.9 ps to spare. Like the fill path of its flow, the path starts at one valid register that feeds a lane's dispatcher across the die. The commit changes a script that the lane's threshold swaps also run, so the lane's steps run again when ``release-5`` is taken up; the lane's swaps never reached the changed line.
 
+Sixth run, ``release-6``
+------------------------
+
+The register port was repaired once more (commit ``b9338d7``, :doc:`rtl-repairs`), so ``release-5``'s top no longer matches the RTL. ``release-6`` runs ``make signoff`` in a fresh clone. Two changes to the rebuild came first:
+
+- each build step's key is now the hash of its own command, of the key of the build step before it and of the files that it reads, and ``scripts/signoff.sh`` is left out of the files (commit ``a7ad5d3``). A stage added after the top's threshold swaps keeps its make file and scripts in ``flow/ntd_top/stages/``, which the Makefile includes and no earlier step reads, so it can be added or changed without building the top again. Before, any change to a top build file restarted the top's chain of about six hours;
+- the swaps write ``build/ntd_top_final`` by a fixed path (commit ``5934589``), so that such a stage can name its own result as the final top.
+
+The threshold swaps' script changed in ``417eaca``, which the lane's build reads, so the lane's four build steps run again on 12 threads from 01:32 UTC on 2026-12-29, before the top's steps. Its flow took the synthesis, floorplan and placement that an eight-minute start on the previous key had written, whose inputs are the same.
+
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``make signoff`` in ``release-5``'s clone takes it up again after a stop, and skips every step that passed on the same key. A commit that changes a top build file restarts the top's steps; the lane's build files are unchanged since ``35af9b0``.
+- ``make signoff`` in ``release-6``'s clone takes it up again after a stop, and skips every step that passed on the same key. A commit that changes a top build file outside ``flow/ntd_top/stages/`` restarts the top's steps, and one that changes only a stage there runs that stage and those after it.
 - A commit of records alone changes the tree, so the two sign-offs and the own checks run again after it (about 65 minutes for the lane beside the top's steps).
 - The top's figures in ``runs/signoff.csv`` are still the old top's, and its cell area will miss. While the top's sign-off runs, ``signoff run signoff/ntd_top.toml --record --only size,exceptions,placement,routing,power,slack,constrained`` on the same database, in a folder of its own, gives the new figures; committed and pulled into the clone before the sign-off ends, they are the ones its ``record`` group reads.
 - Then ``make handoff`` and ``signoff run --release`` at both levels, each in a folder of its own, make release 1.0.

@@ -162,7 +162,7 @@ The register-port logic reset clears ``request``, and ``hold_write``, ``hold_add
 
 The port now keeps the access begun for a ``cfg_req`` (``kept``, with its direction in ``held_write``) until ``cfg_req`` falls, and loads the hold registers from the bus only while no access is kept. Every repeat after a reset of either domain therefore carries out the access as it was presented, and ``stale`` still turns a confirmed one into a read.
 
-A flag that lives through a reset cannot be told from a random start state. The start state can be exactly the port's state on the edge where a register-port reset meets an access acknowledged in the core reset's window, with ``cfg_req`` at 1 and both resets low. There the port must keep the held access, while after power-up it must take the bus, so no design meets both for a ``cfg_req`` that is 1 on every edge from power-up. The interface therefore requires ``cfg_req`` at 0 on the first ``cfg_clk`` edge after power-up, which clears ``kept`` (and ``stale``), and ``test=reset_both`` raises its power-up write just after that edge. With the write raised at time 0, as before, the repaired RTL fails ``reset_both`` at random start seeds 1, 3 and 99 (and at 7 of the 9 seeds 1 to 9 in a first scratch run), register 0 reading 0x0010 instead of 0x0055. Seed 156, which sign-off runs, passes either way.
+A flag that lives through a reset cannot be told from a random start state. The start state can be exactly the port's state on the edge where a register-port reset meets an access acknowledged in the core reset's window, with ``cfg_req`` at 1 and both resets low. There the port must keep the held access, while after power-up it must take the bus, so no design meets both for a ``cfg_req`` that is 1 on every edge from power-up. The interface therefore requires ``cfg_req`` at 0 on the first ``cfg_clk`` edge after power-up, which clears ``kept`` (and ``stale``), and ``test=reset_both`` raises its power-up write just after that edge. With the write raised at time 0, as before, the repaired RTL fails ``reset_both`` at 7 of the random start seeds 1 to 9 (and at 99 of 17, 42, 99, 500, 7777 and 31337), register 0 reading 0x0010 instead of 0x0055. Seed 156, which sign-off runs, passes either way.
 
 Two sweeps were added, each with a driver that keeps ``cfg_req`` at 1 once it has seen ``cfg_ack`` and moves the bus 0.5 ns later to a write of another register with another value. ``test=reset_cfg`` drops ``cfg_rst_n`` 1, 3, 5 or 7 ns after each ``cfg_clk`` edge from the first that samples ``cfg_req`` to three past the acknowledge, for a write and for a read, with a control point without the reset. ``test=reset_both`` does the same after a 16-cycle core reset falling about 2.3 ns after edge 2 or 3, so that ``cfg_ack`` rises in the core reset's window. Each point reads back every register. The driver always moves the bus on the edge after it sees ``cfg_ack``. A later move is not swept.
 
@@ -190,6 +190,8 @@ Sign-off on the sources
 ``signoff run --only lock,design,bench,mutants,coverage`` passed at both levels on commit ``2bcc9d4`` (its local CI run): coverage 3 of 3 items and mutants 2 of 2 items at each level, with the same two survivors as before the repairs, the lane array's stage-flag reset (top) and ``u_fetch.first_beat`` as the condition of the slot and tag load (lane). ``--only faults`` on the top read 5 of 5 items passed: each planted RTL from before a repair failed the run that it names.
 
 After the repair of ``9f85c4a``, the top's ``--only lock,design,bench,faults`` read 16 of 16 bench items and 7 of 7 faults (run ``me-top-faults2``, with the item names of commit ``49e538e``; the first run named the two new faults' item without its seed and read 5 of 7), and ``--only coverage,mutants`` passed with 100% of lines and branches and the same survivor at the top, the lane array's stage-flag reset.
+
+After the repair of ``b9338d7``, the top's ``--only lock,design,bench,faults`` read 16 of 16 bench items and 9 of 9 faults (run ``me33-faults``), and ``--only coverage,mutants`` passed with 100% of lines and branches and the same survivor, the lane array's stage-flag reset (run ``me33-mut``). Its 30 mutants put two in the register port, both caught.
 
 Not run
 -------

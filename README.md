@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top's database of record, after its eighth ECO stage (run `top-eco8-2`, RTL before the repairs): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The lane signed off in `release-4-lane-signoff` is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), and repeats in full a write that a register-port reset meets before its acknowledge is confirmed, so that a core reset after it no longer loses the write (commit `9f85c4a`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each of the five repairs has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. The top of `release-4` holds the register port before `9f85c4a`. The full rebuild `release-5` (commit `9f85c4a`, from 16:37 UTC on 2026-12-28) takes `release-4`'s lane steps, whose build key it shares, and builds the top anew, so no top of the current RTL has been signed off yet ([runs/rebuild.rst](runs/rebuild.rst)).
+**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), repeats in full a write that a register-port reset meets before its acknowledge is confirmed, so that a core reset after it no longer loses the write (commit `9f85c4a`), and holds the access begun for a `cfg_req` until `cfg_req` falls, so that a repeat after a reset never takes the bus that the driver set after seeing `cfg_ack` (commit `b9338d7`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each repair has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. The tops of `release-4` and `release-5` hold the register port before `9f85c4a` and `b9338d7`. The full rebuild `release-6` (commit `b9338d7`, from 01:32 UTC on 2026-12-29) builds the lane again, since its build key changed with the threshold swaps' script, and then the top of the current RTL, so no top of the current RTL has been signed off yet ([runs/rebuild.rst](runs/rebuild.rst)).
 
 The lane's sign-off rows below come from `release-4-lane-signoff`. The top's layout figures and the own checks' rows come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
 
@@ -16,8 +16,8 @@ The lane's sign-off rows below come from `release-4-lane-signoff`. The top's lay
 |---|---|---|---|
 | texel interval, workload | at most 7.0 cycles | 7.000 | bench `test=workload` |
 | request-to-texel latency, from the request's transfer to the texel's, `tex_ready` at 1, no fill word or register write | at most 74 cycles without conflicts, at any request timing | 71 in the workload (bank waits included); 73 with requests 8, 8, 8, 10 cycles apart (34 at each lane, no bank wait; 75 before `49f499d`); 74 with the gaps that reach the bound exactly (no bank wait; 76 before); 62 at random spacings of 7 to 14; 77 at random spacings of 4 to 14 and after pauses, with bank waits | bench `test=workload`, `test=sparse` on commit `e3fb7d7` |
-| register port around resets and at power-up | the interface's rules | every access carried out once; a write acknowledged in the synchronizers' window is repeated after the core reset; a write waiting for its acknowledge through a register-port reset and then a core reset keeps its value (364 points, and 666 through joint resets); every register at its reset value after power-up | bench `test=reset_cfg`, `test=reset_core`, `test=reset_both` on commit `9f85c4a`; each fails on the RTL before its repair (sign-off's `faults`) |
-| every texel against the model | all | all runs pass | bench, all runs, on commit `9f85c4a` |
+| register port around resets and at power-up | the interface's rules | every access carried out once; a write acknowledged in the synchronizers' window is repeated after the core reset; a write waiting for its acknowledge through a register-port reset and then a core reset keeps its value (364 points, and 666 through joint resets); a repeat after a reset takes the access as presented, whatever the driver sets after `cfg_ack` (64 points through a register-port reset, 128 through a core and a register-port reset); every register at its reset value after power-up | bench `test=reset_cfg`, `test=reset_core`, `test=reset_both` on commit `b9338d7`; each fails on the RTL before its repair (sign-off's `faults`, 9 of 9) |
+| every texel against the model | all | all runs pass | bench, all runs, on commit `b9338d7` |
 | coverage of lines and branches | sign-off's bar | 100% lines and branches at both levels | `release-4-lane-signoff`, `top-eco8-2-signoff` |
 | mutants | sign-off's bar | pass at both levels (lane 30 of 30 and 19 of 20; top 29 of 30 caught, 1 set aside); survivors: the lane array's stage-flag reset (top) and `u_fetch.first_beat` as the condition of the slot and tag load (lane), both listed in the records | `release-4-lane-signoff`, `top-eco8-2-signoff` |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, weight SRAM checks derated | `release-4-lane-signoff` |
@@ -71,6 +71,7 @@ Open (the design is not signed off):
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
 - a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
 - two outcomes around resets are stated rather than fixed (interface, Resets). A write whose `cfg_ack` had risen before a register-port reset, and whose `cfg_req` is still 1 when a core reset begins after it, leaves either its value or the reset value. A write whose `cfg_req` falls during a joint reset may or may not take effect, which a scratch bench of the register port saw for a write acknowledged in the window above when `cfg_rst_n` fell before the second `clk` edge after `rst_n` rose;
+- since `b9338d7` the interface requires `cfg_req` at 0 on the first `cfg_clk` edge after power-up: a port that keeps an access through a reset cannot tell a random start state from such an access, and with a write held at 1 from time 0 the repaired RTL left register 0 wrong at 7 of the random start seeds 1 to 9 of `test=reset_both` ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The bench's new sweeps move the bus only on the edge after the driver sees `cfg_ack`;
 - `u_fill`'s valid register feeds the address select of all eight bank SRAMs across the die, so the top's timing after its flow depends on where that register lands: `release-5`'s flow placed it under the west trunk head and read setup SS -84.4 ps on the east banks, against -29.3 ps in `release-4`. The rebuild stages repaired it, but left -8.2 ps after the swaps on the same kind of path, `u_hash`'s valid register to lane 3's dispatcher. The RTL was not changed for either;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; in the layouts of record the clone stays, and the window delays its registers;
 - two mutants survived, on the RTL before the repairs and again after them (the top's on commit `9f85c4a`), each argued in its record: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
