@@ -212,6 +212,10 @@ The register port was repaired once more (commit ``b9338d7``, :doc:`rtl-repairs`
 
 The threshold swaps' script changed in ``417eaca``, which the lane's build reads, so the lane's four build steps run again on 12 threads from 01:32 UTC on 2026-12-29, before the top's steps. Its flow took the synthesis, floorplan and placement that an eight-minute start on the previous key had written, whose inputs are the same.
 
+- ``lane-flow`` passed in 55 minutes, ``lane-eco`` in 39. Their netlists (``6_final.v``) are byte for byte those of ``release-5``'s lane, built on the same files at the same thread count.
+
+A probe on a copy of ``release-5``'s swapped top (``top-closetest``, 3 threads, run by hand) tried the ECO stage with ``ECO_ROUTE=incremental``, to keep the routes of every net that it does not touch. Its skew step put 21 delay buffers on capture clocks and read setup -1.6 ps and hold -9.0 ps on the estimate, and ``repair_design`` inserted 30 buffers for 21 slew violations. ``repair_timing`` then stopped on its first inserted buffer with ``GRT-0703 No segment was found in the routing that connects to the pin position``, so an incremental ECO of the routed top is not available as the stage stands.
+
 What the run needs to end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
