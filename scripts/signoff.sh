@@ -95,11 +95,12 @@ build_step() {
     [[ $(<"build/release/$name.status") == pass* ]] || broken=${broken:-$name}
 }
 
-# a sign-off run passes here only with the verdict SIGNOFF PASS
+# a sign-off run passes here only with the verdict SIGNOFF PASS; it runs with the
+# release bars, under which no item may stand open, so that a pass here is the release
 signoff_level() {
     local config=$1 threads=$2 cpus=$3
     shift 3
-    taskset -c "$cpus" signoff run "$config" -j "$threads" "$@" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
+    taskset -c "$cpus" signoff run "$config" --release -j "$threads" "$@" | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
 }
 
 # lane, its ECO, its threshold swaps and its views, then the top and its ECO chain on them, with the lane's
