@@ -114,7 +114,7 @@ build_step "$lane_files" lane-vt make lane-vt LANE_VT_SOURCE=eco LANE_VT_VARIANT
 build_step "$lane_files" lane-views make lane-abstract LANE_VARIANT=vt $lane
 step "$tree" lane-signoff signoff_level signoff/ntd_lane.toml "$check_threads" "$check_cpus" &
 lane_signoff=$!
-build_step "$top_files" top-flow make top-final $top
+build_step "$top_files" top-flow make top-route-first-pass $top
 build_step "$top_files" top-rebuild1 make top-rebuild1 $rebuild
 build_step "$top_files" top-rebuild2 make top-rebuild2 $rebuild
 build_step "$top_files" top-rebuild3 make top-rebuild3 $rebuild

@@ -15,7 +15,7 @@ top_flow = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(MAKE) --no-print-directory
   LANE_VIEWS=$(abspath $(LANE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES='$(abspath $(TOP_VERILOG_FILES))')
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-finish top-eco2 top-eco3 top-eco4 top-eco5 top-eco7 top-eco8 top-rebuild1 top-rebuild2 top-rebuild3 top-vt top-views top-report top-bumps pictures pictures-routed top-clean
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-route-first-pass top-final top-eco top-eco-finish top-eco2 top-eco3 top-eco4 top-eco5 top-eco7 top-eco8 top-rebuild1 top-rebuild2 top-rebuild3 top-vt top-views top-report top-bumps pictures pictures-routed top-clean
 top-lane-views:
 	@for view in ntd_lane.lef ntd_lane_slow.lib ntd_lane_fast.lib; do \
 	  test -f $(LANE_VIEWS)/$$view || { echo "no lane view $(LANE_VIEWS)/$$view"; exit 1; }; done
@@ -38,6 +38,14 @@ top-grt: top-lane-views
 
 top-route: top-lane-views
 	$(top_flow) route
+
+# the flow's route of the top for the rebuild's first stage
+# That stage extracts the routed wires for its clock and timing repairs, and then
+# destroys every signal wire and routes the top again from a new global route. The
+# flow's detailed route therefore stops after the router's first pass, which gives
+# every net its wires, and leaves the antenna repair to the stage's own route.
+top-route-first-pass: top-lane-views
+	$(top_flow) route DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # fill, extraction, final report and GDS
 top-final: top-lane-views
