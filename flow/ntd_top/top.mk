@@ -42,8 +42,8 @@ top-route: top-lane-views
 # the flow's route of the top for the rebuild's first stage
 # That stage extracts the routed wires for its clock and timing repairs, and then
 # destroys every signal wire and routes the top again from a new global route. The
-# flow's detailed route therefore stops after the router's first pass, which gives
-# every net its wires, and leaves the antenna repair to the stage's own route.
+# flow's detailed route therefore stops after the router's first two passes (0 and 1),
+# which give every net its wires, and leaves the antenna repair to the stage's own route.
 top-route-first-pass: top-lane-views
 	$(top_flow) route DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
