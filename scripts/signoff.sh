@@ -42,13 +42,15 @@ if [[ -z $tree || -n $(git status --porcelain 2>/dev/null) ]]; then
     tree=none-$$-$(date +%s)
     lane_files=$tree
     top_files=$tree
+    stage_files=$tree
 else
     build_files=$(git ls-tree -r HEAD |
         grep -v -P '\t(runs/|doc/|README\.md$|tb/|tests/|model/|signoff/|designs/|scripts/signoff\.sh$|checks/(?!.*\.mk$))')
     lane_files=$(grep -v -P '\t(flow/ntd_top/|constraints/ntd_top_|rtl/(?!ntd_lane|ntd_weight_memory\.v$))' <<<"$build_files" |
         git hash-object --stdin)
     top_files=$(grep -v -P '\tflow/ntd_top/stages/' <<<"$build_files" | git hash-object --stdin)
-    echo "== tree $tree, lane's files $lane_files, top's $top_files (commit $(git rev-parse --short HEAD))"
+    stage_files=$(grep -P '\tflow/ntd_top/stages/' <<<"$build_files" | git hash-object --stdin)
+    echo "== tree $tree, lane's files $lane_files, top's $top_files, later stages' $stage_files (commit $(git rev-parse --short HEAD))"
 fi
 steps=()
 # the build step that failed, after which no build step runs
@@ -118,6 +120,7 @@ build_step "$top_files" top-flow make top-route-first-pass $top
 build_step "$top_files" top-rebuild1 make top-rebuild1 $rebuild
 build_step "$top_files" top-rebuild2 make top-rebuild2 $rebuild
 build_step "$top_files" top-rebuild3 make top-rebuild3 $rebuild
+build_step "$stage_files" top-close make top-close $rebuild
 # the top's sign-off reads the lane's (levels) and so waits for it
 wait $lane_signoff
 steps+=(lane-signoff)

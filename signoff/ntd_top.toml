@@ -5,7 +5,7 @@ design = "designs/ntd_top.json"
 # it has just placed and at the top's netlist
 [vars]
 lane_views = "build/ntd_lane/vt"
-top_dir = "build/ntd_top_final/results"
+top_dir = "build/ntd_top_close/results"
 
 [files]
 synth = "$top_dir/1_2_yosys.v"
