@@ -59,7 +59,7 @@ module ntd_register_port (
       cfg_rdata <= 16'd0;
     end else if (finish_access) begin
       cfg_ack <= 1'b1;
-      cfg_rdata <= cfg_we ? 16'd0 : read_data;
+      cfg_rdata <= held_write ? 16'd0 : read_data;
     end else if (end_access) begin
       cfg_ack <= 1'b0;
       cfg_rdata <= 16'd0;
