@@ -45,18 +45,19 @@ if {![llength $clock_pins]} {
   utl::error FLW 890 "no register clock pin in the top"
 }
 
-# latest arrival and worst slew over those pins
+# latest arrival and worst slew over those pins, in seconds
+# get_property gives both in the libraries' time unit (ps), worst_slack_cmd in seconds.
 proc clock_state {} {
   set latest 0.0
   set slew 0.0
   foreach pin $::clock_pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival > $latest} {
-      set latest $arrival
+    if {[string is double -strict $arrival] && [sta::time_ui_sta $arrival] > $latest} {
+      set latest [sta::time_ui_sta $arrival]
     }
     set pin_slew [get_property $pin slew_max]
-    if {[string is double -strict $pin_slew] && $pin_slew > $slew} {
-      set slew $pin_slew
+    if {[string is double -strict $pin_slew] && [sta::time_ui_sta $pin_slew] > $slew} {
+      set slew [sta::time_ui_sta $pin_slew]
     }
   }
   return [list $latest $slew]
