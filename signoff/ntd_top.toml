@@ -151,6 +151,18 @@ name = "register_port_hold_before_repair_reset_both"
 patch = "tests/cases/register_port_hold_before_repair.patch"
 fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
 
+# the data of an acknowledge chosen by cfg_we as the bus stands, not by the direction of
+# the access begun for the cfg_req
+[[fault]]
+name = "register_port_rdata_before_repair_reset_cfg"
+patch = "tests/cases/register_port_rdata_before_repair.patch"
+fails = "bench:run/test=reset_cfg"
+
+[[fault]]
+name = "register_port_rdata_before_repair_reset_both"
+patch = "tests/cases/register_port_rdata_before_repair.patch"
+fails = "bench:run/test=reset_both,verilator+rand+reset+2,verilator+seed+156"
+
 [power]
 mode = "func"
 workload = "test=workload"

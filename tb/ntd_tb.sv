@@ -2006,11 +2006,16 @@ module ntd_tb;
     drain();
   endtask
 
-  // an access whose driver keeps cfg_req at 1 once it has seen cfg_ack and moves the bus at once to a write of
+  // an access whose driver keeps cfg_req at 1 once it has seen cfg_ack and moves the bus at once to an access of
   // another register, then lowers cfg_req MOVED_HOLD cycles later
   localparam int MOVED_HOLD = 40;
   realtime moved_seen_at;
   bit moved_again;
+
+  // cfg_ack and cfg_rdata at each edge of the hold
+  bit moved_acks [$];
+  logic [31:0] moved_rdata [$];
+  realtime moved_times [$];
 
   // a value that differs in its low byte from each of the others
   function automatic logic [31:0] distinct_value(logic [31:0] others [$]);
@@ -2027,7 +2032,7 @@ module ntd_tb;
   // cfg_req rises 0.5 ns after edge 0 of cfg_clk, with the next clk edge in the given quarter of a clk cycle; rst_n
   // falls about 2.3 ns after edge 'core_edge' for 16 cycles of clk, and cfg_rst_n 'shift' ns after edge 'port_edge'
   // for 8 cycles of cfg_clk, and 0 for either edge leaves that reset out
-  task automatic moved_bus_access(bit write, int address, logic [31:0] value, int moved_address,
+  task automatic moved_bus_access(bit write, int address, logic [31:0] value, bit moved_write, int moved_address,
                                   logic [31:0] moved_value, int quarter, int core_edge, int port_edge, real shift,
                                   output logic [31:0] data);
     real lead;
@@ -2046,6 +2051,9 @@ module ntd_tb;
     port_release_at = -1;
     moved_seen_at = -1;
     moved_again = 1'b0;
+    moved_acks.delete();
+    moved_rdata.delete();
+    moved_times.delete();
     data = 32'hDEAD_BEEF;
     fork
       if (core_edge > 0) begin
@@ -2081,11 +2089,16 @@ module ntd_tb;
         if (cfg_ack) begin
           moved_seen_at = cfg_edge_time;
           data = cfg_rdata;
-          cfg_we = 1'b1;
+          cfg_we = moved_write;
           cfg_addr = 4'(moved_address);
           cfg_wdata = moved_value;
-          repeat (MOVED_HOLD) @(posedge cfg_clk);
-          #(0.5ns);
+          repeat (MOVED_HOLD) begin
+            @(posedge cfg_clk);
+            #(0.5ns);
+            moved_acks.push_back(cfg_ack);
+            moved_rdata.push_back(cfg_rdata);
+            moved_times.push_back(cfg_edge_time);
+          end
           moved_again = cfg_ack;
         end else begin
           fail($sformatf("register access to %0d not acknowledged after 400 cfg_clk cycles", address));
@@ -2104,13 +2117,25 @@ module ntd_tb;
     repeat (2) @(posedge cfg_clk);
   endtask
 
+  // a read acknowledged in the core reset's window may return the value from before the reset or after it
+  function automatic bit moved_read_wrong(bit core, int address, logic [31:0] previous, realtime acked,
+                                          logic [31:0] data, output logic [31:0] expected);
+    expected = !core || acked < core_fall_at ? previous : register_reset(address);
+    return data !== expected && !(core && acked <= core_fall_at + 16ns && data === previous);
+  endfunction
+
   // cfg_rst_n falling in each cycle from edge 1, the first to sample cfg_req, to three cycles after cfg_ack rises on
   // edge 4, alone or after a core reset whose window takes the acknowledge
   task automatic run_moved_bus(bit core);
     real shifts [4] = '{1.0, 3.0, 5.0, 7.0};
+
+    // read then write, write then read, write then write, read then read
+    bit first_writes [4] = '{1'b0, 1'b1, 1'b1, 1'b0};
+    bit moved_writes [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
     int core_edges [$];
     string sweep;
     string kind;
+    string moved_kind;
     string where;
     string problem;
     string failed;
@@ -2119,9 +2144,17 @@ module ntd_tb;
     int address;
     int moved_address;
     int quarter;
+    int repeats;
+    bit stray;
+    bit changed;
+    bit write;
+    bit moved_write;
+    bit acked;
+    bit reset_seen;
     logic [31:0] value;
     logic [31:0] moved_value;
     logic [31:0] data;
+    logic [31:0] shown;
     logic [31:0] previous;
     logic [31:0] after;
     logic [31:0] expected;
@@ -2138,12 +2171,15 @@ module ntd_tb;
     failed = "";
     points = 0;
     failures = 0;
-    for (int write = 1; write >= 0; write--) begin
-      kind = write != 0 ? "write" : "read";
+    foreach (first_writes[f]) begin
+      write = first_writes[f];
+      moved_write = moved_writes[f];
+      kind = write ? "write" : "read";
+      moved_kind = moved_write ? "write" : "read";
       foreach (core_edges[c]) begin
         foreach (shifts[s]) begin
-          where = $sformatf("%s then a write of another register, cfg_rst_n falling %0.1f ns after edge 1 to 7 (0: none)%s",
-                            kind, shifts[s],
+          where = $sformatf("%s then a %s of another register, cfg_rst_n falling %0.1f ns after edge 1 to 7 (0: none)%s",
+                            kind, moved_kind, shifts[s],
                             core ? $sformatf(", rst_n about 2.3 ns after edge %0d", core_edges[c]) : "");
           moved.delete();
           early.delete();
@@ -2151,20 +2187,36 @@ module ntd_tb;
           late.delete();
           wrong.delete();
           for (int fall = 0; fall <= 7; fall++) begin
-            for (int n = 0; n < 9; n++) kept[n] = core ? register_reset(n) : board.register_value(n);
             address = board.random.below(9);
             moved_address = (address + 1 + board.random.below(8)) % 9;
-            value = write != 0 ? distinct_value('{kept[address]}) : 32'h0;
+
+            // the moved register is chosen, and written if needed, to read differently from the first one before
+            // and after a core reset, because a repeated read of the wrong register could not be told apart otherwise
+            if (!write && !moved_write) begin
+              while (register_reset(moved_address) == board.register_value(address))
+                moved_address = (address + 1 + board.random.below(8)) % 9;
+              if (board.register_value(moved_address) == board.register_value(address) ||
+                  board.register_value(moved_address) == register_reset(address)) begin
+                after = distinct_value('{board.register_value(address), register_reset(address)}) &
+                        register_mask(moved_address);
+                port_access(1'b1, moved_address, after, data);
+                board.set_register(moved_address, after);
+              end
+            end
+
+            for (int n = 0; n < 9; n++) kept[n] = core ? register_reset(n) : board.register_value(n);
+            value = write ? distinct_value('{kept[address]}) : 32'h0;
             moved_value = distinct_value('{kept[address], kept[moved_address], value});
             quarter = board.random.below(4);
             previous = board.register_value(address);
-            moved_bus_access(1'(write), address, value, moved_address, moved_value, quarter, core_edges[c], fall,
-                             shifts[s], data);
+            moved_bus_access(write, address, value, moved_write, moved_address, moved_value, quarter, core_edges[c],
+                             fall, shifts[s], data);
             points++;
             problem = "";
 
             // where cfg_ack was first seen, against the resets
-            if (fall > 0 && moved_seen_at < port_release_at) moved.push_back(fall);
+            reset_seen = fall > 0 && moved_seen_at < port_release_at;
+            if (reset_seen) moved.push_back(fall);
             if (core) begin
               if (moved_seen_at < core_fall_at) early.push_back(fall);
               else if (moved_seen_at <= core_fall_at + 16ns) window.push_back(fall);
@@ -2174,31 +2226,62 @@ module ntd_tb;
               problem = {problem, $sformatf(", cfg_ack 0 when cfg_req fell %0d cycles after cfg_ack was seen",
                                             MOVED_HOLD)};
 
-            // a read acknowledged in the core reset's window may return the value from before the reset or after it
-            if (write == 0) begin
-              if (!core || moved_seen_at < core_fall_at) expected = previous;
-              else expected = register_reset(address);
-              if (data != expected && !(core && moved_seen_at <= core_fall_at + 16ns && data == previous))
-                problem = {problem, $sformatf(", the read of register %0d returned %h, expected %h", address, data,
-                                              expected)};
+            // the acknowledge as the driver first saw it
+            if (write && data !== '0)
+              problem = {problem, $sformatf(", the write's acknowledge carried cfg_rdata %h", data)};
+            if (!write && moved_read_wrong(core, address, previous, moved_seen_at, data, expected))
+              problem = {problem, $sformatf(", the read of register %0d returned %h, expected %h", address, data,
+                                            expected)};
+
+            // the hold after it, where a register-port reset that lowered cfg_ack must be followed by one acknowledge
+            // that carries the data of the access as it was first presented
+            repeats = 0;
+            stray = 1'b0;
+            changed = 1'b0;
+            acked = 1'b1;
+            shown = data;
+            foreach (moved_acks[n]) begin
+              if (!moved_acks[n]) begin
+                if (moved_rdata[n] !== '0 && !stray) begin
+                  stray = 1'b1;
+                  problem = {problem, $sformatf(", cfg_rdata %h with cfg_ack 0 %0d cycles after cfg_ack was seen",
+                                                moved_rdata[n], n + 1)};
+                end
+              end else if (!acked) begin
+                repeats++;
+                if (write ? moved_rdata[n] !== '0
+                          : moved_read_wrong(core, address, previous, moved_times[n], moved_rdata[n], expected))
+                  problem = {problem, $sformatf(", the acknowledge repeated %0d cycles after cfg_ack was seen carried cfg_rdata %h, expected %h",
+                                                n + 1, moved_rdata[n], write ? 32'h0 : expected)};
+                shown = moved_rdata[n];
+              end else if (moved_rdata[n] !== shown && !changed) begin
+                changed = 1'b1;
+                problem = {problem, $sformatf(", cfg_rdata changed from %h to %h while cfg_ack is 1, %0d cycles after cfg_ack was seen",
+                                              shown, moved_rdata[n], n + 1)};
+              end
+              acked = moved_acks[n];
             end
+            if (repeats != int'(reset_seen))
+              problem = {problem, $sformatf(", cfg_ack rose again %0d times while cfg_req was held, expected %0d",
+                                            repeats, int'(reset_seen))};
 
             // every register that holds a value, where a write acknowledged before rst_n fell may also come out at
             // the reset value
             for (int n = 0; n < 9; n++) begin
               port_access(1'b0, n, 32'h0, after);
-              expected = write != 0 && n == address ? value & register_mask(n) : kept[n];
-              if (after != expected && !(core && write != 0 && n == address && moved_seen_at < core_fall_at &&
+              expected = write && n == address ? value & register_mask(n) : kept[n];
+              if (after != expected && !(core && write && n == address && moved_seen_at < core_fall_at &&
                                          after == kept[n]))
                 problem = {problem, $sformatf(", register %0d reads %h, expected %h", n, after, expected)};
               board.set_register(n, after);
             end
             if (problem != "") begin
               wrong.push_back(fall);
-              $display("%s, %s register %0d then a write of %h to register %0d, cfg_rst_n falling %s, clk edge %0.2f-%0.2f cycle after cfg_req rose, cfg_ack seen at %0.1f ns%s%s",
-                       sweep, write != 0 ? $sformatf("write of %h to", value & register_mask(address)) : "read of",
-                       address, moved_value & register_mask(moved_address), moved_address,
-                       fall == 0 ? "nowhere" : $sformatf("%0.1f ns after edge %0d", shifts[s], fall),
+              $display("%s, %s register %0d then a %s register %0d, cfg_rst_n falling %s, clk edge %0.2f-%0.2f cycle after cfg_req rose, cfg_ack seen at %0.1f ns%s%s",
+                       sweep, write ? $sformatf("write of %h to", value & register_mask(address)) : "read of",
+                       address, moved_write ? $sformatf("write of %h to", moved_value & register_mask(moved_address))
+                                            : "read of",
+                       moved_address, fall == 0 ? "nowhere" : $sformatf("%0.1f ns after edge %0d", shifts[s], fall),
                        quarter / 4.0, (quarter + 1) / 4.0, moved_seen_at / 1ns,
                        core ? $sformatf(", %0.1f ns after rst_n fell", (moved_seen_at - core_fall_at) / 1ns) : "",
                        problem);
@@ -2384,7 +2467,8 @@ module ntd_tb;
   initial begin
     realtime limit;
     #0;
-    limit = test_name == "reset_core" || test_name == "reset_cfg" ? 200us : test_name == "reset_both" ? 1000us : 100us;
+    limit = test_name == "reset_core" ? 200us : test_name == "reset_cfg" ? 300us :
+            test_name == "reset_both" ? 1150us : 100us;
     #(limit);
     fail($sformatf("watchdog: run %s still going after %0d us", test_name, int'(limit / 1us)));
     $display("BENCH FAIL watchdog");
