@@ -1316,3 +1316,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`rebuild`
+   * - release-6 lane-signoff
+     - ``ntd_lane``
+     - sign-off with the release bars, 4 threads; SIGNOFF PASS
+     - +4.1
+     - 
+     - +7.1
+     - 
+     - 0
+     - 9,195
+     - :doc:`rebuild`
+   * - release-6 top-flow
+     - ``ntd_top``
+     - top flow of commit ``b9338d7``, detailed route ended after the router's passes 0 and 1, 11 threads; markers left for the first rebuild stage's new route
+     - 
+     - 
+     - 
+     - 
+     - 2,335
+     - 
+     - :doc:`rebuild`

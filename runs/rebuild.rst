@@ -216,10 +216,11 @@ The threshold swaps' script changed in ``417eaca``, which the lane's build reads
 
 A probe on a copy of ``release-5``'s swapped top (``top-closetest``, 3 threads, run by hand) tried the ECO stage with ``ECO_ROUTE=incremental``, to keep the routes of every net that it does not touch. Its skew step put 21 delay buffers on capture clocks and read setup -1.6 ps and hold -9.0 ps on the estimate, and ``repair_design`` inserted 30 buffers for 21 slew violations. ``repair_timing`` then stopped on its first inserted buffer with ``GRT-0703 No segment was found in the routing that connects to the pin position``, so an incremental ECO of the routed top is not available as the stage stands.
 
-What the run needs to end
-~~~~~~~~~~~~~~~~~~~~~~~~~
+- ``lane-vt`` and ``lane-views`` passed, and ``lane-signoff`` passed in 54 minutes on 4 threads with the release bars (commit ``9a38ffb``): SIGNOFF PASS, 28 groups, setup SS +4.1 ps, hold FF +7.1 ps, 9,194.7 um2, 74,440 cells at synthesis, the same figures as ``release-4-lane-signoff``.
+- ``top-flow`` passed in 81 minutes on 11 threads with the shortened route of ``make top-route-first-pass`` (commit ``a00185e``): the router's passes 0 and 1 took 40 minutes at a peak of 28.1 GB and left 2,335 markers, which the first rebuild stage's new route replaces. The full route of ``release-5``'s flow had taken 129 minutes.
+- ``top-rebuild1`` started at 07:10 UTC on 14 threads. Its ECO read setup -35.7 ps and hold -12.4 ps on the first-pass wires, and warned (FLW-0782) that the clock pins of ``g_result[3].u_stage/held_data`` at 60 to 87 ps of slew sit on ``clonenet_1_clktrunk_head2_clk``, a clone of a trunk head that its clock-pin moves do not take. A stop ended it, and the machine was replaced before the run could be taken up again, so every database of ``release-6`` was lost.
 
-- ``make signoff`` in ``release-6``'s clone takes it up again after a stop, and skips every step that passed on the same key. A commit that changes a top build file outside ``flow/ntd_top/stages/`` restarts the top's steps, and one that changes only a stage there runs that stage and those after it.
-- A commit of records alone changes the tree, so the two sign-offs and the own checks run again after it (about 65 minutes for the lane beside the top's steps).
-- The top's figures in ``runs/signoff.csv`` are still the old top's, and its cell area will miss. While the top's sign-off runs, ``signoff run signoff/ntd_top.toml --record --only size,exceptions,placement,routing,power,slack,constrained`` on the same database, in a folder of its own, gives the new figures; committed and pulled into the clone before the sign-off ends, they are the ones its ``record`` group reads.
-- Then ``make handoff`` and ``signoff run --release`` at both levels, each in a folder of its own, make release 1.0.
+Seventh run, ``release-7``
+--------------------------
+
+The register port's repeated acknowledge took its data from the bus as the driver set it after ``cfg_ack`` (commit ``98810dd``, :doc:`rtl-repairs`), and the closing stage read clock arrivals and slews in the wrong unit (commit ``bf89dcf``). A start at 00:58 UTC on 2026-12-30 ended after 13 minutes with its machine. ``release-7`` runs ``make signoff`` in a fresh clone of commit ``bf89dcf`` from 01:15 UTC, with the top's closing stage (commits ``b7ed91f`` and ``bf89dcf``) after the threshold swaps. The lane's build files are those of ``release-6``, since neither repair touches them, but its databases were lost, so the lane's four steps run again on 12 threads.

@@ -184,6 +184,33 @@ Two sweeps were added, each with a driver that keeps ``cfg_req`` at 1 once it ha
 
 ``reset_cfg`` grew from 63 to 144 us of simulated time and ``reset_both`` from 554 to 716 us (3.1 s). The fault is planted by sign-off's ``faults`` group (``tests/cases/register_port_hold_before_repair.patch``) against both runs, and the three older register-port patches were written anew against the repaired file.
 
+Register port data at a repeated acknowledge
+--------------------------------------------
+
+Since ``b9338d7`` the port carries out a repeat after a reset from ``held_write`` and the hold registers, but it still chose the data of an acknowledge by the live ``cfg_we``. A driver that keeps ``cfg_req`` at 1 once it has seen ``cfg_ack`` may turn the bus round at once, and a register-port reset that lowers ``cfg_ack`` on that edge then brings an acknowledge after the reset whose ``cfg_rdata`` follows the new bus. A read of SCALE7 (0x0800) repeated after a write had been presented carried 0, and a write repeated after a read had been presented carried the read register's value. Every register held the right value.
+
+The data now follows the direction of the access begun for the ``cfg_req`` (``held_write``; not ``hold_write``, which a repeat as a read clears), in commit ``98810dd``. It is the only output of the port that was taken from the bus after the access had begun.
+
+The moved-bus sweeps of ``test=reset_cfg`` and ``test=reset_both`` now present four turns after ``cfg_ack`` (read then write, write then read, write then write, read then read), and sample ``cfg_ack`` and ``cfg_rdata`` 0.5 ns after every ``cfg_clk`` edge while ``cfg_req`` is held. ``cfg_rdata`` must be 0 while ``cfg_ack`` is 0 and unchanged while it is 1, and a port reset that ran past the driver's acknowledge must bring exactly one repeated acknowledge, with the read value (under the same allowance for the core reset's window as the first acknowledge) or 0 for a write. For read then read the two registers are chosen to read differently before and after a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Points
+     - Wrong before (``b7ed91f``, planted)
+     - Wrong after (``98810dd``)
+   * - ``reset_cfg``
+     - 128
+     - 48, read then write and write then read, port reset falling after edges 2 to 7
+     - 0
+   * - ``reset_both``
+     - 256
+     - 96, the same turns and edges
+     - 0
+
+``reset_cfg`` grew from 144 to 225 us of simulated time and ``reset_both`` from 716 to 877 us (about 6 s), and their watchdogs from 200 and 1000 us to 300 and 1150 us. Sign-off's ``faults`` group plants the port before the mend (``tests/cases/register_port_rdata_before_repair.patch``) against both runs. The patch of ``b9338d7``'s fault now fails 80 of 128 and 172 of 256 points. A scratch fault that takes the held address from the bus only while the bus shows a read is caught by read then read alone (24 of 128 and 48 of 256 points). The sweeps still move the bus only on the edge after the driver sees ``cfg_ack``, drop ``cfg_rst_n`` only up to edge 7, and start the core reset only before the acknowledge.
+
 Sign-off on the sources
 -----------------------
 
@@ -192,6 +219,8 @@ Sign-off on the sources
 After the repair of ``9f85c4a``, the top's ``--only lock,design,bench,faults`` read 16 of 16 bench items and 7 of 7 faults (run ``me-top-faults2``, with the item names of commit ``49e538e``; the first run named the two new faults' item without its seed and read 5 of 7), and ``--only coverage,mutants`` passed with 100% of lines and branches and the same survivor at the top, the lane array's stage-flag reset.
 
 After the repair of ``b9338d7``, the top's ``--only lock,design,bench,faults`` read 16 of 16 bench items and 9 of 9 faults (run ``me33-faults``), and ``--only coverage,mutants`` passed with 100% of lines and branches and the same survivor, the lane array's stage-flag reset (run ``me33-mut``). Its 30 mutants put two in the register port, both caught.
+
+After the repair of ``98810dd`` and the bench of ``d62bc83``, the top's ``--only lock,design,bench,faults`` read 16 of 16 bench items and 11 of 11 faults (run ``me37-faults``). The local CI run of ``d62bc83`` passed ``--only lock,design,bench,mutants,coverage`` at both levels, with 100% of lines and branches and the same two survivors, the lane array's stage-flag reset (top) and ``u_fetch.first_beat`` (lane).
 
 Not run
 -------

@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top's database of record, after its eighth ECO stage (run `top-eco8-2`, RTL before the repairs): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The lane signed off in `release-4-lane-signoff` is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The RTL and the lane's constraints changed after the last layouts: the register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), repeats in full a write that a register-port reset meets before its acknowledge is confirmed, so that a core reset after it no longer loses the write (commit `9f85c4a`), and holds the access begun for a `cfg_req` until `cfg_req` falls, so that a repeat after a reset never takes the bus that the driver set after seeing `cfg_ack` (commit `b9338d7`); the lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`); and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each repair has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. The tops of `release-4` and `release-5` hold the register port before `9f85c4a` and `b9338d7`. The full rebuild `release-6` (commit `b9338d7`, from 01:32 UTC on 2026-12-29) builds the lane again, since its build key changed with the threshold swaps' script, and then the top of the current RTL, so no top of the current RTL has been signed off yet ([runs/rebuild.rst](runs/rebuild.rst)).
+**Status: not signed off.** The RTL and the lane's constraints changed after the last signed-off layouts. The register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), repeats in full a write that a register-port reset meets before its acknowledge is confirmed (commit `9f85c4a`), holds the access begun for a `cfg_req` until `cfg_req` falls, so that a repeat after a reset never takes the bus that the driver set after seeing `cfg_ack` (commit `b9338d7`), and gives the acknowledge of such a repeat the data of the access as first presented (commit `98810dd`). The lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`), and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each repair has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. No top of commit `b9338d7` or later has finished its layout: `release-6` was lost with its machine in the top's first rebuild stage, and `release-7` (commit `d62bc83`) was still building when these figures were written ([runs/rebuild.rst](runs/rebuild.rst)). The register-port repairs from `9f85c4a` on are therefore in the RTL alone, and the last finished top layouts are `release-4`'s (RTL of `0a17762`) and `release-5`'s (RTL of `9f85c4a`, 8.2 ps short of setup).
 
 The lane's sign-off rows below come from `release-4-lane-signoff`. The top's layout figures and the own checks' rows come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
 
@@ -66,12 +66,12 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels with the register-port and latency repairs, the self-checking bench with a run for each repair that fails on the RTL before it, constraints for `func` and `shift` with the weight SRAM checks derated, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, and the own checks, each of which was seen to fail on its bad input. On the databases of record, built from the RTL before the repairs, both levels read SIGNOFF PASS (`lane-fill-pads-signoff-2`, `top-eco8-2-signoff`) and every own check passed.
 
 Open (the design is not signed off):
-- no top of the current RTL has been signed off (its lane has, in `release-4-lane-signoff` and again in `release-5`'s lane sign-off), and `make signoff` has never passed from a clean checkout. `release-1` failed at the lane's sign-off (setup SS -15.1 ps, for which `make lane-vt` was added), `release-2` in the top's first rebuild stage (an emptied leaf net, fixed), and `release-3` was ended by a stop after the top's first rebuild stage and its databases were lost with the machine. `release-4` passed every lane step and the top's three rebuild stages, and its top's sign-off met setup SS +23.9 ps and hold FF +13.0 ps in the 22 groups that passed before it was stopped for memory; that top holds the register port before `9f85c4a`. `release-5` builds the top of the current RTL with `release-4`'s lane: its lane sign-off passed, its top's flow and two rebuild stages passed with 0 markers (setup SS -26.0 ps, hold +11.2 ps, no slew violation after the second stage), and its threshold swaps stopped on a fault of their script, since fixed, at setup -8.2 ps. So `release-5`'s top misses setup by about 8 ps on a path from `u_hash`'s valid register to lane 3's dispatcher, and needs another stage or an ECO before its sign-off ([runs/rebuild.rst](runs/rebuild.rst)). On the rebuilt lane the scan shift simulation, the IR check at 1.25 times and the floorplan targets (utilization 54.7%) have passed; its clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
+- no top of the current RTL has been laid out to the end or signed off (its lane has, in `release-4-lane-signoff` and again in `release-5`'s and `release-6`'s lane sign-offs), and `make signoff` has never passed from a clean checkout. From an empty build the chain takes about eight and a half hours, so it has twice been ended by a stop and lost with its machine before the top's sign-off. The last finished tops are `release-4`'s (register port before `9f85c4a`; setup SS +23.9 ps and hold FF +13.0 ps in the 22 sign-off groups that ran) and `release-5`'s (before `b9338d7`; its threshold swaps left setup 8.2 ps short on a path from `u_hash`'s valid register to lane 3's dispatcher, which the closing stage `make top-close` is meant to take and has not yet run on). The run records are in [runs/rebuild.rst](runs/rebuild.rst). On the rebuilt lane the scan shift simulation, the IR check at 1.25 times and the floorplan targets (utilization 54.7%) have passed, and its clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
 - `runs/signoff.csv` holds the top's layout figures of `top-eco8-2-signoff` (its bench and lane figures are the current RTL's and `release-4`'s), and sign-off's `record` group wants a run's figures within 2% of them, which the rebuilt top will likely miss on cell area. They are to be recorded with `signoff run --record` on the rebuilt top while its sign-off runs;
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
 - a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
 - two outcomes around resets are stated rather than fixed (interface, Resets). A write whose `cfg_ack` had risen before a register-port reset, and whose `cfg_req` is still 1 when a core reset begins after it, leaves either its value or the reset value. A write whose `cfg_req` falls during a joint reset may or may not take effect, which a scratch bench of the register port saw for a write acknowledged in the window above when `cfg_rst_n` fell before the second `clk` edge after `rst_n` rose;
-- since `b9338d7` the interface requires `cfg_req` at 0 on the first `cfg_clk` edge after power-up: a port that keeps an access through a reset cannot tell a random start state from such an access, and with a write held at 1 from time 0 the repaired RTL left register 0 wrong at 7 of the random start seeds 1 to 9 of `test=reset_both` ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The bench's new sweeps move the bus only on the edge after the driver sees `cfg_ack`;
+- since `b9338d7` the interface requires `cfg_req` at 0 on the first `cfg_clk` edge after power-up: a port that keeps an access through a reset cannot tell a random start state from such an access, and with a write held at 1 from time 0 the repaired RTL left register 0 wrong at 7 of the random start seeds 1 to 9 of `test=reset_both` ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The bench's moved-bus sweeps turn the bus only on the edge after the driver sees `cfg_ack`, drop `cfg_rst_n` only up to seven edges after the first sampling of `cfg_req`, and start the core reset only before the acknowledge;
 - `u_fill`'s valid register feeds the address select of all eight bank SRAMs across the die, so the top's timing after its flow depends on where that register lands: `release-5`'s flow placed it under the west trunk head and read setup SS -84.4 ps on the east banks, against -29.3 ps in `release-4`. The rebuild stages repaired it, but left -8.2 ps after the swaps on the same kind of path, `u_hash`'s valid register to lane 3's dispatcher. The RTL was not changed for either;
 - the repair after the top's flow built its tree cloned the trunk's `clktrunk_head1` although the trunk was dont_touch; in the layouts of record the clone stays, and the window delays its registers;
 - two mutants survived, on the RTL before the repairs and again after them (the top's on commit `9f85c4a`), each argued in its record: the lane array's stage-flag reset, which only a core reset shorter than the specified 16 cycles would show, and `u_fetch.first_beat` as the condition of the slot and tag load, which the dispatcher's holding of `job_data` between a lane's beats makes equivalent at the top's ports;
@@ -89,7 +89,7 @@ The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PA
 |---|---|
 | `bash .ci/run` | the test command: installs, then `make ci` |
 | `make ci` | `signoff --only lock,design,bench,mutants,coverage` at both levels beside the lane flow through detailed placement, the floorplan and chain check on the placed lane and on a bad input, `signoff --early` on the placed lane and on the top's netlist |
-| `make signoff` | both levels from the sources to GDS: the lane's flow, ECO, threshold swaps (`make lane-vt`, into `build/ntd_lane/vt/`) and views, its `signoff run` beside the top's flow, the top's rebuild chain (`make top-rebuild1` to `make top-rebuild3`: an ECO stage, a second one only where the first leaves more than 20 ps of setup or any hold, slew or capacitance miss, and the threshold swaps into `build/ntd_top_final/`), the top's `signoff run`, then every own check and its bad input; a stopped run taken up again skips each build step that passed on the same committed files, leaving out records, documents, the bench, tests, the model and sign-off configurations (and, for the lane's steps, the top's own RTL, settings and constraints), and each sign-off step and own check that passed on the same committed tree |
+| `make signoff` | both levels from the sources to GDS: the lane's flow, ECO, threshold swaps (`make lane-vt`, into `build/ntd_lane/vt/`) and views, its `signoff run` with the release bars beside the top's steps, the top's flow with its detailed route ended after the router's first passes (`make top-route-first-pass`), the top's rebuild chain (`make top-rebuild1` to `make top-rebuild3`: an ECO stage with a new route, a second one only where the first leaves more than 20 ps of setup or any hold, slew or capacitance miss, and the threshold swaps into `build/ntd_top_final/`) and its closing stage (`make top-close`, slower threshold twins of clock buffers on the worst paths' capture clocks, into `build/ntd_top_close/`, the top's final database), the top's `signoff run`, then every own check and its bad input; a stopped run taken up again skips each build step that passed on the same committed files, leaving out records, documents, the bench, tests, the model and sign-off configurations (and, for the lane's steps, the top's own RTL, settings and constraints), and each sign-off step and own check that passed on the same committed tree |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF for each extraction corner, SDC for each mode and the IR summary of both levels in `build/handoff/` |
 | `make lane-final`, `make top-final`, `make top-grt` | the flows into `build/ntd_lane/base/` and `build/ntd_top/`, and the top through global routing alone |
 | `make lane-eco`, `make lane-vt`, `make top-eco`, `make top-eco2` to `make top-eco5`, `make top-eco7`, `make top-eco8`, `make top-rebuild1` to `make top-rebuild3` | the ECO stage on a copy of the routed lane in `build/ntd_lane/eco/` and the threshold swaps on a copy of it in `build/ntd_lane/vt/`, the lane's final database; the top's eight ECO stages, each on a copy of the one before in `build/ntd_top_eco/`, `build/ntd_top_eco2/` and so on, of which the fourth and eighth swap threshold voltages only and `build/ntd_top_eco8/` holds the database of record; and the rebuild's three stages into `build/ntd_top_rebuild1/`, `build/ntd_top_rebuild2/` and `build/ntd_top_final/`, the top's final database in a rebuild; `make lane-eco-finish` and `make top-eco-finish` repeat the steps after an ECO's route |
