@@ -1336,3 +1336,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 2,335
      - 
      - :doc:`rebuild`
+   * - release-7 lane-signoff
+     - ``ntd_lane``
+     - sign-off with the release bars on commit ``f4f706f``, 4 threads; SIGNOFF PASS
+     - +4.1
+     - 
+     - +7.1
+     - 
+     - 0
+     - 9,195
+     - :doc:`rebuild`
+   * - release-7 top-flow
+     - ``ntd_top``
+     - top flow of commit ``f4f706f`` on release-7's lane views, 11 threads; global route
+     - -54.0
+     - -1,988.3
+     - -4.0
+     - 0
+     - 
+     - 
+     - :doc:`rebuild`

@@ -224,3 +224,9 @@ Seventh run, ``release-7``
 --------------------------
 
 The register port's repeated acknowledge took its data from the bus as the driver set it after ``cfg_ack`` (commit ``98810dd``, :doc:`rtl-repairs`), and the closing stage read clock arrivals and slews in the wrong unit (commit ``bf89dcf``). A start at 00:58 UTC on 2026-12-30 ended after 13 minutes with its machine. ``release-7`` runs ``make signoff`` in a fresh clone of commit ``bf89dcf`` from 01:15 UTC, with the top's closing stage (commits ``b7ed91f`` and ``bf89dcf``) after the threshold swaps. The lane's build files are those of ``release-6``, since neither repair touches them, but its databases were lost, so the lane's four steps run again on 12 threads.
+
+- ``lane-flow`` passed in 111 minutes and ``lane-eco`` in 70, slowed by the local CI run that shared their cores for about 40 minutes. Their final reports read the figures of ``release-5``'s lane: setup SS -14.2 ps and hold +3.3 ps after the flow, -6.9 ps and +5.8 ps after the ECO.
+- ``lane-vt`` passed in 11 minutes with the same 2 swaps to SLVT (setup 6.7 ps, hold 7.1 ps), and ``lane-views`` in 4 minutes.
+- The bench's new sweeps were committed while the lane was built (commit ``d62bc83``, with the records of ``f4f706f``), and they change the tree that the sign-off steps are keyed on. ``make signoff`` was therefore stopped after ``lane-views`` and started again in the clone at ``f4f706f`` at 04:31 UTC. It skipped the four lane steps, whose key had not changed, and started the lane's sign-off and the top's flow.
+- ``lane-signoff`` passed in 98 minutes on 4 threads with the release bars, on the tree of ``f4f706f`` with the new bench: SIGNOFF PASS, 28 groups, setup SS +4.1 ps, hold +7.1 ps, 9,194.7 um2 and 74,440 cells at synthesis, 100% of lines and branches and the same mutant survivor, the figures of ``release-4-lane-signoff``.
+- ``top-flow`` builds the top of the current RTL (register port of ``98810dd``) on 11 threads. The repair after the tree reads setup -359.3 ps on the placement estimate (``u_merge/tex_data[55]``), as earlier tops did on that estimate. Global routing left no overflow in 12 minutes and reads setup SS -54.0 ps (TNS -1.99 ns) on ``u_slot_tracker/read_pointer[1]`` to ``u_hash/scale_odd[8]``, hold -4.0 ps and 2 slew violations, which the first rebuild stage takes on. Its detailed route was in the router's first pass at 06:15 UTC, when this record was written, and the rebuild stages, the closing stage, the top's sign-off and the own checks had not run.
