@@ -229,4 +229,13 @@ The register port's repeated acknowledge took its data from the bus as the drive
 - ``lane-vt`` passed in 11 minutes with the same 2 swaps to SLVT (setup 6.7 ps, hold 7.1 ps), and ``lane-views`` in 4 minutes.
 - The bench's new sweeps were committed while the lane was built (commit ``d62bc83``, with the records of ``f4f706f``), and they change the tree that the sign-off steps are keyed on. ``make signoff`` was therefore stopped after ``lane-views`` and started again in the clone at ``f4f706f`` at 04:31 UTC. It skipped the four lane steps, whose key had not changed, and started the lane's sign-off and the top's flow.
 - ``lane-signoff`` passed in 98 minutes on 4 threads with the release bars, on the tree of ``f4f706f`` with the new bench: SIGNOFF PASS, 28 groups, setup SS +4.1 ps, hold +7.1 ps, 9,194.7 um2 and 74,440 cells at synthesis, 100% of lines and branches and the same mutant survivor, the figures of ``release-4-lane-signoff``.
-- ``top-flow`` builds the top of the current RTL (register port of ``98810dd``) on 11 threads. The repair after the tree reads setup -359.3 ps on the placement estimate (``u_merge/tex_data[55]``), as earlier tops did on that estimate. Global routing left no overflow in 12 minutes and reads setup SS -54.0 ps (TNS -1.99 ns) on ``u_slot_tracker/read_pointer[1]`` to ``u_hash/scale_odd[8]``, hold -4.0 ps and 2 slew violations, which the first rebuild stage takes on. Its detailed route was in the router's first pass at 06:15 UTC, when this record was written, and the rebuild stages, the closing stage, the top's sign-off and the own checks had not run.
+- ``top-flow`` builds the top of the current RTL (register port of ``98810dd``) on 11 threads. The repair after the tree reads setup -359.3 ps on the placement estimate (``u_merge/tex_data[55]``), as earlier tops did on that estimate. Global routing left no overflow in 12 minutes and reads setup SS -54.0 ps (TNS -1.99 ns) on ``u_slot_tracker/read_pointer[1]`` to ``u_hash/scale_odd[8]``, hold -4.0 ps and 2 slew violations, which the first rebuild stage takes on. Its first-pass detailed route ended with 893,083 um of wire at a peak of 28.7 GB, and the step passed at 07:06 UTC after 155 minutes.
+- ``top-rebuild1`` started at 07:06 UTC on 14 threads. The machine was replaced before the session after, and every database and log of ``release-7`` went with it, so its result is not known, and the rebuild stages, the closing stage, the top's sign-off and the own checks did not run on it.
+
+Eighth run, ``release-8``
+-------------------------
+
+The machine was new again, with an empty ``/var/cache``. ``release-8`` runs ``make signoff`` in a fresh clone of commit ``e6faa33`` from 19:51 UTC on 2026-12-30, with the thread counts of ``release-7``. Its build files are those of ``release-7``, so each build step is expected to repeat that run's result.
+
+- ``lane-flow`` passed in 118 minutes on a machine that ran nothing else on its cores (detailed routing 50.7 minutes at a peak of 24.2 GB, global routing with its repairs 19.8 minutes). Its final report reads setup SS -14.2 ps and hold +3.3 ps with no slew or capacitance violation, the figures of ``release-5``'s to ``release-7``'s lanes.
+- The closing stage's script (``flow/ntd_top/stages/clock_vt.tcl``) had never run on a routed database. A scratch run of it on a copy of this lane's routed database (``smoke-clock-vt``, 3 threads on cores that the chain left idle, the lane's configuration, setup target 5 ps, 4 swaps at most) read ``before the stage: setup -14.2 ps, hold 4.4 ps, 0 slew and 0 capacitance violations, latest register clock 210.5 ps, worst clock pin slew 50.0 ps``, tried the slower twins of each buffer on the worst path's capture clock, kept 4 (``clkbuf_5_5__f_clk``, ``clkbuf_3_2_0_clk``, ``clkbuf_leaf_291_clk`` and ``clkbuf_leaf_125_clk``, SLVT to LVT), ended at setup -7.3 ps with hold, the latest clock and the worst clock pin slew unchanged, and wrote its list of swaps. The lane's own chain makes no use of the stage; the run shows only that the script runs to its end on a routed database, with clock arrivals and slews read in the unit of its slacks.
