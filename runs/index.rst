@@ -1356,3 +1356,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`rebuild`
+   * - release-8 lane-signoff
+     - ``ntd_lane``
+     - sign-off with the release bars on commit ``e6faa33``, 4 threads; SIGNOFF PASS
+     - +4.1
+     - 
+     - +7.1
+     - 
+     - 0
+     - 9,195
+     - :doc:`rebuild`
+   * - release-8 top-flow
+     - ``ntd_top``
+     - top flow of commit ``e6faa33`` on release-8's lane views, 11 threads; global route
+     - -54.0
+     - -1,988.3
+     - -4.0
+     - 0
+     - 
+     - 
+     - :doc:`rebuild`

@@ -241,3 +241,5 @@ The machine was new again, with an empty ``/var/cache``. ``release-8`` runs ``ma
 - The closing stage's script (``flow/ntd_top/stages/clock_vt.tcl``) had never run on a routed database. A scratch run of it on a copy of this lane's routed database (``smoke-clock-vt``, 3 threads on cores that the chain left idle, the lane's configuration, setup target 5 ps, 4 swaps at most) read ``before the stage: setup -14.2 ps, hold 4.4 ps, 0 slew and 0 capacitance violations, latest register clock 210.5 ps, worst clock pin slew 50.0 ps``, tried the slower twins of each buffer on the worst path's capture clock, kept 4 (``clkbuf_5_5__f_clk``, ``clkbuf_3_2_0_clk``, ``clkbuf_leaf_291_clk`` and ``clkbuf_leaf_125_clk``, SLVT to LVT), ended at setup -7.3 ps with hold, the latest clock and the worst clock pin slew unchanged, and wrote its list of swaps. The lane's own chain makes no use of the stage; the run shows only that the script runs to its end on a routed database, with clock arrivals and slews read in the unit of its slacks.
 - ``lane-eco`` passed in 79 minutes (its detailed route 59.3 minutes at a peak of 26.9 GB), ``lane-vt`` in 12 with the same 2 swaps to SLVT (setup 6.7 ps, hold 7.1 ps), and ``lane-views`` in 3. The final reports read setup SS -6.9 ps and hold +5.8 ps after the ECO, as in ``release-5`` to ``release-7``.
 - ``lane-signoff`` and ``top-flow`` started at 23:24 UTC, the lane's sign-off on 4 threads (cores 11 to 14) and the top's flow on 11 (cores 0 to 10).
+- ``lane-signoff`` passed in 104 minutes on 4 threads with the release bars, on the tree of commit ``e6faa33``: SIGNOFF PASS, 28 groups (``lock`` not applicable in the clone, which has no locked files beside it; ``signoff lock`` in the project's checkout read LOCK PASS the same night), setup SS +4.1 ps, hold +7.1 ps, 9,194.7 um2, 74,440 cells at synthesis, bench 15 of 15, mutants with the survivor ``u_fetch.first_beat``, record 22 of 22: the figures of ``release-4-lane-signoff``.
+- ``top-flow``'s global route read setup SS -54.0 ps (TNS -1,988.3 ps), hold -4.0 ps and 2 slew violations, the figures of ``release-7``'s.
