@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top's database of record, after its eighth ECO stage (run `top-eco8-2`, RTL before the repairs): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The lane signed off in `release-4-lane-signoff` is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The RTL and the lane's constraints changed after the last signed-off layouts. The register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), repeats in full a write that a register-port reset meets before its acknowledge is confirmed (commit `9f85c4a`), holds the access begun for a `cfg_req` until `cfg_req` falls, so that a repeat after a reset never takes the bus that the driver set after seeing `cfg_ack` (commit `b9338d7`), and gives the acknowledge of such a repeat the data of the access as first presented (commit `98810dd`). The lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`), and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each repair has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. No top of commit `b9338d7` or later has finished its layout: `release-6` was lost with its machine in the top's first rebuild stage, and `release-7` (commit `f4f706f`) had signed the lane off again (SIGNOFF PASS, the figures below) and was routing the top's flow when these figures were written, with its rebuild stages, closing stage and sign-off still to run ([runs/rebuild.rst](runs/rebuild.rst)). The register-port repairs from `9f85c4a` on are therefore in the RTL alone, and the last finished top layouts are `release-4`'s (RTL of `0a17762`) and `release-5`'s (RTL of `9f85c4a`, 8.2 ps short of setup).
+**Status: not signed off.** The RTL and the lane's constraints changed after the last signed-off layouts. The register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), repeats in full a write that a register-port reset meets before its acknowledge is confirmed (commit `9f85c4a`), holds the access begun for a `cfg_req` until `cfg_req` falls, so that a repeat after a reset never takes the bus that the driver set after seeing `cfg_ack` (commit `b9338d7`), and gives the acknowledge of such a repeat the data of the access as first presented (commit `98810dd`). The lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`), and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each repair has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. No top of commit `b9338d7` or later has finished its layout: `release-6` and `release-7` were lost with their machines in the top's first rebuild stage, and `release-8` (a clean clone of commit `e6faa33`) has signed the lane off again (SIGNOFF PASS, the figures below) and was routing the top's flow (global route of the current RTL: setup SS -54.0 ps, hold -4.0 ps, no overflow) when these figures were written, with the rebuild stages, the threshold swaps, the closing stage and the top's sign-off still to run ([runs/rebuild.rst](runs/rebuild.rst)). The register-port repairs from `9f85c4a` on are therefore in the RTL alone, and the last finished top layouts are `release-4`'s (RTL of `0a17762`) and `release-5`'s (RTL of `9f85c4a`, 8.2 ps short of setup).
 
 The lane's sign-off rows below come from `release-4-lane-signoff`. The top's layout figures and the own checks' rows come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
 
@@ -17,7 +17,7 @@ The lane's sign-off rows below come from `release-4-lane-signoff`. The top's lay
 | texel interval, workload | at most 7.0 cycles | 7.000 | bench `test=workload` |
 | request-to-texel latency, from the request's transfer to the texel's, `tex_ready` at 1, no fill word or register write | at most 74 cycles without conflicts, at any request timing | 71 in the workload (bank waits included); 73 with requests 8, 8, 8, 10 cycles apart (34 at each lane, no bank wait; 75 before `49f499d`); 74 with the gaps that reach the bound exactly (no bank wait; 76 before); 62 at random spacings of 7 to 14; 77 at random spacings of 4 to 14 and after pauses, with bank waits | bench `test=workload`, `test=sparse` on commit `e3fb7d7` |
 | register port around resets and at power-up | the interface's rules | every access carried out once; a write acknowledged in the synchronizers' window is repeated after the core reset; a write waiting for its acknowledge through a register-port reset and then a core reset keeps its value (364 points, and 666 through joint resets); a repeat after a reset takes the access as presented and its acknowledge carries that access's data, whatever the driver sets after `cfg_ack` (128 points through a register-port reset, 256 through a core and a register-port reset, with the bus turned round); every register at its reset value after power-up | bench `test=reset_cfg`, `test=reset_core`, `test=reset_both` on commit `d62bc83`; each fails on the RTL before its repair (sign-off's `faults`, 11 of 11, run `me37-faults`) |
-| every texel against the model | all | all runs pass | bench, all runs, on commit `d62bc83` (`me37-faults`, `release-7`'s lane sign-off) |
+| every texel against the model | all | all runs pass | bench, all runs, on commit `d62bc83` (`me37-faults`, `release-7`'s lane sign-off) and on `e6faa33` (`release-8`'s lane sign-off) |
 | coverage of lines and branches | sign-off's bar | 100% lines and branches at both levels | `release-4-lane-signoff`, `top-eco8-2-signoff` |
 | mutants | sign-off's bar | pass at both levels (lane 30 of 30 and 19 of 20; top 29 of 30 caught, 1 set aside); survivors: the lane array's stage-flag reset (top) and `u_fetch.first_beat` as the condition of the slot and tag load (lane), both listed in the records | `release-4-lane-signoff`, `top-eco8-2-signoff` |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, weight SRAM checks derated | `release-4-lane-signoff` |
@@ -66,7 +66,7 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels with the register-port and latency repairs, the self-checking bench with a run for each repair that fails on the RTL before it, constraints for `func` and `shift` with the weight SRAM checks derated, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, and the own checks, each of which was seen to fail on its bad input. On the databases of record, built from the RTL before the repairs, both levels read SIGNOFF PASS (`lane-fill-pads-signoff-2`, `top-eco8-2-signoff`) and every own check passed.
 
 Open (the design is not signed off):
-- no top of the current RTL has been laid out to the end or signed off (its lane has, in `release-4-lane-signoff` and again in `release-5`'s and `release-6`'s lane sign-offs), and `make signoff` has never passed from a clean checkout. From an empty build the chain takes about eight and a half hours, so it has twice been ended by a stop and lost with its machine before the top's sign-off. The last finished tops are `release-4`'s (register port before `9f85c4a`; setup SS +23.9 ps and hold FF +13.0 ps in the 22 sign-off groups that ran) and `release-5`'s (before `b9338d7`; its threshold swaps left setup 8.2 ps short on a path from `u_hash`'s valid register to lane 3's dispatcher, which the closing stage `make top-close` is meant to take and has not yet run on). The run records are in [runs/rebuild.rst](runs/rebuild.rst). On the rebuilt lane the scan shift simulation, the IR check at 1.25 times and the floorplan targets (utilization 54.7%) have passed, and its clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
+- no top of the current RTL has been laid out to the end or signed off (its lane has, in `release-4-lane-signoff` and again in the lane sign-offs of `release-5` to `release-8`), and `make signoff` has never passed from a clean checkout. From an empty build the chain takes about eight and a half hours, longer than a working session, and `release-6` and `release-7` were ended by a stop and lost with their machines before the top's sign-off. The chain resumes only where its build folder survives the stop. The last finished tops are `release-4`'s (register port before `9f85c4a`; setup SS +23.9 ps and hold FF +13.0 ps in the 22 sign-off groups that ran) and `release-5`'s (before `b9338d7`; its threshold swaps left setup 8.2 ps short on a path from `u_hash`'s valid register to lane 3's dispatcher, which the closing stage `make top-close` is meant to take and has not yet run on). The run records are in [runs/rebuild.rst](runs/rebuild.rst). On the rebuilt lane the scan shift simulation, the IR check at 1.25 times and the floorplan targets (utilization 54.7%) have passed, and its clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
 - `runs/signoff.csv` holds the top's layout figures of `top-eco8-2-signoff` (its bench and lane figures are the current RTL's and `release-4`'s), and sign-off's `record` group wants a run's figures within 2% of them, which the rebuilt top will likely miss on cell area. They are to be recorded with `signoff run --record` on the rebuilt top while its sign-off runs;
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
 - a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
