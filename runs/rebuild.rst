@@ -243,3 +243,5 @@ The machine was new again, with an empty ``/var/cache``. ``release-8`` runs ``ma
 - ``lane-signoff`` and ``top-flow`` started at 23:24 UTC, the lane's sign-off on 4 threads (cores 11 to 14) and the top's flow on 11 (cores 0 to 10).
 - ``lane-signoff`` passed in 104 minutes on 4 threads with the release bars, on the tree of commit ``e6faa33``: SIGNOFF PASS, 28 groups (``lock`` not applicable in the clone, which has no locked files beside it; ``signoff lock`` in the project's checkout read LOCK PASS the same night), setup SS +4.1 ps, hold +7.1 ps, 9,194.7 um2, 74,440 cells at synthesis, bench 15 of 15, mutants with the survivor ``u_fetch.first_beat``, record 22 of 22: the figures of ``release-4-lane-signoff``.
 - ``top-flow``'s global route read setup SS -54.0 ps (TNS -1,988.3 ps), hold -4.0 ps and 2 slew violations, the figures of ``release-7``'s.
+- ``top-flow`` passed at 02:05 UTC after 162 minutes. Its first-pass detailed route (passes 0 and 1) took 96.9 minutes at a peak of 28.3 GB and left 893,083 um of wire, the length of ``release-7``'s; ``release-6``'s two passes, on the register port before ``b9338d7``, had taken 40 minutes.
+- ``top-rebuild1`` started at 02:05 UTC on 14 threads (cores 0 to 13).
