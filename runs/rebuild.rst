@@ -245,3 +245,4 @@ The machine was new again, with an empty ``/var/cache``. ``release-8`` runs ``ma
 - ``top-flow``'s global route read setup SS -54.0 ps (TNS -1,988.3 ps), hold -4.0 ps and 2 slew violations, the figures of ``release-7``'s.
 - ``top-flow`` passed at 02:05 UTC after 162 minutes. Its first-pass detailed route (passes 0 and 1) took 96.9 minutes at a peak of 28.3 GB and left 893,083 um of wire, the length of ``release-7``'s; ``release-6``'s two passes, on the register port before ``b9338d7``, had taken 40 minutes.
 - ``top-rebuild1`` started at 02:05 UTC on 14 threads (cores 0 to 13).
+- ``top-rebuild1``'s extraction of the first-pass route read setup SS -16.5 ps and hold -7.2 ps, and after its clock and timing repairs and the destruction of 35,301 nets' wires its new global route had no overflow (963,884 um) and read setup -24.4 ps and hold +8.3 ps. One lane pin read 306.6 ps against the route slew mark of 256 ps and got a buffer halfway along its branch (``net31057``), and the repair on the new global routes ended at setup -1.9 ps and hold +6.7 ps on the estimate, against -24.9 to +20.1 ps in ``release-5``. Its detailed route began at about 02:53 UTC and was a fifth of the way through its first pass (4,491 markers) at 03:01 UTC, when this record was written.
