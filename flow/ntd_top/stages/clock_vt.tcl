@@ -7,9 +7,10 @@
 # obstructions, so a slower twin makes that capture clock later without a new route.
 # One buffer at a time on the capture clock of the worst path is tried at every
 # corner and undone; a swap is kept only where it gains setup, keeps hold above the
-# floor, adds no slew or capacitance violation, leaves every register clock pin under
-# ECO_CLOCK_SLEW_PS and raises no register's clock past the latest one before the
-# stage, so that the clock targets that hold on the input hold after it. The swaps are
+# floor, adds no slew or capacitance violation, raises no register clock pin over
+# ECO_CLOCK_SLEW_PS (at the worst loaded corner) or, where a pin was over it before the
+# stage, over its slew then, and raises no register's clock past the latest one before
+# the stage, so that the clock targets that hold on the input hold after it. The swaps are
 # written as the threshold swaps' are and made on a fresh copy of the routed database
 # by flow/common/vt_apply.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -63,6 +64,28 @@ proc clock_state {} {
   return [list $latest $slew]
 }
 
+# the slew at each of those pins, in seconds, in their order
+proc clock_pin_slews {} {
+  set slews {}
+  foreach pin $::clock_pins {
+    set pin_slew [get_property $pin slew_max]
+    lappend slews [expr {[string is double -strict $pin_slew] ? [sta::time_ui_sta $pin_slew] : 0.0}]
+  }
+  return $slews
+}
+
+# clock pins that a trial took over their ceiling: the limit, or a pin's own slew
+# before the stage where that was higher
+proc clock_slew_rises {} {
+  set rises 0
+  foreach slew [clock_pin_slews] ceiling $::slew_ceilings {
+    if {$slew > $ceiling + 0.1e-12} {
+      incr rises
+    }
+  }
+  return $rises
+}
+
 proc timing_state {} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -112,7 +135,15 @@ lassign [clock_state] latest clock_slew
 utl::info FLW 891 "before the stage: setup [ps $setup] ps, hold [ps $hold] ps, $slews slew and\
   $caps capacitance violations, latest register clock [ps $latest] ps, worst clock pin slew [ps $clock_slew] ps"
 set hold_limit [expr {min($hold, $hold_floor)}]
-set slew_ceiling [expr {max($clock_slew, $clock_slew_limit)}]
+set slew_ceilings {}
+set over 0
+foreach slew [clock_pin_slews] {
+  lappend slew_ceilings [expr {max($slew, $clock_slew_limit)}]
+  if {$slew > $clock_slew_limit} {
+    incr over
+  }
+}
+utl::info FLW 897 "$over register clock pins over [ps $clock_slew_limit] ps before the stage, each held to its own slew"
 set swaps {}
 
 while {[llength $swaps] < $limit && $setup < $target} {
@@ -131,12 +162,13 @@ while {[llength $swaps] < $limit && $setup < $target} {
       replace_cell $name $cell
       lassign [timing_state] trial_setup trial_hold trial_slews trial_caps
       lassign [clock_state] trial_latest trial_clock_slew
+      set trial_rises [clock_slew_rises]
       replace_cell $name $old
       utl::info FLW 893 "candidate $name to $cell: setup [ps $trial_setup] ps, hold [ps $trial_hold] ps,\
         $trial_slews slew and $trial_caps capacitance violations, latest clock [ps $trial_latest] ps,\
-        clock pin slew [ps $trial_clock_slew] ps"
+        worst clock pin slew [ps $trial_clock_slew] ps, $trial_rises clock pins over their ceiling"
       if {$trial_hold < $hold_limit || $trial_slews > $slews || $trial_caps > $caps} continue
-      if {$trial_latest > $latest + 0.1e-12 || $trial_clock_slew > $slew_ceiling} continue
+      if {$trial_latest > $latest + 0.1e-12 || $trial_rises} continue
       if {$trial_setup < $setup + 0.1e-12} continue
       if {$best eq "" || $trial_setup > $best_setup \
         || ($trial_setup == $best_setup && $trial_hold > $best_hold)} {
