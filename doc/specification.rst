@@ -263,7 +263,7 @@ A result bus is 72 data wires, the valid and the stage's ready. The job bus is 1
 Clocking
 --------
 
-``clk`` enters the top on the west edge beside the bus strip and runs on a trunk of SLVT buffers along the middle of the strip. The spine goes from the port to the channel between ``u_lane1`` and ``u_lane2``, splits there into two runs to the channels at the quarter points, and each of those splits again into a tap above a lane's centre, so that every lane column is reached through the same number of buffers over about the same length of wire. Each tap drives the lane's clock pin, which lies at the centre of the lane's north edge, and a buffer that heads the tree of that column's top registers and bank SRAMs. The west column's registers have a head of their own on the first tap, so that their clock passes the same trunk as the lanes' and follows it across corners. The dispatcher copies in each channel east of ``u_lane0`` have a head of their own among them, fed from the tap of the lane east of the channel through a buffer at the head of the channel. The result stages in the channels hang on the nearest bank column. The heads are delayed by buffers in front of them until their registers are clocked with the lanes' registers, which each lane's own tree clocks about 166 ps after its pin at SS. The flow's tree builder makes only the trees below the heads, and repair leaves the trunk's buffers and heads alone. Repair after the tree once cloned a column head onto a lane's tap, which loaded that lane's clock pin and clocked it 27 ps after the others.
+``clk`` enters the top on the west edge beside the bus strip and runs on a trunk of SLVT buffers along the middle of the strip. The spine goes from the port to the channel between ``u_lane1`` and ``u_lane2``, splits there into two runs to the channels at the quarter points, and each of those splits again into a tap above a lane's centre, so that every lane column is reached through the same number of buffers over about the same length of wire. Each tap drives the lane's clock pin, which lies at the centre of the lane's north edge, and a buffer that heads the tree of that column's top registers and bank SRAMs. The west column's registers have a head of their own on the first tap, so that their clock passes the same trunk as the lanes' and follows it across corners. The dispatcher copies in each channel east of ``u_lane0`` have a head of their own among them, fed from the tap of the lane east of the channel through a buffer at the head of the channel. The result stages in the channels hang on the nearest bank column. The heads are delayed by buffers in front of them until their registers are clocked with the lanes' registers, which each lane's own tree clocks about 166 ps after its pin at SS. The flow's tree builder makes only the trees below the heads. It leaves the result stages of ``g_result[2]`` and ``g_result[3]`` off the trees of their columns, so that their heads drive them across the channel, and the repair after the tree clones each of those two heads beside its result stage. The clock pins that such a clone drives are then split into groups of at most 14, each on its own copy of the clone fed from the head's input and placed beside the group, so that no clone drives a whole result stage. Repair leaves the trunk's buffers and heads alone otherwise. Repair after the tree once cloned a column head onto a lane's tap, which loaded that lane's clock pin and clocked it 27 ps after the others.
 
 Inside the lane the tree has a single level of sinks, because no register is behind a clock gate. Every enable is a multiplexer ahead of its flip-flop. The tree builder balanced gated branches against free ones poorly, and a clock gate clocked ahead of its flops left no room for enables that arrive late in the cycle (see the run record of the lane clock tree). Each SRAM clock pin has a buffer of its own beside the pin, fed from the register tree at the level of the flops' last buffer, so that the SRAM is clocked with the registers and not on a separate macro tree.
 

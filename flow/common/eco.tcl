@@ -87,21 +87,6 @@ proc leaf_root {name} {
   }
   return ""
 }
-# The repair after the tree names the net of a gate that it cloned clonenet_N_NET. On
-# the top it cloned the column head clktrunk_head2, whose clone clocked result-stage
-# registers of g_result[3] at 60 to 87 ps at SS on the first-pass route of release-6.
-# A pin on a clone's net belongs to the tree built on the net cloned, or on that net's
-# root where it is a leaf, and moves to a leaf of that tree as a leaf's pin does.
-proc sink_root {name} {
-  set root [leaf_root $name]
-  if {$root eq "" && [regexp {^clonenet_\d+_(.+)$} $name -> cloned]} {
-    set root [leaf_root $cloned]
-    if {$root eq ""} {
-      set root $cloned
-    }
-  }
-  return $root
-}
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -110,23 +95,14 @@ proc net_driver {net} {
   }
   return ""
 }
-# A leaf takes at most ECO_CLOCK_MOVE_LOADS moved pins, where that is set, so that
-# the pins of one group of registers spread over the leaves near them.
-set ::clock_moves_into {}
 proc nearest_leaf {block sink limit} {
   set sink_net [$sink getNet]
-  set root [sink_root [$sink_net getName]]
+  set root [leaf_root [$sink_net getName]]
   set sink_location [[$sink getInst] getLocation]
   set best ""
   set best_distance 1e30
-  set most ""
-  if {[info exists ::env(ECO_CLOCK_MOVE_LOADS)] && $::env(ECO_CLOCK_MOVE_LOADS) ne ""} {
-    set most $::env(ECO_CLOCK_MOVE_LOADS)
-  }
   foreach net [$block getNets] {
     if {$net eq $sink_net || [leaf_root [$net getName]] ne $root} continue
-    if {$most ne "" && [dict exists $::clock_moves_into [$net getName]] \
-      && [dict get $::clock_moves_into [$net getName]] >= $most} continue
     set driver [net_driver $net]
     if {$driver eq ""} continue
     set location [$driver getLocation]
@@ -164,8 +140,8 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
       utl::error FLW 781 "no database pin for [get_full_name $pin]"
     }
     set old [$iterm getNet]
-    if {[sink_root [$old getName]] eq ""} {
-      utl::warn FLW 782 "[get_full_name $pin] at [format %.1f $slew] ps is on [$old getName], neither a leaf net nor a clone's"
+    if {[leaf_root [$old getName]] eq ""} {
+      utl::warn FLW 782 "[get_full_name $pin] at [format %.1f $slew] ps is on [$old getName], not on a leaf net"
       continue
     }
     set net [nearest_leaf $block $iterm $limit]
@@ -174,7 +150,6 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
     }
     $iterm disconnect
     $iterm connect $net
-    dict incr ::clock_moves_into [$net getName]
     destroy_wire $old
     destroy_wire $net
     if {[$old getName] ni $left} {

@@ -115,7 +115,11 @@ export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 100
 export LANE_CLOCK_INSERTION_PS = 166
 export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+# Register clock pins that a clone of a trunk buffer drives go in groups of at most 14,
+# each on its own copy of the clone (flow/ntd_top/clock_groups.tcl): 14 read 26 to 33 ps
+# at SS on the placement estimate in probe-cts-groups, 20 up to 46.6 ps.
+export CLOCK_GROUP_LOADS = 14
 export CLOCK_BALANCE_TCL = $(TOP_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
