@@ -30,8 +30,8 @@ ntd_top,bench_virus_start_ns,3036.08
 ntd_top,cell_area_um2,5641.51
 ntd_top,core_area_um2,200131
 ntd_top,die_area_um2,202668
-ntd_top,excepted_endpoints,6322
-ntd_top,exceptions,17
+ntd_top,excepted_endpoints,6354
+ntd_top,exceptions,18
 ntd_top,hold_slack_ns,0.013813
 ntd_top,max_delays_ns,18.943
 ntd_top,period_ns,0.943
