@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them (the lane from ``lane-fill-pads-signoff-2``, the top from ``top-eco8-2-signoff``).
+Each row is one run of the flow that decided something. Slack is in ps at the SS corner for setup and at the FF corner for hold, on the timing that the stage reports (ideal clocks before the clock tree, extracted parasitics at the final stage). Overflow and DRC count are blank for stages that have no global or detailed route. Cell area excludes taps, fill and macros. Figures come from the flow's own reports of the run named in the first column. ``runs/signoff.csv`` holds the figures of the last recorded sign-off run of each level, as ``signoff run --record`` writes them: the lane's layout figures from ``release-4``'s final lane, the bench figures of both levels from the RTL with the repairs, the top's exception figures from ``scratch-top-exceptions``, and the top's other layout figures from ``top-eco8-2-signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -1376,3 +1376,43 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`rebuild`
+   * - probe-cts-clones
+     - ``ntd_top``
+     - scratch top of ``4666f5f`` on views of a placed lane, tree stage, 3 threads; read by hand: 54 clock pins of ``g_result[3]`` on one clone of ``clktrunk_head2`` at 70 to 86 ps (SS, placement estimate)
+     - -429.8
+     - 
+     - -36.3
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`
+   * - probe-cts-groups
+     - ``ntd_top``
+     - ``flow/ntd_top/clock_groups.tcl`` by hand on probe-cts-clones's database, groups of 14: 26 to 33 ps on the groups
+     - -425.0
+     - 
+     - -36.3
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`
+   * - scratch-top-route
+     - ``ntd_top``
+     - tree stage again with the groups (commit ``dcf6eff``'s hook), global route and first-pass route, 11 threads; global route figures, markers after the first pass
+     - -38.6
+     - -1,211.5
+     - 
+     - 0
+     - 2,416
+     - 
+     - :doc:`top-clock-groups`
+   * - scratch-top-exceptions
+     - ``ntd_top``
+     - ``signoff run --only exceptions`` and then with ``--record`` on scratch-top-route's database: 18 exceptions, 6,354 excepted endpoints
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`

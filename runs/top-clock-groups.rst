@@ -57,3 +57,20 @@ The top's step after its tree (``flow/ntd_top/cts_post.tcl``) runs the common on
 Hold read -36.3 ps in each, unchanged. ``CLOCK_GROUP_LOADS`` is 14 in the top's settings.
 
 ``scratch-cts-groups`` ran the top's tree stage again in the scratch clone with the hook, on 11 threads, in 14 min 47 s (``RSZ-0049 Cloned 29 instances``, then ``clone_1_clktrunk_head1: 35 register clock pins in 3 groups of at most 12, 2 copies`` and ``clone_1_clktrunk_head2: 54 register clock pins in 4 groups of at most 14, 3 copies``).
+
+Routed
+------
+
+``scratch-top-route`` took ``scratch-cts-groups``'s database through ``make top-route-first-pass`` on 11 threads. Global routing took 13 minutes with no overflow and read setup SS -38.6 ps (TNS -1,211.5 ps) and 3 slew violations. The router's first two passes took 1 h 42 min at a peak of 29.1 GB and left 887,136 um of wire and 2,416 markers, which the rebuild's new route clears.
+
+``probe-route-slew`` extracted that route and read every register clock pin of the top (2,821) at one corner a session, TT and then SS:
+
+- No pin is over 60 ps at either corner. The worst is 49.7 ps at TT (53.2 ps at SS), on the eight registers of ``g_result[3]``'s stage that the trunk script gave to column 3 by their place, on ``clknet_4_0__leaf_clktrunk_head3_clk``, a leaf of that column's tree about 110 um north of the stage. ``g_result[3].u_stage/held_data[11]``, the pin that failed at 78.3 ps, is one of them here and reads 49.5 ps.
+- The nets of the groups read 15.5 to 18.9 ps at TT (19.1 to 22.4 ps at SS): ``clonenet_1_clktrunk_head1_clk``, ``clonenet_1_clktrunk_head2_clk`` and the five copies' nets.
+
+This is a first-pass route on views of a placed lane, so it shows that the groups hold their slew once routed, and not what the finished top reads.
+
+Record
+------
+
+``scratch-top-exceptions`` ran ``signoff run signoff/ntd_top.toml --only exceptions`` on ``scratch-top-route``'s routed database (with fill) and the scratch lane views (``-D top_dir``, ``-D lane_views``), on 4 threads: 3 of 3 items passed in 500 s, with ``exceptions=18 excepted_endpoints=6354 max_delays_ns=18.943``, the figures that the sign-off of ``4284357`` read. These count the SDC's exceptions and the endpoints they cover, which the top's later stages and the lane's own finish do not change. The same run with ``--record`` (454 s) wrote them to ``runs/signoff.csv`` (commit ``438789d``). The csv's other top figures are still those of ``top-eco8-2-signoff``; the sign-off of ``4284357`` found them within 2% of its top, and a top built with the groups has not been judged against them.
