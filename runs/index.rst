@@ -1416,3 +1416,23 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`top-clock-groups`
+   * - smoke-clock-vt-top
+     - ``ntd_top``
+     - closing stage's script by hand on a copy of scratch-top-route, 3 swaps at most, 3 threads; setup after the swaps
+     - +2.6
+     - 
+     - -16.5
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`
+   * - smoke-clock-vt-tight
+     - ``ntd_top``
+     - the same with the clock pin limit at 20 ps as a bad input, 1 swap: two swaps refused for pins over their ceilings
+     - -0.5
+     - 
+     - -16.6
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`

@@ -74,3 +74,13 @@ Record
 ------
 
 ``scratch-top-exceptions`` ran ``signoff run signoff/ntd_top.toml --only exceptions`` on ``scratch-top-route``'s routed database (with fill) and the scratch lane views (``-D top_dir``, ``-D lane_views``), on 4 threads: 3 of 3 items passed in 500 s, with ``exceptions=18 excepted_endpoints=6354 max_delays_ns=18.943``, the figures that the sign-off of ``4284357`` read. These count the SDC's exceptions and the endpoints they cover, which the top's later stages and the lane's own finish do not change. The same run with ``--record`` (454 s) wrote them to ``runs/signoff.csv`` (commit ``438789d``). The csv's other top figures are still those of ``top-eco8-2-signoff``; the sign-off of ``4284357`` found them within 2% of its top, and a top built with the groups has not been judged against them.
+
+Closing stage
+-------------
+
+The closing stage (``flow/ntd_top/stages/clock_vt.tcl``) refused a swap only where it raised the worst register clock pin over the larger of ``ECO_CLOCK_SLEW_PS`` and the worst pin's slew before the stage, so on a top that began with pins over the limit a swap could raise any other pin up to the worst one. Since commit ``4666f5f`` each pin is held to the limit or, where it was over the limit before the stage, to its own slew then. Two scratch runs on a copy of ``scratch-top-route``'s first-pass route, 3 threads, setup target 5 ps, hold floor 5 ps:
+
+- ``smoke-clock-vt-top``, at the top's 58 ps: ``before the stage: setup -8.3 ps, hold -20.8 ps, 41 slew and 0 capacitance violations, latest register clock 532.5 ps, worst clock pin slew 53.2 ps`` and ``0 register clock pins over 58.0 ps before the stage``; 3 swaps of buffers of the west column's tree (``clkbuf_1_1_0_clktrunk_headwest_clk`` SLVT to RVT, ``clkbuf_leaf_40_clktrunk_headwest_clk`` SLVT to RVT, ``clkbuf_leaf_17_clktrunk_headwest_clk`` SLVT to LVT) took setup to +2.6 ps with the worst clock pin slew unchanged.
+- ``smoke-clock-vt-tight``, with the limit set to 20 ps as a bad input, 1 swap at most: 2,231 pins were over 20 ps before the stage. The slower twins of ``clkbuf_leaf_18_clktrunk_headwest_clk`` and ``clkbuf_2_3__f_clktrunk_headwest_clk`` were refused with 25 and 226 pins over their ceilings, although the worst pin stayed at 53.2 ps, under which the rule before would have taken them; the swap of ``clkbuf_1_1_0_clktrunk_headwest_clk``, which raised no pin, was kept.
+
+The hold of that route is below the floor before the stage, so the floor there is the hold before it, as the stage allows; these runs test the clock pin rule and say nothing of the top's closing.
