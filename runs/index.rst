@@ -1436,3 +1436,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`top-clock-groups`
+   * - scratch-rebuild1
+     - ``ntd_top``
+     - ``make top-rebuild1`` on scratch-top-route, 11 threads; repair on the new global routes (estimate), 0 clock pins moved; detailed route not finished when recorded
+     - +0.4
+     - 
+     - +19.5
+     - 0
+     - 
+     - 
+     - :doc:`top-clock-groups`

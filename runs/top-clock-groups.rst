@@ -84,3 +84,8 @@ The closing stage (``flow/ntd_top/stages/clock_vt.tcl``) refused a swap only whe
 - ``smoke-clock-vt-tight``, with the limit set to 20 ps as a bad input, 1 swap at most: 2,231 pins were over 20 ps before the stage. The slower twins of ``clkbuf_leaf_18_clktrunk_headwest_clk`` and ``clkbuf_2_3__f_clktrunk_headwest_clk`` were refused with 25 and 226 pins over their ceilings, although the worst pin stayed at 53.2 ps, under which the rule before would have taken them; the swap of ``clkbuf_1_1_0_clktrunk_headwest_clk``, which raised no pin, was kept.
 
 The hold of that route is below the floor before the stage, so the floor there is the hold before it, as the stage allows; these runs test the clock pin rule and say nothing of the top's closing.
+
+First rebuild stage
+-------------------
+
+``scratch-rebuild1`` runs ``make top-rebuild1`` on ``scratch-top-route`` in the scratch clone, on 11 threads, from 06:38 UTC. Its extraction of the first-pass route read setup SS -8.3 ps and hold -20.9 ps, and its clock-pin moves found ``0 clock pins over 58 ps``, so none of the groups' pins needed a move. After its repairs it destroyed the wires of 35,894 nets; the new global route had no overflow (957,379 um), no macro pin over the route slew mark of 256 ps, and read -10.9 ps and +3.8 ps, and the repair on it ended at setup +0.4 ps and hold +19.5 ps on the estimate. Its detailed route ended its first pass with 15,510 markers and was in its second at 08:40 UTC, when this was written.
