@@ -1438,11 +1438,11 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - :doc:`top-clock-groups`
    * - scratch-rebuild1
      - ``ntd_top``
-     - ``make top-rebuild1`` on scratch-top-route, 11 threads; repair on the new global routes (estimate), 0 clock pins moved; detailed route not finished when recorded
+     - ``make top-rebuild1`` on scratch-top-route, 11 threads; repair on the new global routes (estimate), 0 clock pins moved; routed with 0 markers, no register clock pin over 41.0 ps at TT (probe-r1-slew)
      - +0.4
      - 
      - +19.5
      - 0
-     - 
+     - 0
      - 
      - :doc:`top-clock-groups`

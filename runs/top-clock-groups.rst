@@ -88,4 +88,4 @@ The hold of that route is below the floor before the stage, so the floor there i
 First rebuild stage
 -------------------
 
-``scratch-rebuild1`` runs ``make top-rebuild1`` on ``scratch-top-route`` in the scratch clone, on 11 threads, from 06:38 UTC. Its extraction of the first-pass route read setup SS -8.3 ps and hold -20.9 ps, and its clock-pin moves found ``0 clock pins over 58 ps``, so none of the groups' pins needed a move. After its repairs it destroyed the wires of 35,894 nets; the new global route had no overflow (957,379 um), no macro pin over the route slew mark of 256 ps, and read -10.9 ps and +3.8 ps, and the repair on it ended at setup +0.4 ps and hold +19.5 ps on the estimate. Its detailed route ended its first pass with 15,510 markers and was in its second at 08:40 UTC, when this was written.
+``scratch-rebuild1`` runs ``make top-rebuild1`` on ``scratch-top-route`` in the scratch clone, on 11 threads, from 06:38 UTC. Its extraction of the first-pass route read setup SS -8.3 ps and hold -20.9 ps, and its clock-pin moves found ``0 clock pins over 58 ps``, so none of the groups' pins needed a move. After its repairs it destroyed the wires of 35,894 nets; the new global route had no overflow (957,379 um), no macro pin over the route slew mark of 256 ps, and read -10.9 ps and +3.8 ps, and the repair on it ended at setup +0.4 ps and hold +19.5 ps on the estimate. Its detailed route ended with 0 markers at 09:26 UTC (15,510 after its first pass), and the ECO's own report read setup +0.4 ps and hold +19.5 ps before the route. ``probe-r1-slew`` extracted the routed stage (``5_2_route.odb``) and read its 2,821 register clock pins at TT: none over 60 ps, the worst 41.0 ps at ``g_bank[3].u_bank/entry_valid[3]`` on a delay buffer's net of the clock window, and 39.9 ps on the pins of ``g_result[3]``'s stage on ``net36458``. The later stages of the chain (the second rebuild stage where it runs, the swaps, the closing stage and sign-off) were not run on this top.
