@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top's database of record, after its eighth ECO stage (run `top-eco8-2`, RTL before the repairs): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The lane signed off in `release-4-lane-signoff` is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The RTL and the lane's constraints changed after the last signed-off layouts. The register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), repeats in full a write that a register-port reset meets before its acknowledge is confirmed (commit `9f85c4a`), holds the access begun for a `cfg_req` until `cfg_req` falls, so that a repeat after a reset never takes the bus that the driver set after seeing `cfg_ack` (commit `b9338d7`), and gives the acknowledge of such a repeat the data of the access as first presented (commit `98810dd`). The lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`), and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each repair has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. `make signoff` from a clean checkout of commit `4284357` (sources of `e6faa33`) ran to the end and failed four items of the top's sign-off: clock pin slew at TT in both modes, 78.3 ps at `g_result[3].u_stage/held_data[11]` with 44 of 2,821 pins over 60 ps, and two `record` items, 18 exceptions and 6,354 excepted endpoints against 17 and 6,322 in `runs/signoff.csv`. The tree builder leaves the result stages of `g_result[2]` and `g_result[3]` off the trees of their columns, and the repair after the tree puts each of them on one clone of its column head; since commit `dcf6eff` the top's flow splits the register clock pins of such a clone into groups of at most 14, each on its own copy of the clone. On a scratch top of the current sources, built on views of a placed lane to its first-pass route (`scratch-top-route`), no register clock pin of the top reads over 49.7 ps at TT and the groups' nets 18.9 ps; `runs/signoff.csv` holds the two exception figures as `signoff run --record --only exceptions` read them on that top, the same as the failed run's ([runs/top-clock-groups.rst](runs/top-clock-groups.rst)). No top with the groups has been built to the end or signed off: on this machine, which was new with an empty build, the chain's eight and a half hours from an empty build do not fit a session. The register-port repairs from `9f85c4a` on are therefore in the RTL alone in every finished layout of this checkout's records, and the last finished top layouts here are `release-4`'s (RTL of `0a17762`) and `release-5`'s (RTL of `9f85c4a`, 8.2 ps short of setup).
+**Status: not signed off.** The RTL and the lane's constraints changed after the last signed-off layouts. The register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), repeats in full a write that a register-port reset meets before its acknowledge is confirmed (commit `9f85c4a`), holds the access begun for a `cfg_req` until `cfg_req` falls, so that a repeat after a reset never takes the bus that the driver set after seeing `cfg_ack` (commit `b9338d7`), and gives the acknowledge of such a repeat the data of the access as first presented (commit `98810dd`). The lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`), and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each repair has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. `make signoff` from a clean checkout of commit `4284357` (sources of `e6faa33`) ran to the end and failed four items of the top's sign-off: clock pin slew at TT in both modes, 78.3 ps at `g_result[3].u_stage/held_data[11]` with 44 of 2,821 pins over 60 ps, and two `record` items, 18 exceptions and 6,354 excepted endpoints against 17 and 6,322 in `runs/signoff.csv`. The tree builder leaves the result stages of `g_result[2]` and `g_result[3]` off the trees of their columns, and the repair after the tree puts each of them on one clone of its column head; since commit `dcf6eff` the top's flow splits the register clock pins of such a clone into groups of at most 14, each on its own copy of the clone. On a scratch top of the current sources, built on views of a placed lane to its first-pass route (`scratch-top-route`), no register clock pin of the top reads over 49.7 ps at TT and the groups' nets 18.9 ps, and after the first rebuild stage on it (`scratch-rebuild1`, routed with 0 markers) none over 41.0 ps; `runs/signoff.csv` holds the two exception figures as `signoff run --record --only exceptions` read them on that top, the same as the failed run's ([runs/top-clock-groups.rst](runs/top-clock-groups.rst)). No top with the groups has been built to the end or signed off: on this machine, which was new with an empty build, the chain's eight and a half hours from an empty build do not fit a session. The register-port repairs from `9f85c4a` on are therefore in the RTL alone in every finished layout of this checkout's records, and the last finished top layouts here are `release-4`'s (RTL of `0a17762`) and `release-5`'s (RTL of `9f85c4a`, 8.2 ps short of setup).
 
 The lane's sign-off rows below come from `release-4-lane-signoff`. The top's layout figures and the own checks' rows come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
 
