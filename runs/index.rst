@@ -1446,3 +1446,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 
      - :doc:`top-clock-groups`
+   * - scratch-r1-signoff
+     - ``ntd_top``
+     - sign-off groups on scratch-rebuild1's final database, 3 threads: clocks (no register clock pin over 41.0 ps at TT), slack and 11 more groups passed
+     - +1.7
+     - 
+     - +7.1
+     - 
+     - 0
+     - 5,565
+     - :doc:`top-clock-groups`

@@ -89,3 +89,19 @@ First rebuild stage
 -------------------
 
 ``scratch-rebuild1`` runs ``make top-rebuild1`` on ``scratch-top-route`` in the scratch clone, on 11 threads, from 06:38 UTC. Its extraction of the first-pass route read setup SS -8.3 ps and hold -20.9 ps, and its clock-pin moves found ``0 clock pins over 58 ps``, so none of the groups' pins needed a move. After its repairs it destroyed the wires of 35,894 nets; the new global route had no overflow (957,379 um), no macro pin over the route slew mark of 256 ps, and read -10.9 ps and +3.8 ps, and the repair on it ended at setup +0.4 ps and hold +19.5 ps on the estimate. Its detailed route ended with 0 markers at 09:26 UTC (15,510 after its first pass), and the ECO's own report read setup +0.4 ps and hold +19.5 ps before the route. ``probe-r1-slew`` extracted the routed stage (``5_2_route.odb``) and read its 2,821 register clock pins at TT: none over 60 ps, the worst 41.0 ps at ``g_bank[3].u_bank/entry_valid[3]`` on a delay buffer's net of the clock window, and 39.9 ps on the pins of ``g_result[3]``'s stage on ``net36458``. The later stages of the chain (the second rebuild stage where it runs, the swaps, the closing stage and sign-off) were not run on this top.
+
+Sign-off groups on the first rebuild stage
+------------------------------------------
+
+``scratch-r1-signoff`` ran groups of ``signoff run signoff/ntd_top.toml`` on ``scratch-rebuild1``'s final database (``6_final.odb``, no GDS) with the scratch lane views (``-D top_dir``, ``-D lane_views``), on 3 threads on cores that the chain of ``release-11`` left idle, in two folders of their own:
+
+- ``--only clocks,slack``: both passed. ``clocks`` 16 of 16 items::
+
+      pass slew/func/TT: 41.022 ps (at most 60), g_bank[3].u_bank/entry_valid[3]$_SDFF_PN0_/CLK; 0 of 2821 pins over
+      pass slew/shift/TT: 41.022 ps (at most 60), g_bank[3].u_bank/entry_valid[3]$_SDFF_PN0_/CLK; 0 of 2821 pins over
+      pass port_skew/func/SS/clk: 0.015302 ns (at most 0.04715), u_fill/pin_data[203]$_DFFE_PP_/CLK at 0.4519, mean 0.4366; 0 of 388 port registers over
+
+  ``slack`` 36 of 36 items: setup func SS +1.7 ps (``u_merge/lane[0]`` to ``u_merge/tex_data[53]``), TT +130.0 ps, FF +168.8 ps; shift SS +4,434 ps; hold SS +32.1 ps, TT +17.4 ps, FF +7.1 ps (``fill_data[202]`` to ``u_fill/pin_data[202]``). Sign-off's own extraction and clock slew read the same worst pin as ``probe-r1-slew``, 41.0 ps.
+- ``--only electrical,structure,crossings,placement,sdc,constrained,routing,corners,parasitics,frozen,macros,grid,antenna``: 11 groups passed (placement, structure, crossings, grid, macros, electrical, parasitics, corners, constrained, sdc, and routing with 6 of 6 items in 55 minutes); ``frozen`` and ``antenna`` do not apply (nothing frozen; the kit has no antenna rules). Its figures: ``cell_area_um2=5565 wire_length_um=8.9775e+05 timed_endpoints=24067``, within 2% of the ``top-eco8-2-signoff`` figures in ``runs/signoff.csv`` (5,641.51 um2, 907,648 um, 24,027), before the rebuild stages after the first add their cells.
+
+The lane views here are those of a lane at its tree stage, so these figures say that the groups and the first rebuild stage give a top that meets these groups, not what the finished top reads. The threshold swaps, the closing stage, ``drc``, ``lvs``, ``ir``, ``levels``, ``goals`` and ``record`` were not run on it.
