@@ -1456,3 +1456,33 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 0
      - 5,565
      - :doc:`top-clock-groups`
+   * - scratch-rebuild3
+     - ``ntd_top``
+     - ``make top-rebuild3`` on scratch-rebuild1, 3 threads: 1 cell swapped to SLVT; stopped at the GDS merge (the scratch lane has no GDS)
+     - +6.9
+     - 
+     - +0.6
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`
+   * - scratch-close
+     - ``ntd_top``
+     - ``make top-close`` on scratch-rebuild3, 3 threads: no clock pin over 58 ps at SS, 0 swaps; stopped at the GDS merge
+     - +6.9
+     - 
+     - +0.6
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`
+   * - scratch-close-signoff
+     - ``ntd_top``
+     - sign-off's clocks, slack and electrical on scratch-close's database, 3 threads: passed, no register clock pin over 41.0 ps at TT
+     - +6.9
+     - 
+     - +7.1
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`

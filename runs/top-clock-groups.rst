@@ -105,3 +105,12 @@ Sign-off groups on the first rebuild stage
 - ``--only electrical,structure,crossings,placement,sdc,constrained,routing,corners,parasitics,frozen,macros,grid,antenna``: 11 groups passed (placement, structure, crossings, grid, macros, electrical, parasitics, corners, constrained, sdc, and routing with 6 of 6 items in 55 minutes); ``frozen`` and ``antenna`` do not apply (nothing frozen; the kit has no antenna rules). Its figures: ``cell_area_um2=5565 wire_length_um=8.9775e+05 timed_endpoints=24067``, within 2% of the ``top-eco8-2-signoff`` figures in ``runs/signoff.csv`` (5,641.51 um2, 907,648 um, 24,027), before the rebuild stages after the first add their cells.
 
 The lane views here are those of a lane at its tree stage, so these figures say that the groups and the first rebuild stage give a top that meets these groups, not what the finished top reads. The threshold swaps, the closing stage, ``drc``, ``lvs``, ``ir``, ``levels``, ``goals`` and ``record`` were not run on it.
+
+Swaps and closing stage on the scratch top
+------------------------------------------
+
+``scratch-rebuild3`` ran ``make top-rebuild3`` on ``scratch-rebuild1`` in the scratch clone, on 3 threads, with ``TOP_REBUILD2_WORK`` set to the first stage: the flow's final report of the first stage was lost with an earlier stop, so the second stage's skip rule could not read it, and the first stage went to the swaps as the rule does within 20 ps. The swaps read ``before the swaps: setup 1.7 ps, hold 0.6 ps, 0 slew and 0 capacitance violations`` and took one cell, ``u_merge/rebuffer38530`` from ``BUFx2_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_SL``: ``1 cells swapped to SLVT, setup 6.9 ps, hold 0.6 ps``. ``scratch-close`` then ran ``make top-close`` on it: ``before the stage: setup 6.9 ps, hold 0.6 ps, 0 slew and 0 capacitance violations, latest register clock 536.9 ps, worst clock pin slew 57.2 ps``, ``0 register clock pins over 58.0 ps before the stage``, and ``0 clock buffers made slower``. Both stages stopped at the GDS merge, since the scratch lane, at its tree stage, has no GDS; their databases and final reports were written before it.
+
+``scratch-close-signoff`` ran ``--only clocks,slack,electrical`` on the closing stage's database with the scratch lane views, on 3 threads: all three passed, with setup func SS +6.9 ps (``u_merge/lane[0]`` to ``u_merge/tex_data[53]``), hold FF +7.1 ps, no register clock pin over 60 ps (worst 41.0 ps at TT, 0 of 2,821 over), and the worst data slew 293.3 ps against 320 ps.
+
+These runs show that the swaps and the closing stage take a top with the groups to sign-off's setup, hold and clock slew bars on these views. The finished top is built on the views of the finished lane, whose clock latency differs, so its figures come from ``release-11``.
