@@ -246,3 +246,12 @@ The machine was new again, with an empty ``/var/cache``. ``release-8`` runs ``ma
 - ``top-flow`` passed at 02:05 UTC after 162 minutes. Its first-pass detailed route (passes 0 and 1) took 96.9 minutes at a peak of 28.3 GB and left 893,083 um of wire, the length of ``release-7``'s; ``release-6``'s two passes, on the register port before ``b9338d7``, had taken 40 minutes.
 - ``top-rebuild1`` started at 02:05 UTC on 14 threads (cores 0 to 13).
 - ``top-rebuild1``'s extraction of the first-pass route read setup SS -16.5 ps and hold -7.2 ps, and after its clock and timing repairs and the destruction of 35,301 nets' wires its new global route had no overflow (963,884 um) and read setup -24.4 ps and hold +8.3 ps. One lane pin read 306.6 ps against the route slew mark of 256 ps and got a buffer halfway along its branch (``net31057``), and the repair on the new global routes ended at setup -1.9 ps and hold +6.7 ps on the estimate, against -24.9 to +20.1 ps in ``release-5``. Its detailed route began at about 02:53 UTC and was a fifth of the way through its first pass (4,491 markers) at 03:01 UTC, when this record was written.
+
+Ninth run, ``release-11``
+-------------------------
+
+``release-9`` and ``release-10`` were stopped in the lane's flow (:doc:`top-clock-groups`). ``release-11`` runs ``make signoff`` in a fresh clone of commit ``6044cb5`` from 10:18 UTC on 2027-01-01, with the top's clock groups (commit ``dcf6eff``) and the thread counts of ``release-8``: lane's build files ``7f5a658``, the same as those of ``make signoff`` of ``4284357``.
+
+- ``lane-flow`` passed in 131 minutes (detailed routing 66 minutes at a peak of 24.8 GB), with scratch sign-off runs on 3 of the other cores beside it. Its final report reads setup SS -14.2 ps and hold +3.3 ps.
+- ``lane-eco`` passed in 77 minutes (setup SS -6.9 ps, hold +5.8 ps), ``lane-vt`` in 13 with the same 2 swaps to SLVT (setup 6.7 ps, hold 7.1 ps), and ``lane-views`` in 3: the figures of ``release-5`` to ``release-8``.
+- ``lane-signoff`` (4 threads, cores 11 to 14) and ``top-flow`` (11 threads, cores 0 to 10) started at 14:02 UTC.
