@@ -26,9 +26,11 @@ set problem [catch {
     report_checks -path_delay $side -group_path_count 20 -sort_by_slack -format end
     puts $paths [sta::redirect_string_end]
   }
-  sta::redirect_string_begin
-  report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew}
-  puts $paths [sta::redirect_string_end]
+  foreach side {max min} {
+    sta::redirect_string_begin
+    report_checks -path_delay $side -format full_clock_expanded -fields {fanout cap slew}
+    puts $paths [sta::redirect_string_end]
+  }
   close $paths
 } message]
 
