@@ -1486,3 +1486,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`top-clock-groups`
+   * - scratch-checks
+     - ``ntd_top``
+     - own flat timing and clock checks on scratch-close with release-11's finished lane, 1 core: flat hold FF -13.8 ps and skew across levels 102.8 ps at SS FAILED, both on g_result[1]'s stage (a top set against a tree-stage lane)
+     - +7.0
+     - 
+     - -13.8
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`
