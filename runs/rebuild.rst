@@ -255,3 +255,6 @@ Ninth run, ``release-11``
 - ``lane-flow`` passed in 131 minutes (detailed routing 66 minutes at a peak of 24.8 GB), with scratch sign-off runs on 3 of the other cores beside it. Its final report reads setup SS -14.2 ps and hold +3.3 ps.
 - ``lane-eco`` passed in 77 minutes (setup SS -6.9 ps, hold +5.8 ps), ``lane-vt`` in 13 with the same 2 swaps to SLVT (setup 6.7 ps, hold 7.1 ps), and ``lane-views`` in 3: the figures of ``release-5`` to ``release-8``.
 - ``lane-signoff`` (4 threads, cores 11 to 14) and ``top-flow`` (11 threads, cores 0 to 10) started at 14:02 UTC.
+- ``lane-signoff`` passed in 117 minutes on 4 threads with the release bars, on the tree of ``6044cb5``: SIGNOFF PASS, 28 groups (``lock`` not applicable in the clone), setup SS +4.1 ps, hold +7.1 ps, 9,194.7 um2, 74,440 cells at synthesis, record 22 of 22: the figures of ``release-4-lane-signoff``.
+- ``top-flow`` passed at 16:43 UTC after 162 minutes. The tree stage's step after the tree split the clones' clock pins into groups (``clone_1_clktrunk_head1: 32 register clock pins in 3 groups of at most 11, 2 copies``, ``clone_1_clktrunk_head2: 55 register clock pins in 4 groups of at most 14, 3 copies``, 5 copies in all, as in ``scratch-top-route``). Global routing left no overflow (958,330 um) and read setup SS -52.9 ps (TNS -1,930.9 ps), hold -3.7 ps and 1 slew violation, against -54.0 ps and -4.0 ps in ``release-8``. The router's first two passes took 103 minutes at a peak of 28.0 GB and left 893,732 um of wire and 2,405 markers, which the first rebuild stage's new route replaces.
+- ``top-rebuild1`` started at 16:43 UTC on 14 threads. It takes about 115 minutes, longer than the session had left, so a stop ends it; the build folder keeps the steps that passed, and ``make signoff`` in the same clone takes the chain up again at this stage.
