@@ -6,7 +6,7 @@ Dutar-NTD is the neural texture decoder of one shader cluster of a mobile GPU. I
 
 The top's database of record, after its eighth ECO stage (run `top-eco8-2`, RTL before the repairs): the four lanes along the south edge with their reserved M6 bands, the bank SRAMs in pairs above them, and the bus strip between. The lane signed off in `release-4-lane-signoff` is in [doc/images/ntd_lane_routed.png](doc/images/ntd_lane_routed.png).
 
-**Status: not signed off.** The RTL and the lane's constraints changed after the last signed-off layouts. The register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), repeats in full a write that a register-port reset meets before its acknowledge is confirmed (commit `9f85c4a`), holds the access begun for a `cfg_req` until `cfg_req` falls, so that a repeat after a reset never takes the bus that the driver set after seeing `cfg_ack` (commit `b9338d7`), and gives the acknowledge of such a repeat the data of the access as first presented (commit `98810dd`). The lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`), and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each repair has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. `make signoff` from a clean checkout of commit `4284357` (sources of `e6faa33`) ran to the end and failed four items of the top's sign-off: clock pin slew at TT in both modes, 78.3 ps at `g_result[3].u_stage/held_data[11]` with 44 of 2,821 pins over 60 ps, and two `record` items, 18 exceptions and 6,354 excepted endpoints against 17 and 6,322 in `runs/signoff.csv`. The tree builder leaves the result stages of `g_result[2]` and `g_result[3]` off the trees of their columns, and the repair after the tree puts each of them on one clone of its column head; since commit `dcf6eff` the top's flow splits the register clock pins of such a clone into groups of at most 14, each on its own copy of the clone. On a scratch top of the current sources, built on views of a placed lane to its first-pass route (`scratch-top-route`), no register clock pin of the top reads over 49.7 ps at TT and the groups' nets 18.9 ps, and after the first rebuild stage on it (`scratch-rebuild1`, routed with 0 markers) none over 41.0 ps; `runs/signoff.csv` holds the two exception figures as `signoff run --record --only exceptions` read them on that top, the same as the failed run's ([runs/top-clock-groups.rst](runs/top-clock-groups.rst)). On that scratch top the threshold swaps and the closing stage end at setup SS +6.9 ps and hold FF +7.1 ps in sign-off's own `slack` group, with no register clock pin over 41.0 ps at TT in its `clocks` group (`scratch-close-signoff`); the own flat timing and clock checks, run on it with a finished lane that it was not balanced to, fail hold at FF by 13.8 ps and skew across levels by 2.8 ps, both on `g_result[1]`'s stage (`scratch-checks`). No top with the groups has been built to the end or signed off: `release-11`, `make signoff` of commit `6044cb5` (the current sources) in a clean clone, signed off the lane again (SIGNOFF PASS, the figures of `release-4-lane-signoff`) and ran the top's flow, but the chain from an empty build (about nine hours here) does not fit a session ([runs/rebuild.rst](runs/rebuild.rst)). The register-port repairs from `9f85c4a` on are therefore in the RTL alone in every finished layout of this checkout's records, and the last finished top layouts here are `release-4`'s (RTL of `0a17762`) and `release-5`'s (RTL of `9f85c4a`, 8.2 ps short of setup).
+**Status: not signed off.** The RTL and the lane's constraints changed after the last signed-off layouts. The register port now carries out every access around a reset once and acknowledges it in order, also at power-up (commits `9315365` and `0a17762`), repeats in full a write that a register-port reset meets before its acknowledge is confirmed (commit `9f85c4a`), holds the access begun for a `cfg_req` until `cfg_req` falls, so that a repeat after a reset never takes the bus that the driver set after seeing `cfg_ack` (commit `b9338d7`), and gives the acknowledge of such a repeat the data of the access as first presented (commit `98810dd`). The lane's level 0 reaches layer 1 two cycles earlier, so request to texel stays within 74 cycles at any request timing without conflicts (commit `49f499d`), and the lane's weight SRAM setup and hold checks are made 10% longer, as the bank SRAMs' are (commit `50351d3`). The bench on the current RTL passes every run, and each repair has a run that fails on the RTL before it ([runs/rtl-repairs.rst](runs/rtl-repairs.rst)). The lane's build reads none of the register port's RTL, so the lane built in the full rebuild `release-4` (build files of commit `35af9b0`) is the current lane, and its sign-off run `release-4-lane-signoff` reads SIGNOFF PASS with the derated weight SRAM checks. `make signoff` from a clean checkout of commit `4284357` (sources of `e6faa33`) ran to the end and failed four items of the top's sign-off: clock pin slew at TT in both modes, 78.3 ps at `g_result[3].u_stage/held_data[11]` with 44 of 2,821 pins over 60 ps, and two `record` items, 18 exceptions and 6,354 excepted endpoints against 17 and 6,322 in `runs/signoff.csv`. The tree builder leaves the result stages of `g_result[2]` and `g_result[3]` off the trees of their columns, and the repair after the tree puts each of them on one clone of its column head; since commit `dcf6eff` the top's flow splits the register clock pins of such a clone into groups of at most 14, each on its own copy of the clone. On a scratch top of the current sources, built on views of a placed lane to its first-pass route (`scratch-top-route`), no register clock pin of the top reads over 49.7 ps at TT and the groups' nets 18.9 ps, and after the first rebuild stage on it (`scratch-rebuild1`, routed with 0 markers) none over 41.0 ps; `runs/signoff.csv` holds the two exception figures as `signoff run --record --only exceptions` read them on that top, the same as the failed run's ([runs/top-clock-groups.rst](runs/top-clock-groups.rst)). On that scratch top the threshold swaps and the closing stage end at setup SS +6.9 ps and hold FF +7.1 ps in sign-off's own `slack` group, with no register clock pin over 41.0 ps at TT in its `clocks` group (`scratch-close-signoff`); the own flat timing and clock checks, run on it with a finished lane that it was not balanced to, fail hold at FF by 13.8 ps and skew across levels by 2.8 ps, both on `g_result[1]`'s stage (`scratch-checks`). No top with the groups has been built to the end or signed off: `release-11`, `make signoff` of commit `6044cb5` (the current sources) in a clean clone, signed off the lane again (SIGNOFF PASS, the figures of `release-4-lane-signoff`) and passed the top's flow with the groups through its first-pass route, but the chain from an empty build (about nine hours here) does not fit a session ([runs/rebuild.rst](runs/rebuild.rst)). The register-port repairs from `9f85c4a` on are therefore in the RTL alone in every finished layout of this checkout's records, and the last finished top layouts here are `release-4`'s (RTL of `0a17762`) and `release-5`'s (RTL of `9f85c4a`, 8.2 ps short of setup).
 
 The lane's sign-off rows below come from `release-4-lane-signoff`. The top's layout figures and the own checks' rows come from the databases of record, built from the RTL of commit `128ce86` before these repairs: the lane's sign-off run `lane-fill-pads-signoff-2` and the top's `top-eco8-2-signoff` read SIGNOFF PASS on them, but they no longer match the RTL, and `make signoff` had not passed from a clean checkout on that RTL either (`release-1` to `release-3`). The bench, latency and register-port rows are measured on the current RTL. The records of the layout runs are [runs/lane-fill-pads.rst](runs/lane-fill-pads.rst) and [runs/lane-ir.rst](runs/lane-ir.rst) for the lane and [runs/top-eco4.rst](runs/top-eco4.rst) and [runs/top-eco7.rst](runs/top-eco7.rst) for the top, and [runs/index.rst](runs/index.rst) lists every run.
 
@@ -66,7 +66,7 @@ Power: neither level has clock gates. Every enable is a multiplexer ahead of its
 Closed: the specification, interface document, integration notes and design review table, the Murphi models of the bank protocol, the reference model, the RTL of both levels with the register-port and latency repairs, the self-checking bench with a run for each repair that fails on the RTL before it, constraints for `func` and `shift` with the weight SRAM checks derated, scan stitching by location with its shift simulation, both levels' flows from RTL to GDS, and the own checks, each of which was seen to fail on its bad input. On the databases of record, built from the RTL before the repairs, both levels read SIGNOFF PASS (`lane-fill-pads-signoff-2`, `top-eco8-2-signoff`) and every own check passed.
 
 Open (the design is not signed off):
-- no top of the current RTL has been laid out to the end and signed off in this checkout's runs (its lane has, in `release-4-lane-signoff` and again in the lane sign-offs of `release-5` to `release-8` and `release-11`). `make signoff` from a clean checkout of `4284357` laid one out and failed its sign-off on the four items in the status above, and `make signoff` has never passed from a clean checkout. From an empty build the chain takes about eight and a half hours, longer than a working session: `release-6` to `release-8` were ended by a stop and lost with their machines before the top's sign-off, `release-9` and `release-10` were stopped in the lane's flow for the clock changes of `4666f5f` and `dcf6eff`, and `release-11` (commit `6044cb5`) reached the top's flow before its session ended. The chain resumes only where its build folder survives the stop. The last finished tops are `release-4`'s (register port before `9f85c4a`; setup SS +23.9 ps and hold FF +13.0 ps in the 22 sign-off groups that ran) and `release-5`'s (before `b9338d7`; its threshold swaps left setup 8.2 ps short on a path from `u_hash`'s valid register to lane 3's dispatcher, which the closing stage `make top-close` is meant to take and has not yet run on). The run records are in [runs/rebuild.rst](runs/rebuild.rst). On the rebuilt lane the scan shift simulation, the IR check at 1.25 times and the floorplan targets (utilization 54.7%) have passed, and its clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
+- no top of the current RTL has been laid out to the end and signed off in this checkout's runs (its lane has, in `release-4-lane-signoff` and again in the lane sign-offs of `release-5` to `release-8` and `release-11`). `make signoff` from a clean checkout of `4284357` laid one out and failed its sign-off on the four items in the status above, and `make signoff` has never passed from a clean checkout. From an empty build the chain takes about eight and a half hours, longer than a working session: `release-6` to `release-8` were ended by a stop and lost with their machines before the top's sign-off, `release-9` and `release-10` were stopped in the lane's flow for the clock changes of `4666f5f` and `dcf6eff`, and `release-11` (commit `6044cb5`) passed the lane's steps, the lane's sign-off and the top's flow, and its first rebuild stage could not end before the session did. The chain resumes only where its build folder survives the stop. The last finished tops are `release-4`'s (register port before `9f85c4a`; setup SS +23.9 ps and hold FF +13.0 ps in the 22 sign-off groups that ran) and `release-5`'s (before `b9338d7`; its threshold swaps left setup 8.2 ps short on a path from `u_hash`'s valid register to lane 3's dispatcher, which the closing stage `make top-close` is meant to take and has not yet run on). The run records are in [runs/rebuild.rst](runs/rebuild.rst). On the rebuilt lane the scan shift simulation, the IR check at 1.25 times and the floorplan targets (utilization 54.7%) have passed, and its clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
 - `runs/signoff.csv` holds the top's layout figures of `top-eco8-2-signoff` (its bench and lane figures are the current RTL's and `release-4`'s, and its exception figures `scratch-top-exceptions`'s), and sign-off's `record` group wants a run's figures within 2% of them. The sign-off of `4284357` found its top's other figures within that; a top built with the groups may miss it on cell area, slack or wire length, and is then to be recorded with `signoff run --record` while its sign-off runs;
 - the own checks have not run on a top with the clock groups built on the finished lane's views. On the scratch top, balanced to a lane at its tree stage, flat hold at FF reads -13.8 ps and skew across levels 102.8 ps at SS against 100 ps, both on the 57 registers of `g_result[1]`'s stage, clocked at 524.6 to 536.9 ps at SS on three leaves of column 0, 18 ps after the next leaf and 41 ps after every other ([runs/top-clock-groups.rst](runs/top-clock-groups.rst)). Skew across levels was 90.1 ps on `top-eco8-2`;
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
