@@ -123,4 +123,6 @@ Own checks on the scratch top with the finished lane
 - Flat timing: setup SS +7.0 ps, TT +136.1 ps, FF +174.7 ps; shift SS +4,377 ps; hold SS +24.5 ps and TT +2.0 ps, but FF -13.8 ps (TNS -260.5 ps) in both modes, FAILED. The worst hold path runs from ``u_lane1/u_results/result_data[34]`` (clock at 269.5 ps at FF through the lane's tree) to ``g_result[1].u_stage/held_data[34]`` (clock at 365.1 ps on ``clkbuf_leaf_32_clktrunk_head0_clk``). The flat check wrote only the endpoints of hold paths, and writes the worst one in full since commit ``c6ff210``.
 - Clock targets: the lane's own targets passed at every corner and mode (insertion 209.8 ps, skew 40.3 ps, port registers 12.0 ps from their mean at SS), and in the flat scope insertion read 533.1 ps and each lane's pin 291.6 to 297.1 ps from the port. Skew across levels read 102.8 ps at SS against 100 ps, FAILED. ``probe-scratch-skew`` read the top's register clock pins at SS alone: the earliest are ``g_bank[4]``'s at 433.3 ps, and the latest the 57 registers of ``g_result[1]``'s stage on ``clknet_leaf_31``, ``_32`` and ``_33_clktrunk_head0_clk`` at 524.6 to 536.9 ps, 18 ps after the next leaf (``clknet_leaf_14_clktrunk_head1_clk``, 503.4 to 506.2 ps) and 41 ps after any other.
 
+- ``check-floorplan-targets`` passed on the scratch top and the finished lane.
+
 Both misses sit on ``g_result[1]``'s stage, whose clock the scratch top set against the tree-stage lane. The help of the sign-off command notes that a top balanced to a block's tree-stage views missed hold by 27 ps on its final views. The finished top's own checks, on the views of this lane, are the test; ``top-eco8-2`` read 90.1 ps of skew across levels at SS.
