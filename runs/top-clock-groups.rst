@@ -126,3 +126,5 @@ Own checks on the scratch top with the finished lane
 - ``check-floorplan-targets`` passed on the scratch top and the finished lane.
 
 Both misses sit on ``g_result[1]``'s stage, whose clock the scratch top set against the tree-stage lane. The help of the sign-off command notes that a top balanced to a block's tree-stage views missed hold by 27 ps on its final views. The finished top's own checks, on the views of this lane, are the test; ``top-eco8-2`` read 90.1 ps of skew across levels at SS.
+
+``probe-rel11-skew`` read the register clock arrivals of ``release-11``'s top after its flow (first-pass route, placement estimate of the wires, the finished lane's slow view; the estimate overstates clock wires, so only the order counts). The same three leaves of column 0 are the latest there: ``g_result[1]``'s stage at 696.7 to 714.0 ps, against 677.6 to 679.9 ps on the next leaf and 561.3 ps at the earliest register. The late stage therefore comes from the top's tree and not from the scratch's lane views, and the finished top may miss the skew across levels as the scratch top did. The stage's registers sit in the 6 by 40 um region ``result_stage1`` (x 173.2 to 179.2 um, y 17.6 to 57.6 um), which the trunk script gives to column 0; two of the three leaf buffers stand just outside its ends (``clkbuf_leaf_32_clktrunk_head0_clk`` at y 16.7 um for sinks at y 34.3 to 42.7 um, ``clkbuf_leaf_31`` at y 62.4 um for sinks at y 39.2 to 100.7 um), and on the scratch top the path to them runs through a wire buffer (``wire36460``), with 50.2 ps in ``clkbuf_leaf_32`` alone at FF. Which of these makes the 40 ps was not separated.

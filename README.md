@@ -68,7 +68,7 @@ Closed: the specification, interface document, integration notes and design revi
 Open (the design is not signed off):
 - no top of the current RTL has been laid out to the end and signed off in this checkout's runs (its lane has, in `release-4-lane-signoff` and again in the lane sign-offs of `release-5` to `release-8` and `release-11`). `make signoff` from a clean checkout of `4284357` laid one out and failed its sign-off on the four items in the status above, and `make signoff` has never passed from a clean checkout. From an empty build the chain takes about eight and a half hours, longer than a working session: `release-6` to `release-8` were ended by a stop and lost with their machines before the top's sign-off, `release-9` and `release-10` were stopped in the lane's flow for the clock changes of `4666f5f` and `dcf6eff`, and `release-11` (commit `6044cb5`) passed the lane's steps, the lane's sign-off and the top's flow, and its first rebuild stage could not end before the session did. The chain resumes only where its build folder survives the stop. The last finished tops are `release-4`'s (register port before `9f85c4a`; setup SS +23.9 ps and hold FF +13.0 ps in the 22 sign-off groups that ran) and `release-5`'s (before `b9338d7`; its threshold swaps left setup 8.2 ps short on a path from `u_hash`'s valid register to lane 3's dispatcher, which the closing stage `make top-close` is meant to take and has not yet run on). The run records are in [runs/rebuild.rst](runs/rebuild.rst). On the rebuilt lane the scan shift simulation, the IR check at 1.25 times and the floorplan targets (utilization 54.7%) have passed, and its clock rows above are still from the lane of record. `make handoff` wrote its views from the databases of record, which no longer match the RTL;
 - `runs/signoff.csv` holds the top's layout figures of `top-eco8-2-signoff` (its bench and lane figures are the current RTL's and `release-4`'s, and its exception figures `scratch-top-exceptions`'s), and sign-off's `record` group wants a run's figures within 2% of them. The sign-off of `4284357` found its top's other figures within that; a top built with the groups may miss it on cell area, slack or wire length, and is then to be recorded with `signoff run --record` while its sign-off runs;
-- the own checks have not run on a top with the clock groups built on the finished lane's views. On the scratch top, balanced to a lane at its tree stage, flat hold at FF reads -13.8 ps and skew across levels 102.8 ps at SS against 100 ps, both on the 57 registers of `g_result[1]`'s stage, clocked at 524.6 to 536.9 ps at SS on three leaves of column 0, 18 ps after the next leaf and 41 ps after every other ([runs/top-clock-groups.rst](runs/top-clock-groups.rst)). Skew across levels was 90.1 ps on `top-eco8-2`;
+- the own checks have not run on a top with the clock groups built on the finished lane's views. On the scratch top, balanced to a lane at its tree stage, flat hold at FF reads -13.8 ps and skew across levels 102.8 ps at SS against 100 ps, both on the 57 registers of `g_result[1]`'s stage, clocked at 524.6 to 536.9 ps at SS on three leaves of column 0, 18 ps after the next leaf and 41 ps after every other ([runs/top-clock-groups.rst](runs/top-clock-groups.rst)). The same three leaves are the latest on `release-11`'s top after its flow, so the finished top may miss the skew as well. Skew across levels was 90.1 ps on `top-eco8-2`;
 - request to texel is bounded at 74 cycles only without bank waits, as the requirement states. With bank waits it reached 77 cycles at random spacings of 4 to 14. A request that waits in the request register for the 7-cycle admission spacing adds that wait to the bound's argument, and every such wait that was simulated came with bank waits;
 - a register access acknowledged on one of the first two `cfg_clk` edges after `rst_n` falls may have been carried out before the core reset (interface, Resets): a read then returns the value from before the reset, and a write is repeated after it;
 - two outcomes around resets are stated rather than fixed (interface, Resets). A write whose `cfg_ack` had risen before a register-port reset, and whose `cfg_req` is still 1 when a core reset begins after it, leaves either its value or the reset value. A write whose `cfg_req` falls during a joint reset may or may not take effect, which a scratch bench of the register port saw for a write acknowledged in the window above when `cfg_rst_n` fell before the second `clk` edge after `rst_n` rose;
