@@ -1496,3 +1496,13 @@ Each row is one run of the flow that decided something. Slack is in ps at the SS
      - 
      - 
      - :doc:`top-clock-groups`
+   * - probe-rel11-skew
+     - ``ntd_top``
+     - register clock arrivals of release-11's top after its flow (placement estimate): g_result[1]'s stage on the same three late leaves of column 0 as the scratch top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top-clock-groups`
